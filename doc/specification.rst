@@ -1,0 +1,227 @@
+Ranong-DSE slice specification
+==============================
+
+Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. The object-store search chip carries 16 slices. A slice contains four identical lanes and a shared top. Each lane decompresses one DEFLATE segment, starting at a block boundary from a checkpoint, and scans the decompressed bytes with a 256-state DFA at one byte per cycle. The top fetches descriptors, windows and compressed data, stages windows, hands segments to idle lanes and releases hits in stream order. The ports, formats, registers and reset behaviour are given in the interface specification, which is part of this document.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off name
+     - placed as
+   * - lane partition
+     - ``scan_lane``
+     - ``lane``
+     - ``u_lane0`` to ``u_lane3``, all R0, in a row from west to east
+   * - top
+     - ``scan_slice``
+     - ``slice``
+     - the die
+
+The lane is hardened once and placed four times from one netlist, one abstract and one SDC. The slice is signed off flat.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 1176 ps (850 MHz)
+     - 10 ns
+     - core, lanes
+   * - ``pclk``
+     - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave, asynchronous to ``clk``
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation early and late, 35 ps setup and 10 ps hold uncertainty. The SRAM views are typical only, so timing through them carries a 10% derate and every figure that rests on them is an estimate.
+
+Both resets are active low. Each is asserted asynchronously at its port and released through a two-flop synchronizer (``reset_sync``) in its own domain. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The lanes take the synchronized core reset from a register in the top. A reset reaches the other domain only through a plain two-flop synchronizer (``sync_2ff``) that samples both of its edges, so flops in a domain that keeps running never see an asynchronous reset edge. The reset of one domain alone, and the minimum reset length, are given in the interface specification.
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. A lane has 8 scan chains and the top 4, and the slice brings out all 36 (lane k chain j at index 8k+j, top chains at 32 to 35). The ``pclk`` flops form chain 35, whose scan ports are timed against ``pclk`` in both modes, so no chain mixes domains. The synchronizer flops are left out of the chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper with the test enable tied to ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - use
+     - macro
+     - count
+     - wrapper
+   * - lane
+     - window banks, 32 KB, line L in bank L[2:0] at row L[10:3]
+     - ``fakeram_256x128``
+     - 8
+     - ``sram_256x128``
+   * - lane
+     - transition table, row = state, macro m holds classes 8m to 8m+7
+     - ``fakeram_256x64``
+     - ``NUM_CLASSES`` / 8
+     - ``sram_256x64``
+   * - lane
+     - canonical symbol lists of the current block
+     - ``fakeregfile_64x64``
+     - 1
+     - ``rf_64x64``
+   * - top
+     - two staged windows, slot s in macros 4s to 4s+3
+     - ``fakeram7_256x256``
+     - 8
+     - ``sram_256x256``
+   * - top
+     - reorder buffers, 256 records per lane
+     - ``fakeram_256x64``
+     - 4
+     - ``sram_256x64``
+
+The kit's behavioural models of these macros OR every write into the old word, and its register file model has the wrong ports. Every simulation of the project therefore uses the plain-write models in ``macros/model``, written from the macros' LEF pins. A read returns the old word when the same word is written in that cycle, and the read data is undefined after an edge with the enable low.
+
+``NUM_CLASSES`` is 32 or 16. It is set once, from the first synthesis, to bring the lane nearest 26,000 cells. With 16 classes the transition table needs two macros.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_ctrl``
+     - command link, segment sequence, table writes, errors and status
+   * - ``fill_fifo``
+     - 8 x 128-bit compressed data FIFO, one credit returned for each entry freed
+   * - ``bit_reader``
+     - bit window over the compressed data, bit pointer, gzip member header and trailer skipping, line limit
+   * - ``huff_build``
+     - block header parse, code-length decode, canonical list build into ``rf_64x64``, per-length tables in flops
+   * - ``huff_decode``
+     - one literal/length symbol per cycle, distance decode, extra bits
+   * - ``inflate``
+     - the four units above, with tokens (literal, match, block end, error) to the copy engine
+   * - ``copy_engine``
+     - output lines, match copy one 16-byte line per cycle, alignment, bypass of lines not yet written back, distance and length checks
+   * - ``window``
+     - bank arbitration for restore writes, output line writes, copy reads and replay reads
+   * - ``byte_fifo``
+     - decoded bytes to the DFA, one per cycle
+   * - ``dfa``
+     - byte class table in flops, class select, transition macros, accept bits, replay suppression
+   * - ``hit_out``
+     - hit records and the segment end marker to the top
+
+A segment runs through these states: idle, restore (2048 window lines at one per cycle), replay and first block header in parallel, decode, and end. In the window, window byte k is at position k and segment byte j at position 32768 + j, so the restore writes line n to line n and a distance d from segment byte j reads position 32768 + j - d with no rotation.
+
+The DFA loop is fixed at one cycle. The transition macros' row for the current state (4 x 64 bits, about 240 ps after the clock with the derate), the 32:1 class select by the byte's class (registered one stage earlier) and the 2:1 stall select drive the macros' address directly. The macros' address register is the state register, and a flop copy of the next state serves the accept and hit logic. On a stall the held state is presented again with the macro enabled, because the macro output is undefined after an edge with the enable low. The budget is 240 ps of macro, 250 ps of select and wire, 55 ps of setup and 35 ps of uncertainty, with the derate about 650 ps of the 1176 ps period.
+
+The Huffman loop is fixed at one cycle: bit pointer, peek from the bit window, a parallel compare against the first codes of lengths 1 to 15, code length, canonical index, and the pointer plus code length plus extra bits. The symbol comes one cycle later from ``rf_64x64``, off the loop. What the loop needs is held in flops at table build: for each code length the number of literals and whether end of block has it, and the extra-bit counts of the length and distance codes by canonical index. A literal costs one cycle and a match two (length code with its extra bits, then distance code with its extra bits). Three cycles per match is the limit, because a match makes at least three bytes and the decoder must never fall below the DFA's byte per cycle.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``fetch``
+     - fetch requests with per-lane credit, prefetch of the next two descriptors and their windows
+   * - ``ingress``
+     - routes returned beats to the descriptor queue, staging or a lane's data buffer, discards data of ended segments
+   * - ``dispatch``
+     - hands the oldest staged segment to an idle lane whose credits are all back, keeps the segment order queue
+   * - ``staging``
+     - two window slots in eight ``sram_256x256``
+   * - ``restore``
+     - staging read, slot select and 256 to 128-bit split at the strip centre, per-lane stations
+   * - ``reorder``
+     - a ``sram_256x64`` per lane, end markers kept as pointers, bypass when the oldest lane's buffer is empty
+   * - ``merge``
+     - drains the lane that holds the oldest segment up to its end marker, egress stations to the east edge
+   * - ``apb_if``, ``csr``
+     - APB3 slave in ``pclk``, request and acknowledge handshake to ``clk``, registers and table words
+
+The restore pipeline is the same for all four lanes: the staging address is registered into the macro (edge 1), the data is registered after the slot select at the strip centre (edge 2), at the station under the lane (edge 3) and at the lane pins (edge 4), and the lane writes it into the bank (edge 5). That is five cycles of the six allowed. The hops are at most about 180 um from a slot to the centre, after the macro's 240 ps, and about 215 um from the centre to the stations of lanes 0 and 3.
+
+The reorder macros are single-port. A record of the oldest lane bypasses its macro when that buffer is empty. Otherwise the lane's writes and the merge's reads alternate, so a backed-up oldest lane drains at one record every two cycles. A lane stalls when its reorder buffer cannot take four more records (the beats that can be in flight on the hit link). The merge always drains the lane with the oldest segment, so that lane always makes progress.
+
+Data flow control
+-----------------
+
+Each lane has a credit of 12 lines of 128 bits, which covers its 2-beat buffer in the top and its 8-entry ``fill_fifo``. A 2-beat data request is issued only when all four of its lines have a place, so ``in_tready`` stays high in normal operation and one lane never blocks the ingress for the others. Credit is the only flow control for compressed data. A lane's data credit opens when the last line of its restore has left staging. At the end of a segment, normal or not, the top issues no more requests for the lane, discards the lane's data still to arrive, and the lane frees its ``fill_fifo`` with a credit for each line. The lane receives its next segment only when all 12 credits are back, so no line of an ended segment reaches the next one.
+
+Throughput
+----------
+
+Per lane and 16 KB segment: the restore takes 2048 cycles, the replay runs beside the first data round trip and block header (about 600 cycles), decode 16,384 cycles at the DFA's byte per cycle, a further dynamic block header about 600 cycles and the end about 50, about 19,700 cycles in all, or 0.83 bytes per cycle. Four busy lanes give about 3.3 bytes per cycle, and 3.0 needs at most 21,845 cycles a segment. Each segment needs 1024 window beats and about 200 data beats, about 26% of the ingress bandwidth. A data request waits behind at most one window chunk and three other lanes' data chunks, so its round trip is about 100 cycles, and the 192 bytes of a lane's credit cover it at one compressed byte per cycle (stored blocks). A staging slot is busy about 3,100 cycles a segment, 32% of the two slots.
+
+Floorplan
+---------
+
+Lane: the macros take about 14,300 um\ :sup:`2` (eight 16.72 x 84 um banks, four 16.72 x 42 um transition macros and one 8.36 x 28 um register file). With about 4,300 um\ :sup:`2` of cells after scan and repair, 18,600 um\ :sup:`2` at 56% utilization needs a core of about 33,200 um\ :sup:`2`, for example 128 um wide by 259 um tall. A bank row needs 67 um of macros plus its channels and spine, so the lane stays near 128 um wide.
+
+- The window banks fill the upper 168 um as two rows of four. Each row is two face-to-face pairs (MY with pins east, R0 with pins west) around a 20 um pin channel, and a 21 um spine separates the pairs. Each channel carries about 530 nets of two banks.
+- The restore and line-copy buses run up the spine from the fill pins at the bottom centre. Bank reads are registered in the pair channels and multiplexed along the spine.
+- The transition macros form a 2 x 2 face-to-face block in the lower east, with the class select and state logic in its channel. The Huffman units, ``fill_fifo`` and ``rf_64x64`` lie in the lower west, next to the fill and command pins.
+- Every pin is on the bottom edge, grouped by link: command and status west, fill centre, hits east, test at the ends.
+
+Slice: four lanes in a row with channels of at most 10 um, so about 542 um wide, above a top strip about 130 um tall, so about 542 x 390 um. The staging macros are four face-to-face pairs in one row, two west and two east of the centre. The reorder block and merge sit in the centre, with the ingress and fetch logic below them at the south-centre pins and ``apb_if`` to the west. A band under the lanes holds each lane's stations directly below its pins. The egress stations run from the merge to the east-edge hit pins. Every slice pin is on the south edge except the hit stream, which is on the east edge.
+
+Signals use M1 to M6 in the lanes and M1 to M7 in the top.
+
+Clock tree
+----------
+
+The ``clk`` tree enters at the south centre and drives a trunk of equal length to the four lane clock pins. Registers in the band under each lane are balanced to the lane's own insertion delay, read from its abstract, so that both ends of every link see the same arrival. The SRAM clock pins hang on the register tree, not on a separate macro tree. Registers at lane ports must lie within 30 ps of the lane's mean arrival.
+
+Power grid
+----------
+
+Lane: M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, power pins on M6, and macro grids that join the fakerams' M4 supply pins. Slice: the same in the strip, M7 only for via stacks, and M8 horizontal and M9 vertical straps over the whole die, fed from bumps on a 50 um pitch per rail, each given to sign-off as points along the straps under its 16 um pad. The estimated power is about 60 mW a lane (33 mW of it in macros), 1.8 W/mm\ :sup:`2` over a lane, and about 300 mW a slice. Of the 3% static drop allowed per rail, 0.5% is given to a lane, whose M6 pins feed it directly, and 2.5% to the slice grid, since the two drops add.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock
+     - 850 MHz at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+   * - APB clock
+     - 100 MHz, asynchronous
+   * - uncertainty
+     - setup 35 ps, hold 10 ps
+   * - slice port budgets
+     - ingress inputs 600 ps, hit outputs 530 ps, APB 4 ns both ways; in ``shift`` every core-clock port 4 ns
+   * - utilization
+     - 56% in each lane; channels between lanes at most 10 um
+   * - SLVT
+     - at most 25% of cells
+   * - layers
+     - lanes M1 to M6, top M1 to M7, M8 and M9 for power
+   * - static IR drop
+     - 3% per rail, 0.5% in a lane and 2.5% in the slice grid, with 3.0 mW per 256x128, 4.5 mW per 256x256, 2.0 mW per 256x64 and 1.0 mW per 64x64
+   * - lane port budgets
+     - at most 30 ps optimistic against the worst of the four flat contexts
+   * - restore latency
+     - at most 6 cycles from staging read to lane bank write, for every lane
+   * - throughput
+     - 3.0 bytes per cycle per slice on 16 KB segments, restores included
+   * - size
+     - about 26,000 cells per lane and 15,000 at the top

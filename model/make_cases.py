@@ -1,0 +1,419 @@
+import argparse
+import filecmp
+import gzip
+import sys
+import tempfile
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.deflate import (STORED, FIXED, DYNAMIC, dynamic_lengths, run_length_symbols, write_dynamic_header,
+                           write_fixed, write_stored)
+from model.gzipgen import StreamBuilder
+from model.inflate import (END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
+                           END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, checkpoints)
+from model.slice import Case, window_of
+from model.text import Random, english, binary, zeros
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+WORD_PATTERNS = [b" and ", b"with", b"river", b"stone"]
+
+
+def checked(builder):
+    stream = builder.finish()
+    if stream.well_formed:
+        blocks, windows, data = checkpoints(stream.compressed)
+        assert data == stream.data
+        assert blocks == stream.blocks
+        assert all(window == window_of(data, block.start) for block, window in zip(blocks, windows))
+    else:
+        rejected(stream)
+    return stream
+
+
+def rejected(stream):
+    try:
+        gzip.decompress(stream.compressed)
+    except (OSError, EOFError, zlib.error):
+        return
+    raise AssertionError("a stream that is malformed on purpose decodes with zlib")
+
+
+def text_stream(seed, sizes, types):
+    rng = Random(seed)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"text.txt")
+    for index, (size, block_type) in enumerate(zip(sizes, types)):
+        builder.block(block_type, data=english(rng, size), final=index == len(sizes) - 1)
+    builder.end_member()
+    return builder
+
+
+def three_byte_tokens(rng, history, count, alternate):
+    """back-to-back 3-byte matches, or a literal before each of them"""
+    tokens = []
+    position = history
+    for _ in range(count):
+        if alternate:
+            tokens.append(rng.choice(b"etaoin shrdlu"))
+            position += 1
+        if rng.below(4) == 0:
+            distance = rng.between(1, 16)
+        else:
+            distance = rng.between(1, min(position, 32768))
+        tokens.append((3, distance))
+        position += 3
+    return tokens
+
+
+def skewed_literals(rng):
+    """fibonacci counts of 17 letters, so that the literal code needs the full 15 bits"""
+    counts = [1, 2]
+    while len(counts) < 17:
+        counts.append(counts[-1] + counts[-2])
+    data = bytearray()
+    for letter, count in zip(b"etaoinshrdlucmfwy", counts):
+        data += bytes([letter]) * count
+    for index in range(len(data) - 1, 0, -1):
+        other = rng.below(index + 1)
+        data[index], data[other] = data[other], data[index]
+    return bytes(data)
+
+
+def joined_runs(tokens):
+    """how the code length runs of a block pass from the literal/length list into the distance list"""
+    literal_lengths, distance_lengths = dynamic_lengths(tokens)
+    literal_count = max(257, max(index for index, length in enumerate(literal_lengths) if length) + 1)
+    distance_count = max(1, max(index for index, length in enumerate(distance_lengths) if length) + 1)
+    kinds = set()
+    position = 0
+    for symbol, _, extra in run_length_symbols(literal_lengths[:literal_count] + distance_lengths[:distance_count]):
+        count = 1 if symbol < 16 else extra + (11 if symbol == 18 else 3)
+        if position < literal_count < position + count:
+            kinds.add("across")
+        if symbol == 16 and position == literal_count:
+            kinds.add("repeat")
+        position += count
+    return kinds
+
+
+def workload():
+    rng = Random(0x5741)
+    case = Case("workload", WORD_PATTERNS, ring_base=0x400, throughput_index=4)
+    text = english(rng, 16 * 16384)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"workload.txt")
+    for index in range(32):
+        builder.block(DYNAMIC, data=text[8192 * index:8192 * (index + 1)], final=index == 31)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=0)
+    for index in range(16):
+        case.add_segment(stream, 16384 * index, 16384, 0x10 + index)
+    return case
+
+
+def short_match():
+    rng = Random(0x5348)
+    case = Case("short_match", [b"the", b"and", b"ing ", b"e t"], ring_base=0x2000)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"short.txt")
+    builder.block(DYNAMIC, data=english(rng, 3000))
+    plan = [(FIXED, False), (DYNAMIC, False), (FIXED, True), (DYNAMIC, True), (DYNAMIC, False), (FIXED, True)]
+    for block_type, alternate in plan:
+        count = 1000 if alternate else 1365
+        tokens = three_byte_tokens(rng, len(builder.member_data), count, alternate)
+        builder.block(block_type, tokens=tokens)
+    tokens = builder.block(DYNAMIC, data=skewed_literals(rng), mode="literal")
+    assert max(dynamic_lengths(tokens)[0]) == 15
+    builder.block(FIXED, data=english(rng, 3000), mode="short")
+    builder.block(DYNAMIC, data=english(rng, 3000), mode="alternate", final=True)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=5)
+    for index, block in enumerate(stream.blocks):
+        case.add_segment(stream, block.start, block.end - block.start, 0x30 + index)
+    return case
+
+
+def stored():
+    rng = Random(0x5354)
+    case = Case("stored", [b"river", b"stone", b"\xf0\xf0\xf0", b"\0\0\0\0"], ring_base=0x800)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"stored.bin")
+    builder.block(STORED, data=english(rng, 3000))
+    builder.block(STORED, data=binary(rng, 2500))
+    builder.block(FIXED, data=english(rng, 2000))
+    builder.block(STORED, data=b"\xf0")
+    builder.block(FIXED, data=binary(rng, 700))
+    builder.block(STORED, data=english(rng, 1500))
+    builder.block(STORED, data=b"")
+    builder.block(STORED, data=english(rng, 4000) + zeros(40))
+    builder.block(DYNAMIC, data=english(rng, 1500))
+    builder.block(STORED, data=english(rng, 40000) + binary(rng, 25535), final=True)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=17)
+    starts = [block.start for block in stream.blocks]
+    ends = [starts[1], starts[5], starts[8], len(stream.data)]
+    begin = 0
+    for index, end in enumerate(ends):
+        case.add_segment(stream, begin, end - begin, 0x50 + index)
+        begin = end
+    return case
+
+
+def straddle():
+    rng = Random(0x5354_5241)
+    words = [b"river", b"stone", b"light"]
+    case = Case("straddle", [zeros(200)] + words, ring_base=0x1000)
+    run_start = 6000
+    data = zeros(150) + english(rng, run_start - 150) + zeros(300) + english(rng, 8000)
+
+    # cut inside word matches, so that each is found by the segment that holds its last byte
+    boundaries = {1, 255, 256, run_start + 100, run_start + 250}
+    previous = 256
+    for position in range(300, len(data) - 600):
+        for word in words:
+            if data.startswith(word, position) and position - previous > 700 and abs(position - run_start) > 700:
+                boundaries.add(position + 1 + rng.below(len(word) - 1))
+                previous = position
+    boundaries = sorted(boundaries) + [len(data)]
+
+    builder = StreamBuilder()
+    builder.begin_member(name=b"straddle.txt")
+    begin = 0
+    for index, end in enumerate(boundaries):
+        block_type = (FIXED, DYNAMIC, STORED)[index % 3]
+        builder.block(block_type, data=data[begin:end], final=end == len(data))
+        begin = end
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=31)
+    for index, block in enumerate(stream.blocks):
+        case.add_segment(stream, block.start, block.end - block.start, 0x60 + index)
+    return case
+
+
+def copies():
+    rng = Random(0x434F)
+    case = Case("copies", [b"baba", b"cabcab", b"dabcd", b"river", b"stone"], ring_base=0x400)
+
+    # overlapping copies, and copies 32768 bytes back through the window
+    builder = StreamBuilder()
+    builder.begin_member(name=b"copies.txt")
+    builder.block(DYNAMIC, data=english(rng, 20000))
+    overlap = []
+    for distance in range(1, 16):
+        overlap += list(b"abcdefghijklmno"[:distance]) + [(258, distance), (258, distance), (100 + distance, distance)]
+    builder.block(FIXED, tokens=overlap)
+    builder.block(DYNAMIC, tokens=[ord("x"), (258, 1), (257, 1), ord("y"), (31, 2)] + overlap)
+    builder.block(DYNAMIC, data=english(rng, 3000), join_runs=True)
+
+    # one run of code lengths across the two lists, and one repeat of the last literal/length code length
+    across = list(b"ab" * 2) + [(258, 1), (258, 2), (258, 3), (258, 4), (227, 1), (227, 2)]
+    repeat = list(b"ab" * 3) + [(258, 1), (258, 2), (258, 3), (258, 4), (227, 1), (227, 2)]
+    assert joined_runs(across) == {"across"} and joined_runs(repeat) == {"repeat"}
+    builder.block(DYNAMIC, tokens=across, join_runs=True)
+    builder.block(DYNAMIC, tokens=repeat, join_runs=True)
+    far = [(258, 32768), (258, 32768)]
+    far += list(b"far copy ") + [(3, 32768), (200, 32768), (4, 32768)]
+    far += [(258, 32768)] * 8 + [(10, 9), (258, 32768)]
+    builder.block(DYNAMIC, tokens=far)
+    builder.block(FIXED, tokens=[(258, 32768), (58, 32768)] + list(b" the end"))
+    builder.block(DYNAMIC, data=english(rng, 4000), final=True)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=3)
+    assert stream.blocks[6].start >= 32768
+    starts = [block.start for block in stream.blocks] + [len(stream.data)]
+    for index, (begin, end) in enumerate([(0, 1), (1, 2), (2, 6), (6, 7), (7, 9)]):
+        case.add_segment(stream, starts[begin], starts[end] - starts[begin], 0x70 + index)
+
+    # three members, with segments from a member header and across member boundaries
+    builder = StreamBuilder()
+    headers = [dict(name=b"part1.txt"),
+               dict(name=b"part2.txt", extra=b"RN\x04\x00abcd"),
+               dict(name=b"part3.txt", extra=b"RN\x02\x00zz", comment=b"last part", header_crc=True)]
+    sizes = [[3000, 3000], [2500, 2500, 2000], [3000, 3000]]
+    for header, member in zip(headers, sizes):
+        builder.begin_member(**header)
+        for index, size in enumerate(member):
+            builder.block((DYNAMIC, FIXED)[index % 2], data=english(rng, size), final=index == len(member) - 1)
+        builder.end_member()
+    members = case.add_stream(checked(builder), skew=0)
+    starts = [block.start for block in members.blocks] + [len(members.data)]
+    for index, (begin, end) in enumerate([(0, 1), (1, 3), (3, 5), (5, 7)]):
+        case.add_segment(members, starts[begin], starts[end] - starts[begin], 0x78 + index)
+    assert [segment.member_start for segment in case.segments[-4:]] == [True, False, False, True]
+    return case
+
+
+def malformed():
+    rng = Random(0x4D41)
+    case = Case("malformed", WORD_PATTERNS, ring_base=0x600)
+    good = case.add_stream(checked(text_stream(0x474F, [1500, 1700, 1200, 2000, 1600, 1400, 1800, 1300, 1500,
+                                                        1700, 1200, 1600],
+                                               [DYNAMIC, FIXED, DYNAMIC, STORED, DYNAMIC, FIXED] * 2)), skew=9)
+    plain = case.add_stream(checked(text_stream(0x504C, [3000, 3000, 3000, 3000],
+                                                [DYNAMIC, DYNAMIC, FIXED, DYNAMIC])), skew=21)
+    bad = []
+
+    def crafted(write, produced=b"", prefix=1500, prefix_type=FIXED, **header):
+        builder = StreamBuilder()
+        builder.begin_member(**header)
+        if prefix:
+            builder.block(prefix_type, data=english(rng, prefix))
+        builder.raw_block(write, produced)
+        builder.well_formed = False
+        return case.add_stream(checked(builder), skew=rng.below(32))
+
+    # block type 3
+    stream = crafted(lambda writer: (writer.write(1, 1), writer.write(3, 2)), name=b"bad_type")
+    bad.append((stream, 0, 5000, False, END_BAD_BLOCK_TYPE))
+
+    # over-subscribed literal/length code
+    lengths = [8] * 257 + [9]
+    stream = crafted(lambda writer: write_dynamic_header(writer, lengths, [1, 1], True), prefix_type=DYNAMIC)
+    bad.append((stream, 0, 5000, False, END_BAD_CODE))
+
+    # literal/length symbol 286 after some literals
+    literals = english(rng, 300)
+    stream = crafted(lambda writer: write_fixed(writer, list(literals) + [("symbol", 286)], True), literals)
+    bad.append((stream, 0, 5000, False, END_BAD_CODE))
+
+    # a distance into the window of a segment without one
+    bad.append((plain, 3000, 3000, False, END_BAD_DISTANCE))
+
+    # a distance beyond the start of the stream, with a window
+    literals = english(rng, 40)
+    stream = crafted(lambda writer: write_fixed(writer, list(literals) + [(10, 1500)], True), literals, prefix=1000)
+    bad.append((stream, 1000, 2000, True, END_BAD_DISTANCE))
+
+    # a length that ends inside a block, without and with a window
+    bad.append((plain, 0, 2900, False, END_NOT_ON_BOUNDARY))
+    bad.append((plain, 6000, 3100, True, END_NOT_ON_BOUNDARY))
+
+    # LEN and NLEN that do not match
+    literals = english(rng, 200)
+    stream = crafted(lambda writer: write_stored(writer, literals, True, length_complement=len(literals)))
+    bad.append((stream, 0, 5000, False, END_BAD_STORED_LENGTH))
+
+    # wrong ID2
+    stream = crafted(lambda writer: write_fixed(writer, list(b"never read"), True), magic=(0x1F, 0x8C))
+    bad.append((stream, 0, 5000, False, END_BAD_MEMBER_HEADER))
+
+    # a code-length repeat with nothing to repeat
+    literal_lengths, distance_lengths = dynamic_lengths(list(english(rng, 500)))
+    symbols = [(16, 2, 0)] + run_length_symbols(literal_lengths[:257]) + run_length_symbols(distance_lengths[:2])
+    stream = crafted(lambda writer: write_dynamic_header(writer, literal_lengths, distance_lengths, True,
+                                                         symbols=symbols))
+    bad.append((stream, 0, 5000, False, END_BAD_CODE))
+
+    # distance symbol 30
+    literals = english(rng, 100)
+    stream = crafted(lambda writer: write_fixed(writer, list(literals) + [("distance_symbol", 4, 30)], True),
+                     literals)
+    bad.append((stream, 0, 5000, False, END_BAD_CODE))
+
+    # a line limit that ends inside the segment
+    bad.append((plain, 9000, 3000, True, END_DATA_EXHAUSTED))
+
+    good_starts = [block.start for block in good.blocks] + [len(good.data)]
+    tag = 0x80
+    for index, (stream, offset, length, has_window, code) in enumerate(bad):
+        end_byte = None
+        if code == END_DATA_EXHAUSTED:
+            block = stream.blocks[stream.block_index(offset)]
+            end_byte = (block.checkpoint_bit + block.end_bit) // 16
+        case.add_segment(stream, offset, length, tag, has_window=has_window, expected=code, end_byte=end_byte)
+        case.add_segment(good, good_starts[index], good_starts[index + 1] - good_starts[index], tag + 1)
+        tag += 2
+    assert len(bad) == len(good.blocks)
+    return case
+
+
+def dense():
+    rng = Random(0x4445)
+    case = Case("dense", [b"AA", b"ABA", b"BAB", b"river", b"stone"], ring_base=0x400)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"dense.txt")
+    builder.block(DYNAMIC, data=english(rng, 4000))
+    builder.block(DYNAMIC, data=b"A" * 6000)
+    builder.block(FIXED, data=b"AB" * 3000)
+    builder.block(DYNAMIC, data=b"A" * 5000, mode="literal")
+    builder.block(DYNAMIC, data=b"BA" * 2500)
+    builder.block(DYNAMIC, data=english(rng, 3000))
+    builder.block(STORED, data=b"AB" * 1000 + english(rng, 1000))
+    builder.block(DYNAMIC, data=english(rng, 2000), final=True)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=11)
+    for index, block in enumerate(stream.blocks):
+        case.add_segment(stream, block.start, block.end - block.start, 0xA0 + index)
+    return case
+
+
+def small():
+    rng = Random(0x534D)
+    case = Case("small", WORD_PATTERNS, ring_base=0x200)
+    builder = StreamBuilder()
+    builder.begin_member(name=b"small.txt")
+    builder.block(FIXED, data=english(rng, 1200))
+    builder.block(DYNAMIC, data=english(rng, 1000))
+    builder.block(STORED, data=english(rng, 1000))
+    builder.block(DYNAMIC, data=english(rng, 1024), mode="literal")
+    builder.block(FIXED, data=english(rng, 1500))
+    builder.block(DYNAMIC, data=english(rng, 1500))
+    builder.block(DYNAMIC, data=english(rng, 2500), final=True)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=7)
+    starts = [block.start for block in stream.blocks] + [len(stream.data)]
+
+    # the literal-only block can run without a window, from state 0
+    for index, (begin, end, has_window) in enumerate([(0, 1, False), (1, 3, True), (3, 4, False),
+                                                      (4, 6, True), (6, 7, True)]):
+        case.add_segment(stream, starts[begin], starts[end] - starts[begin], 0xC0 + index, has_window=has_window)
+    return case
+
+
+CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small]
+
+
+def write_cases(directory):
+    for make in CASES:
+        case = make()
+        folder = directory / case.name
+        folder.mkdir(parents=True, exist_ok=True)
+        for name, text in case.files().items():
+            path = folder / name
+            if not path.exists() or path.read_text() != text:
+                path.write_text(text)
+
+
+def check(directory):
+    with tempfile.TemporaryDirectory() as scratch:
+        write_cases(Path(scratch))
+        names = sorted(make.__name__ for make in CASES)
+        differences = []
+        for name in names:
+            fresh = Path(scratch) / name
+            for file in sorted(fresh.iterdir()):
+                kept = directory / name / file.name
+                if not kept.exists() or not filecmp.cmp(file, kept, shallow=False):
+                    differences.append(str(kept))
+        for path in differences:
+            print(f"differs from a fresh run: {path}")
+        return not differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases of the slice")
+    parser.add_argument("--check", action="store_true", help="compare a fresh run with the kept cases")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+    if arguments.check:
+        if not check(arguments.out):
+            sys.exit(1)
+        print("cases match a fresh run")
+        return
+    write_cases(arguments.out)
+
+
+if __name__ == "__main__":
+    main()
