@@ -1,0 +1,270 @@
+module fetch
+  import dse_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic desc_pending,
+  input  logic [47:5] desc_address,
+  output logic desc_taken,
+
+  input  logic [1:0] slot_loaded,
+  input  logic [1:0] slot_has_window,
+  input  logic [1:0][47:5] slot_window_address,
+  input  logic window_chunk_done,
+  input  logic [1:0] window_complete,
+  input  logic [1:0] slot_taken,
+  input  logic [1:0] slot_release,
+  output logic [1:0] slot_ready,
+
+  input  logic [3:0] lane_load,
+  input  logic [47:5] load_first_beat,
+  input  logic [47:5] load_last_beat,
+  input  logic [7:0] load_tag,
+  input  logic [3:0] lane_open,
+  input  logic [3:0] lane_running,
+  input  logic [3:0] credit_full,
+  input  logic [3:0] credit_room,
+  input  logic [3:0] line_sent,
+  input  logic [3:0] data_discarded,
+  input  logic [3:0][1:0] lines_flushed,
+  output logic [3:0] credit_idle,
+
+  output logic push_valid,
+  output logic [1:0] push_kind,
+  output logic [1:0] push_target,
+
+  output logic [63:0] request_data,
+  output logic request_valid,
+  input  logic request_ready
+);
+
+  localparam int WINDOW_CHUNKS = 64;
+  localparam int WINDOW_CHUNKS_IN_FLIGHT = 2;
+
+  logic [1:0] slot_busy_q;
+  logic [1:0] slot_loaded_q;
+  logic [1:0] slot_ready_q;
+  logic allocate_slot_q;
+  logic desc_waiting_q;
+  logic [1:0][6:0] window_chunk_q;
+  logic [1:0] window_in_flight_q;
+
+  logic [3:0] open_q;
+  logic [3:0][47:5] next_beat_q;
+  logic [3:0][47:5] last_beat_q;
+  logic [3:0][7:0] tag_q;
+  logic [3:0][2:0] top_lines_q;
+  logic [1:0] round_robin_q;
+
+  logic out_valid_q;
+  logic [63:0] out_data_q;
+  logic skid_valid_q;
+  logic [63:0] skid_data_q;
+
+  logic [3:0] data_eligible;
+  logic data_found;
+  logic [1:0] data_lane;
+  logic desc_eligible;
+  logic [1:0] window_eligible;
+  logic window_found;
+  logic window_slot;
+  logic [47:5] window_beat;
+  logic [5:0] window_chunk;
+
+  logic issue;
+  logic issue_data;
+  logic issue_desc;
+  logic issue_window;
+  logic [63:0] issue_request;
+  logic out_move;
+
+  // data chunks, one at a time per lane and only with fill fifo room for all four lines
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      data_eligible[k] = open_q[k] && lane_running[k] && next_beat_q[k] <= last_beat_q[k]
+                         && top_lines_q[k] == 3'd0 && credit_room[k];
+    end
+  end
+
+  always_comb begin
+    data_found = 1'b0;
+    data_lane = round_robin_q;
+    for (int i = 0; i < 4; i++) begin
+      if (!data_found && data_eligible[2'(round_robin_q + 2'(i))]) begin
+        data_found = 1'b1;
+        data_lane = 2'(round_robin_q + 2'(i));
+      end
+    end
+  end
+
+  // descriptors, one at a time into the next slot
+  assign desc_eligible = desc_pending && !desc_waiting_q && !slot_busy_q[allocate_slot_q];
+
+  // window chunks, older slot first
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      window_eligible[s] = slot_loaded_q[s] && slot_has_window[s] && window_chunk_q[s] != 7'(WINDOW_CHUNKS)
+                           && window_in_flight_q != 2'(WINDOW_CHUNKS_IN_FLIGHT);
+    end
+    window_found = |window_eligible;
+    if (&window_eligible) begin
+      window_slot = allocate_slot_q;
+    end else begin
+      window_slot = window_eligible[1];
+    end
+    window_chunk = 6'(window_chunk_q[window_slot]);
+    window_beat = slot_window_address[window_slot] + {33'b0, window_chunk, 4'b0};
+  end
+
+  // data requests go ahead of descriptors and window chunks
+  assign issue = !skid_valid_q && (data_found || desc_eligible || window_found);
+  assign issue_data = issue && data_found;
+  assign issue_desc = issue && !data_found && desc_eligible;
+  assign issue_window = issue && !data_found && !desc_eligible;
+
+  always_comb begin
+    if (data_found) begin
+      issue_request = {FETCH_DATA, 6'd2, tag_q[data_lane], next_beat_q[data_lane], 5'b0};
+    end else if (desc_eligible) begin
+      issue_request = {FETCH_DESCRIPTOR, 6'd1, 8'd0, desc_address, 5'b0};
+    end else begin
+      issue_request = {FETCH_WINDOW, 6'd16, 8'd0, window_beat, 5'b0};
+    end
+  end
+
+  assign push_valid = issue;
+  assign push_kind = issue_request[63:62];
+  assign push_target = issue_data ? data_lane : {1'b0, issue_desc ? allocate_slot_q : window_slot};
+  assign desc_taken = issue_desc;
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy_q <= '0;
+      slot_loaded_q <= '0;
+      slot_ready_q <= '0;
+      allocate_slot_q <= 1'b0;
+      desc_waiting_q <= 1'b0;
+      window_chunk_q <= '0;
+      window_in_flight_q <= '0;
+    end else begin
+      if (issue_desc) begin
+        allocate_slot_q <= !allocate_slot_q;
+        desc_waiting_q <= 1'b1;
+      end
+      if (|slot_loaded) begin
+        desc_waiting_q <= 1'b0;
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (slot_release[s]) begin
+          slot_busy_q[s] <= 1'b0;
+          slot_loaded_q[s] <= 1'b0;
+          slot_ready_q[s] <= 1'b0;
+        end else begin
+          if (issue_desc && allocate_slot_q == 1'(s)) begin
+            slot_busy_q[s] <= 1'b1;
+          end
+          if (slot_loaded[s]) begin
+            slot_loaded_q[s] <= 1'b1;
+            slot_ready_q[s] <= !slot_has_window[s];
+          end
+          if (window_complete[s]) begin
+            slot_ready_q[s] <= 1'b1;
+          end
+          if (slot_taken[s]) begin
+            slot_ready_q[s] <= 1'b0;
+          end
+        end
+
+        if (slot_loaded[s]) begin
+          window_chunk_q[s] <= '0;
+        end else if (issue_window && window_slot == 1'(s)) begin
+          window_chunk_q[s] <= window_chunk_q[s] + 7'd1;
+        end
+      end
+
+      window_in_flight_q <= window_in_flight_q + {1'b0, issue_window} - {1'b0, window_chunk_done};
+    end
+  end
+
+  assign slot_ready = slot_ready_q;
+
+  // lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= '0;
+      top_lines_q <= '0;
+      round_robin_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane_load[k] || !lane_running[k]) begin
+          open_q[k] <= 1'b0;
+        end else if (lane_open[k]) begin
+          open_q[k] <= 1'b1;
+        end
+
+        top_lines_q[k] <= top_lines_q[k] - {2'b0, line_sent[k]} - {1'b0, data_discarded[k], 1'b0}
+                          - {1'b0, lines_flushed[k]} + ((issue_data && data_lane == 2'(k)) ? 3'd4 : 3'd0);
+      end
+      if (issue_data) begin
+        round_robin_q <= data_lane + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (lane_load[k]) begin
+        next_beat_q[k] <= load_first_beat;
+        last_beat_q[k] <= load_last_beat;
+        tag_q[k] <= load_tag;
+      end else if (issue_data && data_lane == 2'(k)) begin
+        next_beat_q[k] <= next_beat_q[k] + 43'd2;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      credit_idle[k] = top_lines_q[k] == 3'd0 && credit_full[k];
+    end
+  end
+
+  // request port with a skid entry, so only the output flops see request_ready
+  assign out_move = !out_valid_q || request_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_move) begin
+        out_valid_q <= skid_valid_q || issue;
+      end
+      if (out_move) begin
+        skid_valid_q <= 1'b0;
+      end else if (issue) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_move) begin
+      out_data_q <= skid_valid_q ? skid_data_q : issue_request;
+    end
+    if (!out_move && issue) begin
+      skid_data_q <= issue_request;
+    end
+  end
+
+  assign request_valid = out_valid_q;
+  assign request_data = out_data_q;
+
+  // checks
+  lines_in_range: assert property (@(posedge clk) !rst_n || (top_lines_q[0] <= 3'd4 && top_lines_q[1] <= 3'd4
+                                                           && top_lines_q[2] <= 3'd4 && top_lines_q[3] <= 3'd4));
+
+endmodule

@@ -1,0 +1,202 @@
+module ingress
+  import dse_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [255:0] in_data,
+  input  logic in_last,
+  input  logic in_valid,
+  output logic in_ready,
+
+  input  logic push_valid,
+  input  logic [1:0] push_kind,
+  input  logic [1:0] push_target,
+
+  output logic [1:0] slot_loaded,
+  output logic [1:0][47:0] desc_start_bit,
+  output logic [1:0][47:0] desc_end_address,
+  output logic [1:0][47:5] desc_window_address,
+  output logic [1:0][47:0] desc_offset,
+  output logic [1:0][31:0] desc_length,
+  output logic [1:0][7:0] desc_tag,
+  output logic [1:0] desc_has_window,
+  output logic [1:0] desc_member_start,
+
+  output logic window_write_valid,
+  output logic window_write_slot,
+  output logic [9:0] window_write_beat,
+  output logic [255:0] window_write_data,
+  output logic window_chunk_done,
+  output logic [1:0] window_complete,
+
+  input  logic [3:0] lane_running,
+  output logic [3:0] data_valid,
+  output logic [255:0] data_beat,
+  output logic [3:0] data_discarded
+);
+
+  localparam int QUEUE_DEPTH = 16;
+
+  logic ready_q;
+  logic accept;
+
+  logic [3:0] queue_q [QUEUE_DEPTH];
+  logic [3:0] head_entry;
+  logic [3:0] queue_write_q;
+  logic [3:0] queue_read_q;
+  logic [4:0] queue_count_q;
+  logic [1:0] head_kind;
+  logic [1:0] head_target;
+  logic [3:0] head_beats;
+  logic [3:0] beat_count_q;
+  logic head_last;
+
+  logic [1:0][9:0] window_beat_q;
+
+  logic beat_valid_q;
+  logic [255:0] beat_q;
+  logic [1:0] route_kind_q;
+  logic [1:0] route_target_q;
+  logic [9:0] route_window_beat_q;
+
+  logic [1:0] slot_loaded_q;
+  logic window_chunk_done_q;
+  logic [1:0] window_complete_q;
+
+  logic [3:0] beat_for_lane;
+
+  // ready stays high, since the fetch leaves room for every requested beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign in_ready = ready_q;
+  assign accept = in_valid && ready_q;
+
+  // outstanding requests
+  assign head_entry = queue_q[queue_read_q];
+  assign head_kind = head_entry[3:2];
+  assign head_target = head_entry[1:0];
+
+  always_comb begin
+    case (head_kind)
+      FETCH_DESCRIPTOR: head_beats = 4'd0;
+      FETCH_WINDOW: head_beats = 4'd15;
+      default: head_beats = 4'd1;
+    endcase
+  end
+
+  assign head_last = beat_count_q == head_beats;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_q <= '0;
+      queue_read_q <= '0;
+      queue_count_q <= '0;
+      beat_count_q <= '0;
+    end else begin
+      if (push_valid) begin
+        queue_write_q <= queue_write_q + 4'd1;
+      end
+      if (accept && head_last) begin
+        queue_read_q <= queue_read_q + 4'd1;
+        beat_count_q <= '0;
+      end else if (accept) begin
+        beat_count_q <= beat_count_q + 4'd1;
+      end
+      queue_count_q <= queue_count_q + {4'b0, push_valid} - {4'b0, accept && head_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_q[queue_write_q] <= {push_kind, push_target};
+    end
+  end
+
+  // beat register at the pins, then routing
+  always_ff @(posedge clk) begin
+    beat_q <= in_data;
+    if (accept) begin
+      route_kind_q <= head_kind;
+      route_target_q <= head_target;
+      route_window_beat_q <= window_beat_q[head_target[0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+      window_beat_q <= '0;
+    end else begin
+      beat_valid_q <= accept;
+      if (accept && head_kind == FETCH_DESCRIPTOR) begin
+        window_beat_q[head_target[0]] <= '0;
+      end else if (accept && head_kind == FETCH_WINDOW) begin
+        window_beat_q[head_target[0]] <= window_beat_q[head_target[0]] + 10'd1;
+      end
+    end
+  end
+
+  // descriptors
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (beat_valid_q && route_kind_q == FETCH_DESCRIPTOR && route_target_q[0] == 1'(s)) begin
+        desc_start_bit[s] <= beat_q[47:0];
+        desc_end_address[s] <= beat_q[95:48];
+        desc_window_address[s] <= beat_q[143:101];
+        desc_offset[s] <= beat_q[191:144];
+        desc_length[s] <= beat_q[223:192];
+        desc_tag[s] <= beat_q[231:224];
+        desc_has_window[s] <= beat_q[232];
+        desc_member_start[s] <= beat_q[233];
+      end
+    end
+  end
+
+  // window beats go straight into staging
+  assign window_write_valid = beat_valid_q && route_kind_q == FETCH_WINDOW;
+  assign window_write_slot = route_target_q[0];
+  assign window_write_beat = route_window_beat_q;
+  assign window_write_data = beat_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_loaded_q <= '0;
+      window_chunk_done_q <= 1'b0;
+      window_complete_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        slot_loaded_q[s] <= beat_valid_q && route_kind_q == FETCH_DESCRIPTOR && route_target_q[0] == 1'(s);
+        window_complete_q[s] <= window_write_valid && window_write_slot == 1'(s) && route_window_beat_q == 10'd1023;
+      end
+      window_chunk_done_q <= window_write_valid && route_window_beat_q[3:0] == 4'd15;
+    end
+  end
+
+  assign slot_loaded = slot_loaded_q;
+  assign window_chunk_done = window_chunk_done_q;
+  assign window_complete = window_complete_q;
+
+  // data beats go to the lane stations, or are dropped once the lane's segment has ended
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      beat_for_lane[k] = beat_valid_q && route_kind_q == FETCH_DATA && route_target_q == 2'(k);
+    end
+  end
+
+  assign data_valid = beat_for_lane & lane_running;
+  assign data_discarded = beat_for_lane & ~lane_running;
+  assign data_beat = beat_q;
+
+  // checks
+  beat_was_requested: assert property (@(posedge clk) !rst_n || !accept || queue_count_q != 5'd0);
+  last_matches_request: assert property (@(posedge clk) !rst_n || !accept || in_last == head_last);
+  queue_not_overrun: assert property (@(posedge clk) !rst_n || !push_valid || queue_count_q != 5'(QUEUE_DEPTH));
+
+endmodule
