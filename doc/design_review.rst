@@ -102,3 +102,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - ``hit_tlast`` is high on every record. Segment completion, with or without hits, is counted in ``SEG_DONE`` and ``SEG_ERROR``.
      - every bench run (sink checks ``hit_tlast``)
+   * - D6
+     - The plan's 2-beat data buffer per lane in the top overflowed when two chunks for one lane arrived back to back, because beats arrive at 256 bits per cycle and a fill link takes 128. The buffers also cost about 5,000 cells. With one chunk per lane in flight instead, a lane received about 0.91 compressed bytes per cycle at 64 cycles of source latency, below one byte per cycle on stored blocks.
+     - serious
+     - The lane's ``fill_fifo`` holds the whole 12-line credit and the top keeps no data buffer, so three chunks per lane can be in flight. ``in_tready`` drops for one cycle where a second beat for a lane meets a station that still holds a half line.
+     - bench run ``stored`` at 64 cycles of source latency

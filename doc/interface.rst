@@ -468,6 +468,6 @@ Command and hit links use a registered ready: the sender may send a beat in any 
 
 ``DESC_B`` starts the segment and is sent only to an idle lane, after ``DESC_A`` and ``DESC_C``. Table commands are sent only while every lane is idle. A lane leaves idle within 4 cycles of ``DESC_B`` at its pins.
 
-On the fill link the top sends window lines only while the lane restores, one per cycle or with gaps, 2048 in order, the first no earlier than 8 cycles after ``DESC_B``. Window line n holds window bytes 16n to 16n+15. Compressed data lines are sent only against credit: the top starts with 8 credits for each lane, spends one per data line, and gets one back for each ``fill_credit`` pulse. The two 128-bit lines of a beat are sent low half first. The lane returns a credit for every data line it takes, including lines that arrive after its segment ended, which it discards.
+On the fill link the top sends window lines only while the lane restores, one per cycle or with gaps, 2048 in order, the first no earlier than 8 cycles after ``DESC_B``. Window line n holds window bytes 16n to 16n+15. Compressed data lines are sent only against credit: the top starts with 12 credits for each lane, the depth of the lane's ``fill_fifo``, spends one per data line, and gets one back for each ``fill_credit`` pulse. The two 128-bit lines of a beat are sent low half first. The lane returns a credit for every data line it takes, including lines that arrive after its segment ended, which it discards.
 
 A hit link beat with ``hit_end`` low is a hit record in the slice's format. With ``hit_end`` high it is the end marker of the segment: bits 3:0 the end code and bits 63:32 the bytes produced. Every segment sends exactly one end marker, after its last record.

@@ -104,7 +104,7 @@ Lane
    * - ``lane_ctrl``
      - command link, segment sequence, table writes, errors and status
    * - ``fill_fifo``
-     - 8 x 128-bit compressed data FIFO, one credit returned for each entry freed
+     - 12 x 128-bit compressed data FIFO, one credit returned for each entry freed
    * - ``bit_reader``
      - bit window over the compressed data, bit pointer, gzip member header and trailer skipping, line limit
    * - ``huff_build``
@@ -162,7 +162,19 @@ The reorder macros are single-port. A record of the oldest lane bypasses its mac
 Data flow control
 -----------------
 
-Each lane has a credit of 12 lines of 128 bits, which covers its 2-beat buffer in the top and its 8-entry ``fill_fifo``. A 2-beat data request is issued only when all four of its lines have a place, so ``in_tready`` stays high in normal operation and one lane never blocks the ingress for the others. Credit is the only flow control for compressed data. A lane's data credit opens when the last line of its restore has left staging. At the end of a segment, normal or not, the top issues no more requests for the lane, discards the lane's data still to arrive, and the lane frees its ``fill_fifo`` with a credit for each line. The lane receives its next segment only when all 12 credits are back, so no line of an ended segment reaches the next one.
+Each lane has a credit of 12 lines of 128 bits, the depth of its ``fill_fifo``. A 2-beat data request is issued only when all four of its lines have a place, so up to three requests per lane can be in flight, which covers the 64-cycle source latency at one compressed byte per cycle. The top keeps no data buffer of its own for a lane. A beat arrives at 256 bits per cycle and a fill link takes 128, so ``in_tready`` drops for one cycle where a second beat for a lane arrives while that lane's station still holds the upper half of the first. It never waits on a lane, since the credit guarantees room. Credit is the only flow control for compressed data. A lane's data credit opens when the last line of its restore has left staging. At the end of a segment, normal or not, the top issues no more requests for the lane, discards the lane's data still to arrive, and the lane frees its ``fill_fifo`` with a credit for each line. The lane receives its next segment only when all 12 credits are back, so no line of an ended segment reaches the next one.
+
+Ordering rules
+--------------
+
+These rules follow from the protocol models and bind the top and the lane.
+
+- The top stops requesting data for a lane when the lane's end marker reaches its reorder buffer. Lines that arrive later are dropped by the lane, each returning its credit exactly once, and an early end returns no credit for lines still in flight.
+- A lane is given a segment only when its end marker has arrived, all of its credit is back, no line is requested or in flight, and its end-marker queue has room.
+- A lane accepts every line sent against credit, in every state, stalled or not. It cannot tell a stale line from one of its own, so the source must return in request order.
+- A record is never dropped: the lane stalls instead. An end marker is retired, and counted in ``SEG_DONE``, only after the segment's last record has left.
+- In the copy engine a source line is found by distance, never by comparing line indices, because distances of 32,753 to 32,768 can point into the slot of the line being assembled. Two history lines are kept, since with one a read would overtake the write-back, and a line three behind is covered by the bank-conflict wait. A write-back has priority on its bank, so a chunk can wait up to two cycles.
+- Below 16 bytes a chunk is cut at the distance, and the distance doubles after a chunk of exactly the distance.
 
 Throughput
 ----------

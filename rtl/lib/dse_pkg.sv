@@ -32,8 +32,8 @@ package dse_pkg;
   parameter logic [1:0] FETCH_WINDOW = 2'd1;
   parameter logic [1:0] FETCH_DATA = 2'd2;
 
-  // credit of one lane in 128-bit lines: two beats in the top and the fill fifo
-  parameter int FILL_FIFO_DEPTH = 8;
-  parameter int LANE_CREDIT = FILL_FIFO_DEPTH + 4;
+  // credit of one lane in 128-bit lines, all of it in the fill fifo
+  parameter int FILL_FIFO_DEPTH = 12;
+  parameter int LANE_CREDIT = FILL_FIFO_DEPTH;
 
 endpackage

@@ -103,6 +103,7 @@ module dispatch
 
   logic [47:0] start_bit;
   logic [47:0] end_address;
+  logic awaiting_reset_q;
 
   assign start_bit = desc_start_bit[slot_q];
   assign end_address = desc_end_address[slot_q];
@@ -350,7 +351,14 @@ module dispatch
   assign order_lane = order_head[9:8];
   assign order_tag = order_head[7:0];
 
-  // checks
-  order_not_overrun: assert property (@(posedge clk) !rst_n || !(order_pop && order_count_q == 4'd0));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  order_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                      !(order_pop && order_count_q == 4'd0));
 
 endmodule

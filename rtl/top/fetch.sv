@@ -10,6 +10,7 @@ module fetch
 
   input  logic [1:0] slot_loaded,
   input  logic [1:0] slot_has_window,
+  input  logic [1:0][7:0] slot_tag,
   input  logic [1:0][47:5] slot_window_address,
   input  logic window_chunk_done,
   input  logic [1:0] window_complete,
@@ -23,11 +24,9 @@ module fetch
   input  logic [7:0] load_tag,
   input  logic [3:0] lane_open,
   input  logic [3:0] lane_running,
-  input  logic [3:0] credit_full,
-  input  logic [3:0] credit_room,
-  input  logic [3:0] line_sent,
+  input  logic [3:0] credit_return,
   input  logic [3:0] data_discarded,
-  input  logic [3:0][1:0] lines_flushed,
+  input  logic [3:0] line_flushed,
   output logic [3:0] credit_idle,
 
   output logic push_valid,
@@ -41,6 +40,7 @@ module fetch
 
   localparam int WINDOW_CHUNKS = 64;
   localparam int WINDOW_CHUNKS_IN_FLIGHT = 2;
+  localparam int CHUNK_LINES = 4;
 
   logic [1:0] slot_busy_q;
   logic [1:0] slot_loaded_q;
@@ -54,7 +54,7 @@ module fetch
   logic [3:0][47:5] next_beat_q;
   logic [3:0][47:5] last_beat_q;
   logic [3:0][7:0] tag_q;
-  logic [3:0][2:0] top_lines_q;
+  logic [3:0][3:0] credit_q;
   logic [1:0] round_robin_q;
 
   logic out_valid_q;
@@ -71,6 +71,7 @@ module fetch
   logic window_slot;
   logic [47:5] window_beat;
   logic [5:0] window_chunk;
+  logic [7:0] window_tag;
 
   logic issue;
   logic issue_data;
@@ -78,12 +79,13 @@ module fetch
   logic issue_window;
   logic [63:0] issue_request;
   logic out_move;
+  logic awaiting_reset_q;
 
-  // data chunks, one at a time per lane and only with fill fifo room for all four lines
+  // data chunks, each only with credit for all four lines
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       data_eligible[k] = open_q[k] && lane_running[k] && next_beat_q[k] <= last_beat_q[k]
-                         && top_lines_q[k] == 3'd0 && credit_room[k];
+                         && credit_q[k] >= 4'(CHUNK_LINES);
     end
   end
 
@@ -115,6 +117,7 @@ module fetch
     end
     window_chunk = 6'(window_chunk_q[window_slot]);
     window_beat = slot_window_address[window_slot] + {33'b0, window_chunk, 4'b0};
+    window_tag = slot_tag[window_slot];
   end
 
   // data requests go ahead of descriptors and window chunks
@@ -129,7 +132,7 @@ module fetch
     end else if (desc_eligible) begin
       issue_request = {FETCH_DESCRIPTOR, 6'd1, 8'd0, desc_address, 5'b0};
     end else begin
-      issue_request = {FETCH_WINDOW, 6'd16, 8'd0, window_beat, 5'b0};
+      issue_request = {FETCH_WINDOW, 6'd16, window_tag, window_beat, 5'b0};
     end
   end
 
@@ -191,11 +194,11 @@ module fetch
 
   assign slot_ready = slot_ready_q;
 
-  // lanes
+  // lanes, with the free credit of each in 128-bit lines
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q <= '0;
-      top_lines_q <= '0;
+      credit_q <= {4{4'(LANE_CREDIT)}};
       round_robin_q <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
@@ -205,8 +208,8 @@ module fetch
           open_q[k] <= 1'b1;
         end
 
-        top_lines_q[k] <= top_lines_q[k] - {2'b0, line_sent[k]} - {1'b0, data_discarded[k], 1'b0}
-                          - {1'b0, lines_flushed[k]} + ((issue_data && data_lane == 2'(k)) ? 3'd4 : 3'd0);
+        credit_q[k] <= credit_q[k] + {3'b0, credit_return[k]} + {2'b0, data_discarded[k], 1'b0}
+                       + {3'b0, line_flushed[k]} - ((issue_data && data_lane == 2'(k)) ? 4'(CHUNK_LINES) : 4'd0);
       end
       if (issue_data) begin
         round_robin_q <= data_lane + 2'd1;
@@ -228,7 +231,7 @@ module fetch
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      credit_idle[k] = top_lines_q[k] == 3'd0 && credit_full[k];
+      credit_idle[k] = credit_q[k] == 4'(LANE_CREDIT);
     end
   end
 
@@ -263,8 +266,15 @@ module fetch
   assign request_valid = out_valid_q;
   assign request_data = out_data_q;
 
-  // checks
-  lines_in_range: assert property (@(posedge clk) !rst_n || (top_lines_q[0] <= 3'd4 && top_lines_q[1] <= 3'd4
-                                                           && top_lines_q[2] <= 3'd4 && top_lines_q[3] <= 3'd4));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                    credit_q[0] <= 4'(LANE_CREDIT) && credit_q[1] <= 4'(LANE_CREDIT)
+                                    && credit_q[2] <= 4'(LANE_CREDIT) && credit_q[3] <= 4'(LANE_CREDIT));
 
 endmodule

@@ -43,6 +43,7 @@ module ingress
 
   logic [3:0] queue_q [QUEUE_DEPTH];
   logic [3:0] head_entry;
+  logic [3:0] next_entry;
   logic [3:0] queue_write_q;
   logic [3:0] queue_read_q;
   logic [4:0] queue_count_q;
@@ -51,6 +52,7 @@ module ingress
   logic [3:0] head_beats;
   logic [3:0] beat_count_q;
   logic head_last;
+  logic next_same_lane;
 
   logic [1:0][9:0] window_beat_q;
 
@@ -65,13 +67,15 @@ module ingress
   logic [1:0] window_complete_q;
 
   logic [3:0] beat_for_lane;
+  logic awaiting_reset_q;
 
-  // ready stays high, since the fetch leaves room for every requested beat
+  // ready drops for one cycle after a data beat when the next beat goes to the same lane, because the
+  // lane's fill link takes half a beat per cycle. the fetch leaves room for every other beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
+      ready_q <= !(accept && next_same_lane);
     end
   end
 
@@ -92,6 +96,11 @@ module ingress
   end
 
   assign head_last = beat_count_q == head_beats;
+
+  // a request pushed now cannot return a beat in the next cycle, so only queued entries count
+  assign next_entry = queue_q[queue_read_q + 4'd1];
+  assign next_same_lane = head_kind == FETCH_DATA
+                          && (!head_last || (queue_count_q >= 5'd2 && next_entry == {FETCH_DATA, head_target}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,9 +203,18 @@ module ingress
   assign data_discarded = beat_for_lane & ~lane_running;
   assign data_beat = beat_q;
 
-  // checks
-  beat_was_requested: assert property (@(posedge clk) !rst_n || !accept || queue_count_q != 5'd0);
-  last_matches_request: assert property (@(posedge clk) !rst_n || !accept || in_last == head_last);
-  queue_not_overrun: assert property (@(posedge clk) !rst_n || !push_valid || queue_count_q != 5'(QUEUE_DEPTH));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  beat_was_requested: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                       !accept || queue_count_q != 5'd0);
+  last_matches_request: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                         !accept || in_last == head_last);
+  queue_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                      !push_valid || queue_count_q != 5'(QUEUE_DEPTH));
 
 endmodule

@@ -58,6 +58,7 @@ module merge (
   logic done_q;
   logic [3:0] done_code_q;
   logic [7:0] done_tag_q;
+  logic awaiting_reset_q;
 
   // one action a cycle for the oldest segment
   always_comb begin
@@ -165,6 +166,14 @@ module merge (
   assign segment_code = done_code_q;
   assign segment_tag = done_tag_q;
 
-  egress_not_overrun: assert property (@(posedge clk) !rst_n || egress_count_q <= 3'(EGRESS_DEPTH));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  egress_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                       egress_count_q <= 3'(EGRESS_DEPTH));
 
 endmodule

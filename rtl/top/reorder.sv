@@ -34,7 +34,6 @@ module reorder (
   logic [3:0][63:0] station_data_q;
   logic [3:0] ready_q;
 
-
   logic [3:0][8:0] write_pointer_q;
   logic [3:0][8:0] read_pointer_q;
   logic [3:0] end_write_q;
@@ -47,6 +46,7 @@ module reorder (
   logic [3:0][8:0] stored;
   logic [3:0][9:0] occupancy;
   logic [3:0] room;
+  logic awaiting_reset_q;
 
   // stations under the lanes, one hop from the buffers at the centre
   always_ff @(posedge clk) begin
@@ -154,11 +154,19 @@ module reorder (
 
   assign hit_ready = ready_q;
 
-  // checks
-  one_port_access: assert property (@(posedge clk) !rst_n || (write & macro_read) == 4'b0);
-  end_marker_fits: assert property (@(posedge clk) !rst_n || (lane_end & ~end_room) == 4'b0);
-  buffer_not_overrun: assert property (@(posedge clk) !rst_n
-                                       || (stored[0] <= 9'(RECORDS) && stored[1] <= 9'(RECORDS)
-                                           && stored[2] <= 9'(RECORDS) && stored[3] <= 9'(RECORDS)));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  one_port_access: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                    (write & macro_read) == 4'b0);
+  end_marker_fits: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                    (lane_end & ~end_room) == 4'b0);
+  buffer_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                       stored[0] <= 9'(RECORDS) && stored[1] <= 9'(RECORDS)
+                                       && stored[2] <= 9'(RECORDS) && stored[3] <= 9'(RECORDS));
 
 endmodule

@@ -20,19 +20,16 @@ module restore
   input  logic [3:0] lane_running,
   input  logic [3:0] data_valid,
   input  logic [255:0] data_beat,
-  output logic [3:0] line_sent,
-  output logic [3:0][1:0] lines_flushed,
+  output logic [3:0] line_flushed,
 
   output logic [3:0] fill_valid,
   output logic [3:0] fill_window,
   output logic [3:0][127:0] fill_data,
   input  logic [3:0] fill_credit,
-  output logic [3:0] credit_full,
-  output logic [3:0] credit_room
+  output logic [3:0] credit_return
 );
 
   localparam int WINDOW_LINES = 2048;
-  localparam int CHUNK_LINES = 4;
 
   logic active_q;
   logic [10:0] line_q;
@@ -57,19 +54,18 @@ module restore
   logic [3:0] station_data_q;
   logic [3:0] station_last_q;
   logic [3:0][127:0] station_q;
-  logic [3:0] hold_valid_q;
-  logic [127:0] hold_q;
 
   logic [3:0] fill_valid_q;
   logic [3:0] fill_window_q;
   logic [3:0][127:0] fill_data_q;
   logic [3:0] credit_q;
-  logic [3:0][3:0] credit_count_q;
 
   logic [3:0] window_arrives;
   logic [3:0] send_station;
-  logic [3:0] send_low;
-  logic [3:0] overflow;
+  logic [3:0] line_sent;
+
+  logic awaiting_reset_q;
+  logic [3:0][3:0] lane_lines_q;
 
   // line counter, one staging read per line (edge 1 is the macro address)
   always_ff @(posedge clk) begin
@@ -136,17 +132,15 @@ module restore
     center_q <= read_half_q ? slot_data[255:128] : slot_data[127:0];
   end
 
-  // stations under the lanes (edge 3), which also pass compressed data. the hold register takes the
-  // upper line of a beat that finds its station full. that happens only to the second beat of a chunk
-  // in the cycle after the first, and the line moves on in the next cycle, so one register serves all lanes
+  // stations under the lanes (edge 3), which also pass compressed data. the lower line of a data beat
+  // goes straight to the pins and the upper line waits here for a cycle. the ingress spaces the data
+  // beats of one lane at least two cycles apart to keep the station free
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       window_arrives[k] = center_valid_q && center_lane_q == 2'(k);
       send_station[k] = station_data_q[k] && lane_running[k];
-      send_low[k] = data_valid[k] && !send_station[k];
-      overflow[k] = data_valid[k] && hold_valid_q[k];
-      line_sent[k] = send_station[k] || send_low[k];
-      lines_flushed[k] = lane_running[k] ? 2'd0 : 2'({1'b0, station_data_q[k]} + {1'b0, hold_valid_q[k]});
+      line_sent[k] = send_station[k] || data_valid[k];
+      line_flushed[k] = station_data_q[k] && !lane_running[k];
     end
   end
 
@@ -154,27 +148,20 @@ module restore
     if (!rst_n) begin
       station_window_q <= '0;
       station_data_q <= '0;
-      hold_valid_q <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         station_window_q[k] <= window_arrives[k];
-        station_data_q[k] <= lane_running[k] && (data_valid[k] || hold_valid_q[k]);
-        hold_valid_q[k] <= lane_running[k] && data_valid[k] && station_data_q[k];
+        station_data_q[k] <= data_valid[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    hold_q <= data_beat[255:128];
     for (int k = 0; k < 4; k++) begin
       station_last_q[k] <= center_last_q;
       if (window_arrives[k]) begin
         station_q[k] <= center_q;
-      end else if (hold_valid_q[k]) begin
-        station_q[k] <= hold_q;
-      end else if (send_station[k]) begin
-        station_q[k] <= data_beat[127:0];
-      end else begin
+      end else if (data_valid[k]) begin
         station_q[k] <= data_beat[255:128];
       end
     end
@@ -193,7 +180,7 @@ module restore
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      fill_data_q[k] <= send_low[k] && !station_window_q[k] ? data_beat[127:0] : station_q[k];
+      fill_data_q[k] <= data_valid[k] ? data_beat[127:0] : station_q[k];
     end
   end
 
@@ -201,25 +188,16 @@ module restore
   assign fill_window = fill_window_q;
   assign fill_data = fill_data_q;
 
-  // compressed data credit of the fill fifo
+  // credit pulses from the fill fifos, counted in the fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
-      credit_count_q <= {4{4'(FILL_FIFO_DEPTH)}};
     end else begin
       credit_q <= fill_credit;
-      for (int k = 0; k < 4; k++) begin
-        credit_count_q[k] <= credit_count_q[k] + {3'b0, credit_q[k]} - {3'b0, line_sent[k]};
-      end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      credit_full[k] = credit_count_q[k] == 4'(FILL_FIFO_DEPTH);
-      credit_room[k] = credit_count_q[k] >= 4'(CHUNK_LINES);
-    end
-  end
+  assign credit_return = credit_q;
 
   // a lane restores from the start until its last window line is at the pins
   always_ff @(posedge clk) begin
@@ -236,17 +214,32 @@ module restore
     end
   end
 
-  // checks
-  no_data_in_restore: assert property (@(posedge clk) !rst_n
-                                       || ((fill_window_q | ~fill_valid_q | ~restoring_q) == 4'hf));
-  data_within_credit: assert property (@(posedge clk) !rst_n
-                                       || ((line_sent & ~credit_q) & {credit_count_q[3] == 4'd0, credit_count_q[2] == 4'd0,
-                                                                     credit_count_q[1] == 4'd0, credit_count_q[0] == 4'd0}) == 4'h0);
-  credit_kept: assert property (@(posedge clk) !rst_n
-                                || (credit_count_q[0] <= 4'(FILL_FIFO_DEPTH) && credit_count_q[1] <= 4'(FILL_FIFO_DEPTH)
-                                    && credit_count_q[2] <= 4'(FILL_FIFO_DEPTH) && credit_count_q[3] <= 4'(FILL_FIFO_DEPTH)));
-  station_not_overrun: assert property (@(posedge clk) !rst_n || overflow == 4'h0);
-  window_and_data_apart: assert property (@(posedge clk) !rst_n
-                                          || ((station_window_q | window_arrives) & (station_data_q | data_valid)) == 4'h0);
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  // data lines sent to each lane and not yet returned, for the credit check only
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_lines_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        lane_lines_q[k] <= lane_lines_q[k] + {3'b0, line_sent[k]} - {3'b0, credit_q[k]};
+      end
+    end
+  end
+
+  no_data_in_restore: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                       (fill_window_q | ~fill_valid_q | ~restoring_q) == 4'hf);
+  data_within_credit: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                       lane_lines_q[0] <= 4'(LANE_CREDIT) && lane_lines_q[1] <= 4'(LANE_CREDIT)
+                                       && lane_lines_q[2] <= 4'(LANE_CREDIT) && lane_lines_q[3] <= 4'(LANE_CREDIT));
+  station_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                        (data_valid & station_data_q) == 4'h0);
+  window_and_data_apart: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                          ((station_window_q | window_arrives) & (station_data_q | data_valid)) == 4'h0);
 
 endmodule

@@ -36,7 +36,7 @@ module scan_slice
   logic core_rst_n;
   logic apb_rst_n;
   logic core_reset_seen_n;
-  logic [3:0] lane_rst_q;
+  logic [3:0] lane_rst_n;
 
   // apb request
   logic apb_request;
@@ -90,10 +90,8 @@ module scan_slice
   logic [3:0] data_valid;
   logic [255:0] data_beat;
   logic [3:0] data_discarded;
-  logic [3:0] line_sent;
-  logic [3:0][1:0] lines_flushed;
-  logic [3:0] credit_full;
-  logic [3:0] credit_room;
+  logic [3:0] line_flushed;
+  logic [3:0] credit_return;
   logic [3:0] credit_idle;
 
   // dispatch and restore
@@ -170,8 +168,14 @@ module scan_slice
     .q(core_reset_seen_n)
   );
 
-  always_ff @(posedge clk) begin
-    lane_rst_q <= {4{core_rst_n}};
+  // lanes take the core reset through synchronizers of their own rather than a plain register, so
+  // their reset is low from its assertion on and not only after the next edge
+  for (genvar k = 0; k < 4; k++) begin : g_lane_reset
+    reset_sync u_lane_reset_sync (
+      .clk(clk),
+      .reset_n(core_rst_n),
+      .sync_reset_n(lane_rst_n[k])
+    );
   end
 
   // stream handshakes are held low from the assertion of the core reset
@@ -236,6 +240,7 @@ module scan_slice
     .desc_taken(desc_taken),
     .slot_loaded(slot_loaded),
     .slot_has_window(desc_has_window),
+    .slot_tag(desc_tag),
     .slot_window_address(desc_window_address),
     .window_chunk_done(window_chunk_done),
     .window_complete(window_complete),
@@ -248,11 +253,9 @@ module scan_slice
     .load_tag(load_tag),
     .lane_open(lane_open),
     .lane_running(lane_running),
-    .credit_full(credit_full),
-    .credit_room(credit_room),
-    .line_sent(line_sent),
+    .credit_return(credit_return),
     .data_discarded(data_discarded),
-    .lines_flushed(lines_flushed),
+    .line_flushed(line_flushed),
     .credit_idle(credit_idle),
     .push_valid(push_valid),
     .push_kind(push_kind),
@@ -373,14 +376,12 @@ module scan_slice
     .lane_running(lane_running),
     .data_valid(data_valid),
     .data_beat(data_beat),
-    .line_sent(line_sent),
-    .lines_flushed(lines_flushed),
+    .line_flushed(line_flushed),
     .fill_valid(fill_valid),
     .fill_window(fill_window),
     .fill_data(fill_data),
     .fill_credit(fill_credit),
-    .credit_full(credit_full),
-    .credit_room(credit_room)
+    .credit_return(credit_return)
   );
 
   reorder u_reorder (
@@ -435,7 +436,7 @@ module scan_slice
   for (genvar k = 0; k < 4; k++) begin : g_lane
     scan_lane u_lane (
       .clk(clk),
-      .rst_n(lane_rst_q[k]),
+      .rst_n(lane_rst_n[k]),
       .scan_en(scan_en),
       .scan_in(scan_in[8 * k +: 8]),
       .scan_out(scan_out[8 * k +: 8]),

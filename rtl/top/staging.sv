@@ -17,6 +17,7 @@ module staging (
   logic [7:0] macro_read;
   logic [7:0][255:0] macro_data;
   logic [1:0][1:0] read_macro_q;
+  logic awaiting_reset_q;
 
   // slot s in macros 4s to 4s+3, beat b in macro b[9:8], row b[7:0]
   for (genvar m = 0; m < 8; m++) begin : g_macro
@@ -52,6 +53,14 @@ module staging (
     end
   end
 
-  read_and_write_apart: assert property (@(posedge clk) !rst_n || !(write_valid && read_valid && write_slot == read_slot));
+  // checks start after the first reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  read_and_write_apart: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                         !(write_valid && read_valid && write_slot == read_slot));
 
 endmodule
