@@ -1,0 +1,113 @@
+{
+  "top": "scan_slice",
+  "files": [
+    "rtl/lib/dse_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/rf_64x64.sv",
+    "rtl/lib/sram_256x128.sv",
+    "rtl/lib/sram_256x256.sv",
+    "rtl/lib/sram_256x64.sv",
+    "rtl/lib/sync_2ff.sv",
+    "rtl/lane/bit_reader.sv",
+    "rtl/lane/byte_fifo.sv",
+    "rtl/lane/code_length_decoder.sv",
+    "rtl/lane/copy_engine.sv",
+    "rtl/lane/dfa.sv",
+    "rtl/lane/fill_fifo.sv",
+    "rtl/lane/hit_out.sv",
+    "rtl/lane/huff_build.sv",
+    "rtl/lane/huff_decode.sv",
+    "rtl/lane/inflate.sv",
+    "rtl/lane/lane_ctrl.sv",
+    "rtl/lane/scan_lane.sv",
+    "rtl/lane/token_queue.sv",
+    "rtl/lane/window.sv",
+    "rtl/top/apb_if.sv",
+    "rtl/top/csr.sv",
+    "rtl/top/dispatch.sv",
+    "rtl/top/fetch.sv",
+    "rtl/top/ingress.sv",
+    "rtl/top/merge.sv",
+    "rtl/top/reorder.sv",
+    "rtl/top/restore.sv",
+    "rtl/top/scan_slice.sv",
+    "rtl/top/staging.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "scan_slice_tb",
+    "files": [
+      "tb/apb_master.sv",
+      "tb/fetch_source.sv",
+      "tb/hit_sink.sv",
+      "tb/scan_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stream +case=short_match +serial=1 +pace=2",
+      "+test=stream +case=stored +serial=1 +pace=1 +latency=64",
+      "+test=stream +case=straddle +latency=0 +req_stall=20 +seed=3",
+      "+test=stream +case=copies +hit_stall=30 +latency=0 +seed=5",
+      "+test=stream +case=malformed +serial=1 +seed=6",
+      "+test=dense +case=dense +seed=7",
+      "+test=core_reset +case=small +latency=0 +seed=11",
+      "+test=apb_reset +case=small +seed=13",
+      "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=table_busy +case=small +req_stall=10 +seed=19"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/slice.py",
+  "macros": [
+    "scan_lane",
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,26 @@
+source flow/lane/setup.tcl
+set corner $::env(CORNER)
+
+# one corner a session, or every view gets the slow corner's clock-to-output
+set corners [list $corner]
+source flow/lib/open.tcl
+read_db $build/3_place.odb
+
+# write_timing_model counts a port's driving cell into every arc, so the model is written without them;
+# scan_en is left free so that the model keeps the scan arcs for shift mode at the slice
+set file [open $sdc]
+set constraints [read $file]
+close $file
+regsub -all -line {^set_(driving_cell|case_analysis) .*$} $constraints "" constraints
+set file [open $build/abstract.sdc w]
+puts $file $constraints
+close $file
+read_constraints $build/abstract.sdc
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}

@@ -1,0 +1,37 @@
+source flow/lib/platform.tcl
+set stage_start [clock milliseconds]
+set_thread_count 6
+source $platform_dir/liberty_suppressions.tcl
+
+read_lef $tech_lef
+foreach lef [cell_lefs] {
+  read_lef $lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# setup at ss, hold at ff; the fakeram views are typical only and serve both
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [cell_libs [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib [dict get $macro_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc read_constraints {file} {
+  tee -variable messages [list read_sdc $file]
+  if {[regexp -line {^.*(not found|matches nothing|no .* match).*$} $messages line]} {
+    error "$file names an object that the design lacks: $line"
+  }
+}
+
+proc log_step {name} {
+  puts [format "== %7.1f s  %s" [expr {([clock milliseconds] - $::stage_start) / 1000.0}] $name]
+}

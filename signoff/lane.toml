@@ -1,0 +1,50 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+odb = "build/lane/6_final.odb"
+gds = "build/lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane/shift.sdc"]
+
+# first port budgets: every link is registered in the top, at most 215 um from the lane pins
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/model/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/model/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/model/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
