@@ -407,9 +407,15 @@ module huff_build (
 
   assign modify_base = (last_write_valid_q && (last_write_address_q == modify_address_q)) ? last_write_data_q : rf_read_data;
 
+  // the byte is placed by compare, because Yosys writes a variable part-select write
+  // as a select at a negative offset, which Verilator evaluates wrongly
   always_comb begin
     modify_word = modify_base;
-    modify_word[modify_slot_q * 8 +: 8] = modify_value_q;
+    for (int i = 0; i < 8; i++) begin
+      if (modify_slot_q == 3'(i)) begin
+        modify_word[i * 8 +: 8] = modify_value_q;
+      end
+    end
   end
 
   // repeat checks, made in the cycle after the repeat code, which reads no bits
