@@ -70,6 +70,7 @@ $(LANE_ABSTRACT): | $(LANE_PLACE)
 	$(call stage,abstract)
 	CORNER=ss $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_ss.log 2>&1 || (tail -20 build/lane/abstract_ss.log; false)
 	CORNER=ff $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_ff.log 2>&1 || (tail -20 build/lane/abstract_ff.log; false)
+	CORNER=tt $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_tt.log 2>&1 || (tail -20 build/lane/abstract_tt.log; false)
 	@touch $@
 
 $(SLICE_SYNTH):

@@ -19,8 +19,9 @@ read_constraints $build/abstract.sdc
 
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+file mkdir $build/handoff
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/handoff/${design}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build/handoff/$design.lef
 }

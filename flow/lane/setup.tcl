@@ -7,8 +7,9 @@ set macro_lefs {}
 set macro_libs {}
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
   lappend macro_lefs $lef_dir/$macro.lef
-  dict lappend macro_libs ss $lib_dir/$macro.lib
-  dict lappend macro_libs ff $lib_dir/$macro.lib
+  foreach corner {ss ff tt} {
+    dict lappend macro_libs $corner $lib_dir/$macro.lib
+  }
 }
 
 # floorplan

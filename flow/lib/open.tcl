@@ -11,7 +11,7 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# setup at ss, hold at ff; the fakeram views are typical only and serve both
+# setup at ss, hold at ff; the fakeram views are typical only and serve every corner
 if {![info exists corners]} {
   set corners {ss ff}
 }
