@@ -8,7 +8,25 @@ Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four ident
 
 The design is not signed off. It has been synthesized and placed at full size. Routing, GDS and a whole sign-off run have not been done yet. Every miss is listed in `signoff/pending`.
 
-STATUS_TABLE
+Figures come from commit 45b0df1 and its first placement runs (`runs/first-placement.rst`) unless the row says otherwise. Timing through the SRAMs rests on their typical-only views and is an estimate.
+
+| target | required | measured | source |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | placed WNS -208 ps in the lane, -611 ps in the top strip | runs lane-place-1, slice-place-1 |
+| placed timing while the RTL is open | WNS no worse than -59 ps | missed at both levels | as above |
+| hold at FF | >= 0 | not run (no clock tree) | |
+| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.456 | `signoff run --only bench`, run workload |
+| one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
+| lane utilization | 56% | 57% placed | run lane-place-1 |
+| lane size | about 26,000 cells | 55,700 at synthesis | run lane-place-1 |
+| top size | about 15,000 cells | 27,496 at synthesis | run slice-place-1 |
+| channels between lanes | at most 10 um | not checked by a script yet | |
+| SLVT share | at most 25% | 0% placed (lane 20.8k LVT and 36.7k RVT cells) | run lane-place-1 |
+| layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels | `make check-floorplan` |
+| static IR drop | 0.5% lane, 2.5% slice | not run | |
+| lane port budgets | 30 ps against flat contexts | not run | |
+| restore latency | at most 6 cycles | 5 edges by design; checked in the top's own unit runs only | |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 12 of 20 | `signoff run --only mutants` on commit 31eb057 |
 
 ## Documents
 
