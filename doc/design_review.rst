@@ -31,7 +31,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With the data credit open during a restore, a lane's data beats reached the head of the in-order ingress about 200 cycles into a 2048-cycle restore and either stalled ``in_tready`` for about 1,850 cycles or broke the fixed restore pipeline.
      - serious
      - A lane's data credit opens when the last line of its restore has left staging.
-     - assertion in ``ingress``, bench run ``workload``
+     - assertion ``no_data_in_restore`` in ``restore``, bench run ``workload``
    * - R5
      - ``fill_ready`` and the fetch credit disagreed. A younger lane stalled on a full reorder buffer held ``fill_ready`` low, its beat blocked the in-order ingress, and the oldest lane's data waited behind it: deadlock.
      - serious

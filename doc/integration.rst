@@ -28,12 +28,12 @@ Clocks and resets
 Test
 ----
 
-The slice has 36 scan chains behind ``scan_en``. Chains 0 to 31 are the lanes' (lane k, chain j at index 8k+j), chains 32 to 34 the top's core-clock flops and chain 35 the ``apb_pclk`` flops. Chains are shifted at 100 MHz, with both clocks running in ``shift`` mode. The chains are built from ASAP7 scan flops, which have only an inverted output, so each chain inverts or not according to its length: the scan shift simulation states the polarity of each chain.
+The slice has 36 scan chains behind ``scan_en``. Chains 0 to 31 are the lanes' (lane k, chain j at index 8k+j), chains 32 to 34 the top's core-clock flops and chain 35 the ``apb_pclk`` flops. Chains are shifted at 100 MHz, with both clocks running in ``shift`` mode. The chains are built from ASAP7 scan flops, which have only an inverted output, so each chain inverts or not according to its length.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists and the SDC of each mode. Each Liberty view is written in a session with one corner loaded, from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output.
+The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. These views come from the placed lane for now. The GDS and the routed netlists and parasitics follow once both levels are routed.
 
 Physical
 --------
