@@ -36,7 +36,7 @@ Figures come from commit 45b0df1 and its first placement runs (`runs/first-place
 - `doc/design_review.rst`: the review table
 - `doc/protocol_models.rst`: the Murphi models
 - `doc/verification.rst`: the testbench runs and the project's own checks
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs (`runs/runs.rst`) and a record of each run that decided something
 
 ## Tools
 
