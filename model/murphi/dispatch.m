@@ -80,7 +80,7 @@ var
   expect_segment: segment_count_t;
   expect_sequence: record_count_t;
 
--- helpers
+-- functions
 
 function stalled(l: lane_t): boolean;
 begin
