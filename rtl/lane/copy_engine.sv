@@ -385,7 +385,7 @@ module copy_engine
   logic [1:0] c_select0_q;
   logic [1:0] c_select1_q;
   logic c_odd0_q;
-  logic [4:0] c_rotate_q;
+  logic [3:0][4:0] c_rotate_q;
   logic [15:0] c_mask_q;
   logic [3:0] c_last_q;
 
@@ -404,11 +404,19 @@ module copy_engine
     c_select0_q <= b_bank0_q ? SOURCE_BANK : b_behind;
     c_select1_q <= b_bank1_q ? SOURCE_BANK : b_behind - 2'd1;
     c_odd0_q <= b_source_line_q[0];
-    c_rotate_q <= b_rotate_q;
     for (int k = 0; k < 16; k++) begin
       c_mask_q[k] <= b_valid_q && (4'(k) >= b_first_q) && (4'(k) <= b_last_q);
     end
     c_last_q <= b_last_q;
+  end
+
+  // The rotate amount is held in four copies, one for each quarter of the rotator, because a single register
+  // drove 256 multiplexers a level through a long buffer chain. The copies are kept apart from synthesis.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_rotate_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      c_rotate_q[quarter] <= b_rotate_q;
+    end
   end
 
   // history: the destination line and the two lines before it
@@ -441,7 +449,13 @@ module copy_engine
 
   for (genvar level = 0; level < 5; level++) begin : g_rotate
     localparam int SHIFT = 8 << level;
-    assign rotate_stage[level + 1] = c_rotate_q[level] ? {rotate_stage[level][SHIFT-1:0], rotate_stage[level][255:SHIFT]} : rotate_stage[level];
+    logic [255:0] rotated;
+
+    assign rotated = {rotate_stage[level][SHIFT-1:0], rotate_stage[level][255:SHIFT]};
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      assign rotate_stage[level + 1][64*quarter +: 64] = c_rotate_q[quarter][level] ? rotated[64*quarter +: 64] : rotate_stage[level][64*quarter +: 64];
+    end
   end
 
   always_comb begin

@@ -22,6 +22,7 @@ module fill_fifo (
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [1:0] word_index_q;
+  logic [4*DEPTH-1:0] word_select_q;
   logic discarding_q;
   logic [COUNT_BITS-1:0] freed_q;
   logic [COUNT_BITS:0] owed_q;
@@ -36,12 +37,21 @@ module fill_fifo (
   assign pop = word_take && word_last && !drop;
 
   // head word
+  // The head is selected by a one-hot copy of the read position, so that no select bit fans out to the whole
+  // 48:1 word mux. Entries are written on every line, accepted or not, to keep the discard out of the enables;
+  // a line that is not accepted lands in an entry that the count leaves empty.
   assign word_valid = (count_q != '0);
   assign word_last = (word_index_q == 2'd3);
-  assign word_data = entries_q[read_pointer_q][word_index_q * 32 +: 32];
+
+  always_comb begin
+    word_data = '0;
+    for (int position = 0; position < 4 * DEPTH; position++) begin
+      word_data = word_data | ({32{word_select_q[position]}} & entries_q[position / 4][(position % 4) * 32 +: 32]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (line_valid) begin
       entries_q[write_pointer_q] <= line_data;
     end
   end
@@ -52,6 +62,7 @@ module fill_fifo (
       read_pointer_q <= '0;
       count_q <= '0;
       word_index_q <= '0;
+      word_select_q <= (4 * DEPTH)'(1);
       discarding_q <= 1'b0;
       freed_q <= '0;
     end else if (drop) begin
@@ -59,6 +70,7 @@ module fill_fifo (
       read_pointer_q <= '0;
       count_q <= '0;
       word_index_q <= '0;
+      word_select_q <= (4 * DEPTH)'(1);
       discarding_q <= !start;
       freed_q <= count_q + COUNT_BITS'(line_valid);
     end else begin
@@ -70,6 +82,7 @@ module fill_fifo (
       end
       if (word_take) begin
         word_index_q <= word_index_q + 2'd1;
+        word_select_q <= {word_select_q[4*DEPTH-2:0], word_select_q[4*DEPTH-1]};
       end
       count_q <= count_q + COUNT_BITS'(accept) - COUNT_BITS'(pop);
       if (start) begin
@@ -95,7 +108,8 @@ module fill_fifo (
   // a line beyond the credit would overwrite the oldest entry
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(accept && (count_q == COUNT_BITS'(DEPTH)) && !pop));
+      assert (!(line_valid && !drop && (count_q == COUNT_BITS'(DEPTH)) && !pop));
+      assert (word_select_q == ((4 * DEPTH)'(1) << {read_pointer_q, word_index_q}));
     end
   end
 
