@@ -31,7 +31,7 @@ set core_area [expr {($cell_area * (1 + $repair_allowance) + $macro_area) / $uti
 set width [expr {max(4 * $bank_width + 2 * $pin_channel + $min_spine, sqrt($core_area / $aspect_ratio))}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set transition_rows [expr {([llength $transitions] + 1) / 2}]
-set height [expr {max($core_area / $width, $bank_height_total + $transition_rows * $transition_height + $bottom_channel)}]
+set height [expr {max($core_area / $width, $bank_height_total + $transition_rows * $transition_height + ($bank_rows + $transition_rows) * $macro_gap + $bottom_channel)}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 puts [format "outline: %.3f x %.3f um, cells %.0f um2, macros %.0f um2" $width $height $cell_area $macro_area]
 set die_width [expr {$width + 2 * $core_margin}]
@@ -41,6 +41,8 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # window banks: two rows of two face-to-face pairs at the top, the spine between the pairs
+# A memory's lowest M4 pin sits at its bottom edge, so stacked memories abutting each other break M4 spacing
+# (run lane-route-2); every memory that has another below it is raised by a gap.
 set spine [expr {$width - 4 * $bank_width - 2 * $pin_channel}]
 set left $core_margin
 set right [expr {$core_margin + $width}]
@@ -53,13 +55,13 @@ set columns [list \
 set index 0
 foreach bank $banks {
   lassign [lindex $columns [expr {$index % 4}]] x orientation
-  set y [track_below [expr {$top - $bank_height_total + ($index / 4) * $bank_height}]]
+  set y [track_below [expr {$top - $bank_height_total - $macro_gap + ($index / 4) * ($bank_height + $macro_gap)}]]
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
   incr index
 }
 
 # transition table: face-to-face pairs in the lower east under the banks, the class select in their channel
-set bank_bottom [track_below [expr {$top - $bank_height_total}]]
+set bank_bottom [track_below [expr {$top - $bank_height_total - $macro_gap}]]
 set index 0
 foreach macro $transitions {
   if {$index % 2} {
@@ -69,7 +71,7 @@ foreach macro $transitions {
     set x [expr {$right - 2 * $transition_width - $pin_channel}]
     set orientation MY
   }
-  set y [track_below [expr {$bank_bottom - ($index / 2 + 1) * $transition_height}]]
+  set y [track_below [expr {$bank_bottom - ($index / 2 + 1) * ($transition_height + $macro_gap)}]]
   place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
   incr index
 }

@@ -22,6 +22,7 @@ set bank_rows 2
 set pin_channel 20.0
 set min_spine 21.0
 set bottom_channel 6.0
+set macro_gap 1.08
 set halo 2.0
 set place_density 0.5
 set pin_layer M3

@@ -4,8 +4,9 @@ set nets {}
 set file [open $build/route_drc.rpt]
 while {[gets $file line] >= 0} {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-  foreach source $sources {
-    regsub {^net:} $source "" name
+  # split by hand, since a Tcl list would drop the escapes in the names
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regsub {^net:} $source "" name]} continue
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
       lappend nets $net

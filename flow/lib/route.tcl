@@ -14,7 +14,7 @@ global_route -start_incremental
 repair_design
 # a trial route of a netlist far from timing may leave setup to the ECO stage (SETUP_REPAIR=0)
 if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
