@@ -12,6 +12,7 @@ TB_FILES := $(filter-out tb/four_state_tb.sv tb/restore_latency_tb.sv,$(sort $(w
 TB_CELLS := $(sort $(wildcard tb/cells/*.v))
 
 .PHONY: all cases cases-check model-test sim bench model four-state scan-shift scan-shift-bad targets targets-bad
+.PHONY: flat-timing budget budget-bad
 .PHONY: signoff ci ci-signoff ci-early ci-floorplan-bad clean
 
 all: sim
@@ -91,19 +92,41 @@ targets-bad:
 	! $(PYTHON) scripts/targets.py $(TARGETS_BUILD) --spoil-lane --skip-restore --out build/targets_bad.txt
 	grep -q '^lane utilization  *[0-9.]*% .*FAIL$$' build/targets_bad.txt
 
+# flat timing across the hierarchy, on the netlists and parasitics of the sign-off runs of both levels,
+# then the lane port budgets against their four flat contexts; the tables are written to build/flat
+FLAT := build/flat
+
+flat-timing:
+	scripts/flat_timing.sh build/signoff/lane build/signoff/slice $(FLAT)
+	$(PYTHON) scripts/budget.py $(FLAT) --check flat
+
+budget:
+	$(PYTHON) scripts/budget.py $(FLAT)
+
+# the same with one budget made 100 ps more optimistic; it must fail
+budget-bad:
+	! $(PYTHON) scripts/budget.py $(FLAT) --spoil --out $(FLAT)/budget_bad.txt
+	grep -q 'optimistic by .* FAIL$$' $(FLAT)/budget_bad.txt
+
 # protocol models, outside ci
 model:
 	model/murphi/run.sh
 
-# every level from its sources to GDS, then the sign-off command and the project's own checks of the results
+# every level from its sources to GDS, then the sign-off command and the project's own checks of the results;
+# every check runs, and the target fails at the end if any of them failed
 signoff:
 	$(MAKE) handoff-lane
 	$(MAKE) gds-slice
-	signoff run signoff/lane.toml --out build/signoff/lane
-	signoff run signoff/slice.toml --out build/signoff/slice
-	$(MAKE) four-state
-	$(MAKE) scan-shift LEVEL=lane NETLIST=build/lane/6_final.v
-	$(MAKE) scan-shift LEVEL=slice NETLIST=build/slice/6_final.v
+	status=0; \
+	signoff run signoff/lane.toml --out build/signoff/lane || status=1; \
+	signoff run signoff/slice.toml --out build/signoff/slice || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift LEVEL=lane NETLIST=build/lane/6_final.v || status=1; \
+	$(MAKE) scan-shift LEVEL=slice NETLIST=build/slice/6_final.v || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) budget || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
 
 # ci: lock, design, bench and mutants, the lane through global placement, early checks
 ci: cases-check ci-signoff ci-lane ci-floorplan-bad synth-slice ci-early

@@ -74,7 +74,7 @@
       "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=table_busy +case=small +req_stall=10 +seed=19"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.g_lane[0].u_lane"
   },
   "spec": "doc/specification.rst",
   "model": "model/slice.py",

@@ -16,7 +16,7 @@ Levels
    * - lane partition
      - ``scan_lane``
      - ``lane``
-     - ``u_lane0`` to ``u_lane3``, all R0, in a row from west to east
+     - ``g_lane[0].u_lane`` to ``g_lane[3].u_lane``, all R0, in a row from west to east
    * - top
      - ``scan_slice``
      - ``slice``

@@ -59,7 +59,7 @@ lane_design["clocks"] = [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
 lane_design.pop("more_resets")
 lane_design["bench"] = dict(slice_design["bench"])
 lane_design["bench"]["files"] = top + bench_files
-lane_design["bench"]["instance"] = "dut.u_lane0"
+lane_design["bench"]["instance"] = "dut.g_lane[0].u_lane"
 # the lane is tested inside the slice bench, which also holds the staging macros
 lane_design["macros"] = ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"]
 lane_design["flow"] = {"config": "flow/flow.mk", "sdc": ["constraints/lane/func.sdc"]}
