@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst`` and ``lane-route.rst``.
+One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst`` and ``lane-signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +114,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 8 (M4 spacing at abutting memories)
      - 59%
+   * - lane-signoff-1
+     - lane, on lane-route-2 after the ECO stage and GDS
+     - whole sign-off run, both modes (``lane-signoff.rst``)
+     - -154.8
+     - -20.8
+     - -4.8
+     - 0
+     - 8 router markers; no DRC marker outside the rules that stock blocks break
+     - core 39,258 um2, cell area 8,698.8 um2
