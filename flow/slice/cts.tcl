@@ -6,41 +6,121 @@ read_constraints $sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-source flow/lib/cts.tcl
-
-# the builder gives the lanes' clock pins a branch of their own; a lane's registers see its pin's arrival plus the
-# lane's own insertion delay, so the top's registers are delayed at the root of their branch until both agree at
-# the slow corner
-log_step "lane balance"
+# the lanes' clock pins come off the tree while it is built, because a lane's registers see its pin's arrival plus
+# the lane's own insertion delay; they get a trunk of their own afterwards
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
 set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scan_lane"} {
-    lappend lane_pins [$inst findITerm clk]
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    lappend lane_pins $iterm
   }
 }
+set lane_pins [lsort -command {apply {{a b} {
+  expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+}}} $lane_pins]
 
-proc reaches_lane {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "scan_lane"} {
-    return 1
-  }
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isInputSignal] && [reaches_lane $load]} {
-        return 1
-      }
-    }
-  }
-  return 0
+source flow/lib/cts.tcl
+
+proc place_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the clock port drives one buffer at the pin, which feeds a root buffer of the top's tree and the lane trunk, so
+# that the port's driver sees one small load
+log_step "lane trunk"
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + 2000}]
+set tree_loads {}
+foreach load [$clock_net getITerms] {
+  if {[$load isInputSignal]} {
+    lappend tree_loads $load
+  }
+}
+set port_buffer [place_clock_buffer clock_port_buffer BUFx12_ASAP7_75t_L $port_x $port_y]
+set tree_net [clock_net clock_port_buffer]
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $tree_net
+set top_root [place_clock_buffer clock_top_root BUFx12_ASAP7_75t_L $port_x $port_y]
+set top_net [clock_net clock_top_root]
+foreach load $tree_loads {
+  $load disconnect
+  $load connect $top_net
+}
+[$top_root findITerm A] connect $tree_net
+[$top_root findITerm Y] connect $top_net
+set tree_input [$top_root findITerm A]
+
+# a centre buffer under the lanes drives one buffer between each pair of lanes, which drives a buffer under each of
+# its two lanes' clock pins, so every lane pin is reached through the same lengths of wire
+set pin_y [lindex [pin_centre [lindex $lane_pins 0]] 1]
+set trunk_y [expr {$pin_y - 4000}]
+set pair_buffers {}
+foreach {west east} $lane_pins index {0 1} {
+  set x [expr {([lindex [pin_centre $west] 0] + [lindex [pin_centre $east] 0]) / 2}]
+  set pair [place_clock_buffer clock_lane_pair_$index BUFx12_ASAP7_75t_L $x $trunk_y]
+  set pair_net [clock_net clock_lane_pair_$index]
+  [$pair findITerm Y] connect $pair_net
+  foreach pin [list $west $east] {
+    set lane_name [[$pin getInst] getName]
+    regsub -all {[^a-z0-9]+} $lane_name _ suffix
+    set leaf [place_clock_buffer clock_lane_leaf_$suffix BUFx12_ASAP7_75t_L [lindex [pin_centre $pin] 0] $trunk_y]
+    set leaf_net [clock_net clock_lane_leaf_$suffix]
+    [$leaf findITerm A] connect $pair_net
+    [$leaf findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+  }
+  lappend pair_buffers $pair
+}
+lassign [[lindex $pair_buffers 0] getLocation] west_x
+lassign [[lindex $pair_buffers 1] getLocation] east_x
+set centre [place_clock_buffer clock_lane_centre BUFx12_ASAP7_75t_L [expr {($west_x + $east_x) / 2}] $trunk_y]
+set centre_net [clock_net clock_lane_centre]
+[$centre findITerm Y] connect $centre_net
+foreach pair $pair_buffers {
+  [$pair findITerm A] connect $centre_net
+}
+[$centre findITerm A] connect $tree_net
+set trunk_input [$centre findITerm A]
+
+# the rising edge, which clocks every register; the worst arrival of either edge is the falling one
 proc pin_arrival {pin_name} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   return [sta::time_sta_ui [$path arrival]]
+}
+
+# delay buffers at the port on whichever side is earlier, until the lanes' registers and the top's arrive within
+# 15 ps of each other at the slow corner
+proc add_delay {input_name name} {
+  upvar $input_name input
+  global tree_net port_x port_y
+  set buffer [place_clock_buffer $name BUFx4_ASAP7_75t_L $port_x $port_y]
+  set net [clock_net $name]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $tree_net
+  set input [$buffer findITerm A]
 }
 
 set file [open build/lane/handoff/scan_lane_clock_ss.txt]
@@ -49,9 +129,11 @@ close $file
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
-set root_net $clock_net
 set step 0
+set buffer_delay 24.0
+set last_gap {}
 while 1 {
   set top_mean [mean_clock_arrival clk ss]
   set lane_mean 0.0
@@ -60,35 +142,29 @@ while 1 {
   }
   set lane_mean [expr {$lane_mean / [llength $lane_pins] + $lane_insertion}]
   puts [format "balance step %d: top registers %.1f ps, lane registers %.1f ps" $step $top_mean $lane_mean]
-  if {$top_mean + 10.0 >= $lane_mean} {
-    if {$top_mean > $lane_mean + 30.0} {
-      puts "warning: the top's registers are later than the lanes' by [format %.1f [expr {$top_mean - $lane_mean}]] ps"
-    }
+  if {abs($lane_mean - $top_mean) <= 15.0} {
     break
   }
   incr step
-  if {$step > 30} {
-    error "the top's registers do not meet the lanes' after 30 delay buffers"
+  if {$step > 10} {
+    error "the lanes' registers and the top's are still apart after 10 rounds of delay buffers"
   }
 
-  # a buffer between the root and every branch that does not lead to a lane, beside the first of them
-  set delayed {}
-  foreach load [$root_net getITerms] {
-    if {[$load isInputSignal] && ![reaches_lane $load]} {
-      lappend delayed $load
+  # as many buffers as the last round's delay per buffer says are needed, short of the gap
+  set gap [expr {abs($lane_mean - $top_mean)}]
+  if {$last_gap ne {} && $last_count > 0 && $last_gap > $gap} {
+    set buffer_delay [expr {($last_gap - $gap) / $last_count}]
+  }
+  set count [expr {max(1, int(($gap - 5.0) / $buffer_delay))}]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$lane_mean < $top_mean} {
+      add_delay trunk_input clock_lane_delay_${step}_$index
+    } else {
+      add_delay tree_input clock_tree_delay_${step}_$index
     }
   }
-  lassign [[[lindex $delayed 0] getInst] getLocation] x y
-  set delayed_net [odb::dbNet_create $block clock_balance_$step]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_balance_buffer_$step]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach load $delayed {
-    $load disconnect
-    $load connect $delayed_net
-  }
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $delayed_net
+  set last_gap $gap
+  set last_count $count
   detailed_placement
   estimate_parasitics -placement
 }
