@@ -45,16 +45,20 @@ build/restore/Vrestore_latency_tb: $(RTL_LIB) $(RTL_LANE) $(RTL_TOP) $(MACRO_MOD
 	  $(RTL_LIB) $(RTL_LANE) $(RTL_TOP) $(MACRO_MODELS) $(TB_CELLS) $(TB_FILES) tb/restore_latency_tb.sv
 
 # four-state reset simulation
-# Icarus cannot elaborate huff_build, huff_decode and inflate, so those three come from Yosys's reading of the RTL
-FOUR_STATE_TRANSLATED := rtl/lane/huff_build.sv rtl/lane/huff_decode.sv rtl/lane/inflate.sv
+# Icarus cannot elaborate bit_reader, huff_build, huff_decode, inflate and fetch, so those five come from Yosys's
+# reading of the RTL
+FOUR_STATE_TRANSLATED := rtl/lane/bit_reader.sv rtl/lane/huff_build.sv rtl/lane/huff_decode.sv rtl/lane/inflate.sv \
+  rtl/top/fetch.sv
 FOUR_STATE_DEFINES ?=
 
-build/four_state/translated.v: $(RTL_LIB) $(RTL_LANE) $(MACRO_MODELS) $(TB_CELLS)
+build/four_state/translated.v: $(RTL_LIB) $(RTL_LANE) $(RTL_TOP) $(MACRO_MODELS) $(TB_CELLS)
 	mkdir -p build/four_state
 	$(YOSYS) -q -l build/four_state/translate.log -p "read_slang $(RTL_LIB) $(RTL_LANE) $(MACRO_MODELS) $(TB_CELLS) \
 	  --top inflate --ignore-assertions --keep-hierarchy; proc; bwmuxmap; opt_clean; \
-	  select huff_build* huff_decode* inflate; write_verilog -noattr -selected $@.raw"
-	sed -E 's/\\([a-z0-9_]+)\$$inflate\.[a-z0-9_.]+ /\1 /' $@.raw > $@
+	  select bit_reader* huff_build* huff_decode* inflate; write_verilog -noattr -selected $@.lane"
+	$(YOSYS) -q -l build/four_state/translate_top.log -p "read_slang $(RTL_LIB) rtl/top/fetch.sv \
+	  --top fetch --ignore-assertions; proc; bwmuxmap; opt_clean; write_verilog -noattr $@.top"
+	sed -E 's/\\([a-z0-9_]+)\$$inflate\.[a-z0-9_.]+ /\1 /' $@.lane $@.top > $@
 
 four-state: build/four_state/translated.v
 	iverilog -g2012 -gsupported-assertions $(FOUR_STATE_DEFINES) -s four_state_tb -o build/four_state/four_state \

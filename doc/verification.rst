@@ -86,6 +86,7 @@ Project checks
 - ``make four-state``: a four-state simulation of ``scan_slice`` in Icarus Verilog, described below.
 - ``make scan-shift LEVEL=lane|slice NETLIST=...``: a shift through every scan chain of a netlist, described below. ``make scan-shift-bad`` runs it on a copy with the scan input of one flop tied low, and must fail.
 - ``make targets``: the design targets that the ``signoff`` command does not judge, described below. ``make targets-bad`` reads the lane with its core 10% taller, and its utilization line must fail.
+- ``make flat-timing`` and ``make budget``: flat timing across the hierarchy and the lane port budgets against it, described below. ``make budget-bad`` makes one budget 100 ps more optimistic, and the report must fail.
 
 CI runs ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``, so the coverage bars of 90% of lines and of branches are held on every change. The four-state and scan shift checks are run by hand.
 
@@ -110,7 +111,7 @@ The RTL of the slice is simulated in Icarus Verilog with the plain-write macro m
 
 Data outputs are not checked, since they may be unknown while their valid is low. The slice has no interrupt output. The run prints ``FOUR-STATE PASS`` or ``FOUR-STATE FAIL`` with the first failing samples, and the make target fails with it. ``make four-state FOUR_STATE_DEFINES=-DFORCE_X=dut.hit_tvalid`` forces one output to X after the first reset and must fail.
 
-Icarus 13 cannot elaborate three lane modules: ``huff_build`` and ``huff_decode`` select a part of an element of a packed array by a variable index in a continuous assignment, and ``huff_build``, ``huff_decode`` and ``inflate`` assign an enumeration from a conditional operator without a cast. These three modules are taken from Yosys's reading of the RTL (``read_slang``, ``proc``), written as Verilog into the build folder. Yosys writes their conditions as multiplexers and case functions, which resolve an unknown condition differently from the RTL's if and case statements, so for these three modules the result holds for their Yosys reading. Concurrent assertions are left out (``-gsupported-assertions``), since Icarus does not support them.
+Icarus 13 cannot elaborate five modules: ``huff_build`` and ``huff_decode`` select a part of an element of a packed array by a variable index in a continuous assignment, ``huff_build``, ``huff_decode`` and ``inflate`` assign an enumeration from a conditional operator without a cast, and ``bit_reader`` and ``fetch`` index arrays by loop variables inside ``always_comb``. These five modules are taken from Yosys's reading of the RTL (``read_slang``, ``proc``), written as Verilog into the build folder. Yosys writes their conditions as multiplexers and case functions, which resolve an unknown condition differently from the RTL's if and case statements, so for these five modules the result holds for their Yosys reading. Concurrent assertions are left out (``-gsupported-assertions``), since Icarus does not support them.
 
 Scan shift
 ----------
@@ -120,6 +121,13 @@ A gate-level netlist is simulated in Icarus Verilog with the ASAP7 cell models o
 With ``scan_en``, ``rst_n`` and ``apb_presetn`` high and the other inputs low, both clocks run together at 10 ns. Each ``scan_in`` bit takes a random stream that holds each value for 1 to 32 cycles, which keeps the logic behind the flops quiet enough for a simulation of the whole slice. Shifting stops once every ``scan_out`` bit has been known for 128 cycles, or after twice the mean chain length of the netlist and 256 cycles. Since every flop starts unknown, a chain's output becomes known only when the stream has passed through it.
 
 The length and polarity of each chain are the smallest delay, and the inversion, at which every known output bit equals the input stream. ASAP7's SDFH flops have only QN, so each stage inverts and a chain of an odd length inverts. A chain fails when no delay fits (a chain that is cut, stuck or still unknown at the end), or when the length or polarity differs from the ``scan_chains.rpt`` of its level. At the slice, ``scan_in`` 0 to 31 are the lanes' chains (lane k holds bits 8k to 8k+7), 32 to 34 the top's chains on ``clk`` and 35 its chain on ``apb_pclk``, and the lanes come from ``LANE_NETLIST`` (``build/lane/6_final.v`` by default).
+
+Flat timing and port budgets
+----------------------------
+
+``scripts/flat_timing.sh`` reads the netlists and parasitics that the sign-off runs of both levels extracted (``build/signoff/lane`` and ``build/signoff/slice``: ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``). For each mode and corner, one OpenSTA session links the slice netlist with the lane netlist, reads the slice's parasitics and the lane's once for each of the four instances (``read_spef -path``), and applies the slice's constraints of that mode, with the 10% derate of the typical-only memories extended to the lane's own memories. A second session times the lane alone with its own constraints. Both sessions write the worst slack and total negative slack of setup and hold, and the worst setup and hold slack through every lane port (through the pin of each instance in the flat session). ``make flat-timing`` fails when setup at SS or hold at FF misses in either mode.
+
+``scripts/budget.py`` compares, for every lane port in both modes, the budgeted slack (the lane alone, setup at SS and hold at FF) with the worst of its four flat contexts. A port passes when the budget is at most 30 ps optimistic, that is when the budgeted slack exceeds the worst flat slack by no more than 30 ps. A port that is timed on one side only fails. Ports that are untimed in the lane and in every context (``scan_en`` in each mode, where it is held by case analysis) are listed as such. The table, with the most optimistic port of each link, is written to ``build/flat/budget.txt``.
 
 Design targets
 --------------
