@@ -50,7 +50,8 @@ SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),
 SLICE_ECO := build/slice/stamps/eco.$(call hash,$(SLICE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/eco.tcl flow/lib/views.tcl flow/slice/eco.tcl)
 SLICE_GDS := build/slice/stamps/gds.$(call hash,$(SLICE_ECO) $(LANE_GDS),flow/lib/gds.sh)
 
-# the stamp is written only when the step succeeds
+# the stamp is written only when the step succeeds; the ECO stage reads the finish stage's results under names of
+# their own, since it writes the final views again
 define stage
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)$(1).*
@@ -126,6 +127,9 @@ $(LANE_FINISH): | $(LANE_ROUTE)
 	$(call stage,finish)
 	$(OPENROAD) flow/lane/finish.tcl > build/lane/finish.log 2>&1 || (tail -20 build/lane/finish.log; false)
 	@grep -h "^worst slack\|^tns" build/lane/route_timing.rpt
+	cp build/lane/6_final.odb build/lane/5_4_finish.odb
+	cp build/lane/6_final.spef build/lane/5_4_finish.spef
+	cp build/lane/route_drc.rpt build/lane/route_drc_finish.rpt
 	@touch $@
 
 $(LANE_ECO): | $(LANE_FINISH)
@@ -171,6 +175,9 @@ $(SLICE_FINISH): | $(SLICE_ROUTE)
 	$(call stage,finish)
 	$(OPENROAD) flow/slice/finish.tcl > build/slice/finish.log 2>&1 || (tail -20 build/slice/finish.log; false)
 	@grep -h "^worst slack\|^tns" build/slice/route_timing.rpt
+	cp build/slice/6_final.odb build/slice/5_4_finish.odb
+	cp build/slice/6_final.spef build/slice/5_4_finish.spef
+	cp build/slice/route_drc.rpt build/slice/route_drc_finish.rpt
 	@touch $@
 
 $(SLICE_ECO): | $(SLICE_FINISH)

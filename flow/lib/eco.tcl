@@ -1,7 +1,58 @@
-# the nets that the router's markers name lose their wires and are routed again around the rest
+# the routed design is repaired on its extracted parasitics: slew and capacitance, setup, then hold
+foreach corner $corners {
+  read_spef -corner $corner $build/5_4_finish.spef
+}
+
+# each net's pins and their places, to find the nets that the repair touches
 set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getMaster]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+# a trial run may leave the repair out (ECO_REPAIR=0), which leaves only the router's markers to route again
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$repair} {
+  log_step "global route"
+  remove_fillers
+  global_route -start_incremental
+
+  log_step "repair"
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
+
+# nets whose pins changed or moved lose their wires, and so do the nets that the router's markers name
 set nets {}
-set file [open $build/route_drc.rpt]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend nets $net
+  }
+}
+set repaired [llength $nets]
+set file [open $build/route_drc_finish.rpt]
 while {[gets $file line] >= 0} {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
   # split by hand, since a Tcl list would drop the escapes in the names
@@ -14,11 +65,13 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "nets named by the router's markers: [llength $nets]"
+puts "nets touched by the repair: $repaired, named by the router's markers: [expr {[llength $nets] - $repaired}]"
 
 if {[llength $nets]} {
   log_step "reroute"
-  global_route -start_incremental
+  if {!$repair} {
+    global_route -start_incremental
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -26,9 +79,25 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-  file copy -force $build/route_drc.rpt $build/route_drc_before_eco.rpt
-  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 12 -save_guide_updates -verbose 1
+
+  if {$repair} {
+    log_step "fill"
+    set fill_cells {}
+    foreach flavour {L R} {
+      foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+      }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+  }
+
+  log_step "detailed route"
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 12 -verbose 1
+} else {
+  file copy -force $build/route_drc_finish.rpt $build/route_drc.rpt
 }
+write_db $build/5_3_eco.odb
 
 source flow/lib/views.tcl
