@@ -29,9 +29,9 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - ``workload``
      - one stream of sixteen 16 KB segments, two dynamic 8 KB blocks each, the first without a window
    * - ``short_match``
-     - back-to-back 3-byte matches, and literals alternating with 3-byte matches, in fixed and dynamic blocks, and a dynamic block in which 23 length symbols and 24 distance symbols have 10-bit codes
+     - back-to-back 3-byte matches, and literals alternating with 3-byte matches, in fixed and dynamic blocks, a dynamic block in which 23 length symbols and 24 distance symbols have 10-bit codes, and two blocks with complete codes of up to 15 bits in both alphabets that use every length symbol and every repeat code of the code lengths at its shortest and longest
    * - ``stored``
-     - stored blocks, and stored mixed with fixed
+     - stored blocks, alone and mixed with fixed, and a pattern of the single byte 0xFF, which gives the last class word a class that no other word holds
    * - ``straddle``
      - matches across segment boundaries, checkpoints at offsets 1, 255 and 256 over a stream that starts with 150 zero bytes
    * - ``copies``
@@ -41,7 +41,7 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - ``dense``
      - a hit on nearly every byte for several kilobytes
    * - ``small``
-     - a short stream of five segments, for the reset runs
+     - a short stream of five segments and one more that ends inside a block with code 4, for the reset runs
 
 Testbench runs
 --------------
@@ -68,7 +68,7 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
    * - ``dense`` (R5, R13)
      - egress held off until a reorder buffer is full, then every record in order
    * - ``core_reset`` (R6)
-     - core reset in mid-window and in mid-data, no stream transfer during it, the case run again after it, an access in the first cycle after it
+     - core reset in mid-window and in mid-data, no stream transfer during it, the case run again after it, an access in the first cycle after it, ``LANE_CODES`` and the lane error bits of ``STATUS`` cleared by it
    * - ``apb_reset`` (R7)
      - APB reset during a table load, core reset during a write and a read, an access in the first cycle after each
    * - ``reset_sweep`` (D1)

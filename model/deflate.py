@@ -354,8 +354,9 @@ def write_dynamic_header(writer, literal_lengths, distance_lengths, final, join_
         writer.write(extra, bits)
 
 
-def write_dynamic(writer, tokens, final, join_runs=False, code_lengths=None):
-    literal_lengths, distance_lengths = dynamic_lengths(tokens)
+def write_dynamic(writer, tokens, final, join_runs=False, code_lengths=None, lengths=None):
+    # given lengths replace the codes fitted to the tokens
+    literal_lengths, distance_lengths = dynamic_lengths(tokens) if lengths is None else lengths
     assert max(literal_lengths) <= 15 and max(distance_lengths) <= 15
     write_dynamic_header(writer, literal_lengths, distance_lengths, final, join_runs, code_lengths=code_lengths)
     write_tokens(writer, tokens, literal_lengths, distance_lengths)

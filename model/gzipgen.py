@@ -78,7 +78,7 @@ class StreamBuilder:
         self.final_written = False
 
     def block(self, block_type, data=None, tokens=None, mode="greedy", final=False, join_runs=False,
-              code_lengths=None):
+              code_lengths=None, lengths=None):
         assert not self.final_written
         member_data = self.member_data
         start = len(member_data)
@@ -97,7 +97,7 @@ class StreamBuilder:
         elif block_type == FIXED:
             write_fixed(self.writer, tokens, final)
         else:
-            write_dynamic(self.writer, tokens, final, join_runs, code_lengths)
+            write_dynamic(self.writer, tokens, final, join_runs, code_lengths, lengths)
 
         stream_start = len(self.data)
         self.data += produced

@@ -8,13 +8,14 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.deflate import (STORED, FIXED, DYNAMIC, END_OF_BLOCK, LENGTH_BASE, MAX_MATCH, dynamic_lengths,
+from model.deflate import (STORED, FIXED, DYNAMIC, END_OF_BLOCK, LENGTH_BASE, MAX_MATCH, DISTANCE_BASE,
+                           DISTANCE_EXTRA, WINDOW_SIZE, distance_symbol, dynamic_lengths, length_symbol,
                            run_length_symbols, write_dynamic_header, write_fixed, write_stored)
 from model.gzipgen import StreamBuilder
 from model.inflate import (END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
                            END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, checkpoints)
 from model.slice import Case, window_of
-from model.text import Random, english, binary, zeros
+from model.text import WORDS, Random, binary, english, word, zeros
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORD_PATTERNS = [b" and ", b"with", b"river", b"stone"]
@@ -104,6 +105,80 @@ def ten_bit_tokens(rng, literal_lengths, length_symbols):
     return tokens
 
 
+# complete codes of up to 15 bits in both alphabets, as symbols by code length. the first puts end of block and
+# every length symbol among the 15-bit codes, the second spreads them from 10 to 15 bits, and the distance codes
+# have two and nine codes of 13 bits
+DEEP_TREES = [
+    ({**{bits: [letter] for bits, letter in zip(range(1, 11), b" etaonishr")},
+      15: list(b"dl") + list(range(END_OF_BLOCK, 286))},
+     {**{bits: [symbol] for bits, symbol in zip(range(1, 12), [0, 3, 6, 9, 12, 16, 18, 21, 24, 27, 29])},
+      13: [2, 26], 14: [8, 17], 15: [1, 11, 20, 28]}),
+    ({1: list(b"e"), 2: list(b" "), 3: list(b"t"), 4: list(b"a"), 5: list(b"c"), 6: list(b"n"),
+      10: list(range(265, 277)), 11: list(b"dsi"), 12: list(b"h") + list(range(277, 281)),
+      13: list(b"rl") + [281, 282], 14: list(b"$/") + [283, 284],
+      15: list(range(END_OF_BLOCK, 265)) + [285] + list(b";o:!G,")},
+     {**{bits: [symbol] for bits, symbol in zip(range(1, 10), [4, 0, 8, 12, 16, 20, 24, 28, 29])},
+      12: [1, 2], 13: [3, 5, 6, 7, 9, 10, 11, 13, 14], 14: [15, 17, 18, 19], 15: [21, 22, 23, 25]}),
+]
+
+
+def tree_lengths(groups, size):
+    lengths = [0] * size
+    for bits, symbols in groups.items():
+        for symbol in symbols:
+            assert lengths[symbol] == 0
+            lengths[symbol] = bits
+    assert sum(1 << (15 - bits) for bits in lengths if bits) == 1 << 15, "code not complete"
+    return lengths
+
+
+def deep_tokens(rng, literal_lengths, distance_lengths, history):
+    """every literal and distance code of the tree, every length symbol at both ends of its extra bits and
+    between, and overlapping copies below 16 bytes"""
+    literals = [symbol for symbol in range(END_OF_BLOCK) if literal_lengths[symbol]]
+    distances = [symbol for symbol in range(30) if distance_lengths[symbol]]
+    lengths = []
+    for symbol in range(257, 286):
+        if not literal_lengths[symbol]:
+            continue
+        index = symbol - 257
+        low = LENGTH_BASE[index]
+        high = MAX_MATCH if index == 28 else LENGTH_BASE[index + 1] - 1
+        span = list(range(low, high + 1))
+        lengths += span if len(span) <= 4 else [low, high] + [rng.between(low + 1, high - 1) for _ in range(3)]
+    near = [symbol for symbol in distances if DISTANCE_BASE[symbol] < 16]
+
+    # literals as words of the tree's letters, so that the patterns still hit between the copies
+    words = [entry.encode() for entry in WORDS if set(entry.encode()) <= set(literals)]
+    items = [[letter] for letter in literals]
+    items += [list(word(rng, words) + b" ") for _ in range(3 * len(lengths))]
+    for index, length in enumerate(lengths):
+        symbol = rng.choice(near) if index % 4 == 0 else distances[(index - index // 4 - 1) % len(distances)]
+        items.append([(length, symbol)])
+    for index in range(len(items) - 1, 0, -1):
+        other = rng.below(index + 1)
+        items[index], items[other] = items[other], items[index]
+
+    # distances drawn once the position is known, within the history
+    position = history
+    placed = []
+    for token in [token for item in items for token in item]:
+        if isinstance(token, int):
+            placed.append(token)
+            position += 1
+            continue
+        length, symbol = token
+        top = min(DISTANCE_BASE[symbol] + (1 << DISTANCE_EXTRA[symbol]) - 1, position, WINDOW_SIZE)
+        assert top >= DISTANCE_BASE[symbol]
+        placed.append((length, rng.between(DISTANCE_BASE[symbol], top)))
+        position += length
+    matches = [token for token in placed if not isinstance(token, int)]
+    assert {length_symbol(length)[0] for length, _ in matches} == {symbol for symbol in range(257, 286)
+                                                                    if literal_lengths[symbol]}
+    assert {distance_symbol(distance)[0] for _, distance in matches} == set(distances)
+    return placed
+
+
 def joined_runs(tokens):
     """how the code length runs of a block pass from the literal/length list into the distance list"""
     literal_lengths, distance_lengths = dynamic_lengths(tokens)
@@ -163,7 +238,21 @@ def short_match():
         assert all(lengths[symbol] == 10 for symbol in [END_OF_BLOCK] + length_symbols)
         assert sorted(length for length in lengths[:END_OF_BLOCK] if length) == literal_lengths
     builder.block(FIXED, data=english(rng, 3000), mode="short")
-    builder.block(DYNAMIC, data=english(rng, 3000), mode="alternate", final=True)
+    builder.block(DYNAMIC, data=english(rng, 3000), mode="alternate")
+
+    # codes of up to 15 bits in both alphabets, every repeat code of the code lengths at its shortest and longest
+    tree_rng = Random(0x4454)
+    repeats = set()
+    for index, (literal_groups, distance_groups) in enumerate(DEEP_TREES):
+        literal_lengths = tree_lengths(literal_groups, 286)
+        distance_lengths = tree_lengths(distance_groups, 30)
+        tokens = deep_tokens(tree_rng, literal_lengths, distance_lengths, len(builder.member_data))
+        builder.block(DYNAMIC, tokens=tokens, lengths=(literal_lengths, distance_lengths),
+                      final=index == len(DEEP_TREES) - 1)
+        for symbol, _, extra in run_length_symbols(literal_lengths) + run_length_symbols(distance_lengths):
+            if symbol >= 16:
+                repeats.add((symbol, extra))
+    assert {(16, 0), (16, 3), (17, 0), (17, 7), (18, 0), (18, 127)} <= repeats
     builder.end_member()
     stream = case.add_stream(checked(builder), skew=5)
     blocks = stream.blocks[:joined + 1] + stream.blocks[joined + 2:]
@@ -175,7 +264,8 @@ def short_match():
 
 def stored():
     rng = Random(0x5354)
-    case = Case("stored", [b"river", b"stone", b"\xf0\xf0\xf0", b"\0\0\0\0"], ring_base=0x800)
+    # 0xff gives the last class word a class of its own, which any class word written in its place would show
+    case = Case("stored", [b"river", b"stone", b"\xf0\xf0\xf0", b"\0\0\0\0", b"\xff"], ring_base=0x800)
     builder = StreamBuilder()
     builder.begin_member(name=b"stored.bin")
     builder.block(STORED, data=english(rng, 3000))
@@ -522,6 +612,9 @@ def small():
     for index, (begin, end, has_window) in enumerate([(0, 1, False), (1, 3, True), (3, 4, False),
                                                       (4, 6, True), (6, 7, True)]):
         case.add_segment(stream, starts[begin], starts[end] - starts[begin], 0xC0 + index, has_window=has_window)
+
+    # the last block again, ending inside it, so that a lane holds an error code when a reset comes
+    case.add_segment(stream, starts[6], starts[7] - starts[6] - 100, 0xC5, expected=END_NOT_ON_BOUNDARY)
     return case
 
 

@@ -96,3 +96,47 @@ The rank select mutant makes rank 4 of the 10-bit codes lost when the low bits o
 The bench times were taken by the sign-off runs with four threads on a machine with a load of about 12, so they are about three times the unloaded figure. The two new blocks add 8,400 cycles to ``short_match`` (99,165 to 107,584) and 2.1 s to its run on the same machine.
 
 Of the other survivors, the reach clamp in ``copy_engine`` with 32,832 in place of 32,768 is equivalent, since the reach is only compared with a distance and no distance exceeds 32,768. The code-length step counter, the ``hit_out`` entry clock, ``decode_error``, ``item_left_q``, the dispatch wait on ``cmd_ready`` and the two start edges of the inflate unit survive for the reasons given above.
+
+Lane draw
+---------
+
+The first check of the lane alone (``signoff run signoff/lane.toml --only bench,mutants``) places its mutants in ``g_lane[0].u_lane`` of the slice bench. On the RTL of commit 9c886f6 it failed with 23 of 30 caught, and the RTL of commit b2b8563 gives the same draw and the same verdicts over all modules:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 999 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+
+Three survivors needed codes that no case sent to lane 0: a 14-bit distance code whose rank base has bit 1 set, length symbols among the 15-bit codes, and a 12-bit literal. ``short_match`` now ends with two dynamic blocks whose codes are set by hand rather than fitted to the data, both complete and up to 15 bits long in both alphabets. The first block puts end of block and all 29 length symbols among its 32 codes of 15 bits. The second spreads the length symbols from 10 to 15 bits and has nine 13-bit and four 14-bit distance codes, and between them the two blocks have a literal at every length from 1 to 15. Each block uses every distance code, every length symbol at both ends of its extra bits and between, and copies below 16 bytes. Its literals are words made of its own letters, so that the patterns keep hitting between the copies and a wrong symbol changes the records. The code length sequences of the two blocks hold each repeat code at its shortest and its longest run.
+
+With the write enable of class word 21 stuck at 1, that word takes the data of every class write and ends with that of word 31, which in every case held the same classes as word 21. ``stored`` now has the one-byte pattern 0xFF, so that under such a mutant a byte of the damaged word (0xAF for word 21) hits as 0xFF. Its binary data holds 0xAF 47 times.
+
+Apart from the draw, ``small`` has a sixth segment that ends inside a block with code 4, and the bench reads ``LANE_CODES`` and the lane error bits of ``STATUS`` as zero after every core reset. Before, no lane held an error code when a reset came, so a lost reset of a lane's status would not have shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - mutants caught
+     - in control logic
+     - bench runs (cycles, time with four threads at a load of about 9)
+   * - before
+     - 23 of 30 (85% needed)
+     - 14 of 20 (70% needed)
+     - 951,881 cycles, 76 s
+   * - deep codes, 0xFF pattern, error segment in ``small``
+     - 25 of 30
+     - 16 of 20
+     - 1,010,146 cycles, 96 s
+
+The new blocks catch the distance rank base (mutant 0), the rank select of the 15-bit codes (19) and the literal base of the 12-bit codes (90), all in ``short_match``, and ``stored`` catches the class word enable (103). The lane check still fails, because the other five survivors of the draw change nothing that the slice bench can reach:
+
+- the command queue of the lane is never used from the top, since ``DESC_B`` goes only to an idle lane and an idle lane takes every command at once (3),
+- ``fill_window`` is never high without ``fill_valid``, since the top registers both from the same window station (13),
+- the repeat count of code 17 with symbol bit 3 stuck at 0 differs only for symbol 25, the OR of two matching codes, and an over-subscribed code length code ends the segment before any symbol is decoded (24),
+- the reset value of the bit reader's word count is replaced at every segment start before it is used (26),
+- no entry of the extra-bit table holds a count of 14 or 15, so the compare against 14 cannot tell (28).
+
+The slice's own draw (``signoff run signoff/slice.toml --only bench,coverage,mutants``) is unchanged at 27 of 30 and 15 of 20, with the same survivors, and line and branch coverage stay at 99.1% and 97.3%.
+
+Mutants 3 and 13 would need a bench of the lane itself, which can queue ``DESC_A`` and ``DESC_C`` while the lane is busy and drive ``fill_window`` freely while ``fill_valid`` is low. The four control survivors are the doubling of short copies (98), which only raises the copy rate above the DFA's byte per cycle (in a trial case, 180 copies at distances 1 to 3 took the same cycles with the mutant), the halt of the inflate phase (101), whose units are cleared by the error that ends the segment, the reset of ``stat_idle`` (102), which reads idle from the second cycle of a reset without it, because the lane state is idle by then, and the error code of a good stored length (105), which is registered but used only with a build error.

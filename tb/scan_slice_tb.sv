@@ -589,6 +589,8 @@ module scan_slice_tb;
     expect_read(DESC_ADD, 32'hFFFF_FFFF, 32'd0, {"DESC_ADD ", when});
     expect_read(SEG_DONE, 32'hFFFF_FFFF, 32'd0, {"SEG_DONE ", when});
     expect_read(SEG_ERROR, 32'hFFFF_FFFF, 32'd0, {"SEG_ERROR ", when});
+    expect_read(LANE_CODES, 32'h0000_FFFF, 32'd0, {"LANE_CODES ", when});
+    expect_read(STATUS, 32'h0000_00F0, 32'd0, {"STATUS lane errors ", when});
     wait_quiet();
     if (u_source.pending != 0)
       fail($sformatf("source still holds %0d requests %s", u_source.pending, when));

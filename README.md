@@ -26,8 +26,8 @@ Figures come from the RTL of commit 900b37f and its placement runs at eight thre
 | static IR drop | 0.5% lane, 2.5% slice | not run | |
 | lane port budgets | 30 ps against flat contexts | not run | |
 | restore latency | at most 6 cycles | 6 in every lane in simulation of the RTL of commit 1efdd04 (the lane's input flops add a stage to the 5 edges of the specification) | `make targets` |
-| coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` on the RTL of commit 900b37f with the bench as now |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | `signoff run --only mutants` on the RTL of commit 900b37f with the bench as now |
+| coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` on the RTL of commit b2b8563 with the bench as now |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 27 of 30, 15 of 20; lane missed: 25 of 30, 16 of 20 (see `runs/mutant-check.rst`) | `signoff run signoff/slice.toml` and `signoff/lane.toml` `--only mutants` on the RTL of commit b2b8563 with the bench as now |
 
 ## Documents
 
