@@ -241,3 +241,8 @@ Targets
      - 3.0 bytes per cycle per slice on 16 KB segments, restores included
    * - size
      - about 26,000 cells per lane and 15,000 at the top
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 820e556, after the first routed lane and its whole sign-off run. The last changes before the freeze came from that run's timing report: the fill FIFO selects its head word by a one-hot copy of the read position and writes every line into its entries, and the copy engine holds its rotate amount in four copies, one for each quarter of the rotator. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
