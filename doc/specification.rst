@@ -204,6 +204,8 @@ Clock tree
 
 The ``clk`` tree enters at the south centre and drives a trunk of equal length to the four lane clock pins. Registers in the band under each lane are balanced to the lane's own insertion delay, read from its abstract, so that both ends of every link see the same arrival. The SRAM clock pins hang on the register tree, not on a separate macro tree. Registers at lane ports must lie within 30 ps of the lane's mean arrival.
 
+At the slice, a buffer at the ``clk`` pin feeds two branches. One is a root buffer of the tree that the tree builder makes for the top's registers and memories. The other is the lane trunk: a buffer at the centre under the lanes drives one buffer midway between each pair of lanes, and each of those drives a buffer under each of its two lanes' clock pins, so every lane pin is reached through the same lengths of wire. Delay buffers are added at the pin, ahead of whichever branch arrives earlier, until the top's mean register arrival and a lane pin's arrival plus the lane's own insertion delay (the mean register arrival in the lane's view at SS) agree within 15 ps at SS.
+
 Power grid
 ----------
 
