@@ -8,10 +8,10 @@ RTL_LIB := rtl/lib/dse_pkg.sv $(filter-out rtl/lib/dse_pkg.sv,$(sort $(wildcard 
 RTL_LANE := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 MACRO_MODELS := $(sort $(wildcard macros/model/*.v))
-TB_FILES := $(filter-out tb/four_state_tb.sv tb/restore_latency_tb.sv,$(sort $(wildcard tb/*.sv)))
+TB_FILES := $(filter-out tb/four_state_tb.sv tb/restore_latency_tb.sv tb/scan_lane_tb.sv,$(sort $(wildcard tb/*.sv)))
 TB_CELLS := $(sort $(wildcard tb/cells/*.v))
 
-.PHONY: all cases cases-check model-test sim bench model four-state scan-shift scan-shift-bad targets targets-bad
+.PHONY: all cases cases-check model-test sim lane-sim bench model four-state scan-shift scan-shift-bad targets targets-bad
 .PHONY: flat-timing budget budget-bad
 .PHONY: signoff ci ci-signoff ci-early ci-floorplan-bad clean
 
@@ -36,6 +36,16 @@ build/sim/Vscan_slice_tb: $(RTL_LIB) $(RTL_LANE) $(RTL_TOP) $(MACRO_MODELS) $(TB
 
 sim: build/sim/Vscan_slice_tb
 	scripts/run_bench.sh build/sim/Vscan_slice_tb
+
+# the lane bench, with the runs of its extra bench in signoff/lane.toml
+build/lane_sim/Vscan_lane_tb: $(RTL_LIB) $(RTL_LANE) $(MACRO_MODELS) $(TB_CELLS) tb/scan_lane_tb.sv
+	mkdir -p build/lane_sim
+	$(VERILATOR) --binary --assert --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module scan_lane_tb -Mdir build/lane_sim -o Vscan_lane_tb \
+	  $(RTL_LIB) $(RTL_LANE) $(MACRO_MODELS) $(TB_CELLS) tb/scan_lane_tb.sv
+
+lane-sim: build/lane_sim/Vscan_lane_tb
+	scripts/run_bench.sh build/lane_sim/Vscan_lane_tb lane
 
 # the bench wrapped in a probe of the restore pipeline, for the latency target
 build/restore/Vrestore_latency_tb: $(RTL_LIB) $(RTL_LANE) $(RTL_TOP) $(MACRO_MODELS) $(TB_FILES) $(TB_CELLS) tb/restore_latency_tb.sv

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The slice is verified against the interface specification by a self-checking testbench of ``scan_slice``, written from the specification apart from the RTL, and by a Python reference model that generates every test input and its expected result. Unit benches of the lane front end and back end were used while the RTL was written. Sign-off of the testbench, its coverage and its mutants is the ``signoff`` command's.
+The slice is verified against the interface specification by self-checking testbenches of ``scan_slice`` and of ``scan_lane`` alone, written from the specification apart from the RTL, and by a Python reference model that generates every test input and its expected result. Unit benches of the lane front end and back end were used while the RTL was written. Sign-off of the testbench, its coverage and its mutants is the ``signoff`` command's.
 
 Reference model
 ---------------
@@ -75,6 +75,74 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - both resets together at the minimum length, the core reset asserted in every ``clk`` cycle of an APB access, from a random start state
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
+
+Lane testbench
+--------------
+
+``tb/scan_lane_tb.sv`` tests ``scan_lane`` alone through its links, with the case files of ``tests/cases``, the plain-write macro models and the clock gate model of ``tb/cells``. The bench takes the part of the top for one lane. It loads the tables with ``TABLE_ADDR`` and ``TABLE_DATA`` commands, sends ``DESC_A``, ``DESC_C`` and ``DESC_B`` for each segment of the case in descriptor order, then the 2048 window lines of a segment with a window, and the compressed data lines in chunks of two beats against the 12 credits, up to the end of the chunk that holds ``end_address - 1``. Command and hit beats follow the registered ready of the link. Each record is compared with ``hits.hex``, and each end marker with ``ends.hex``: the end code, and the bytes produced, which must equal ``length`` for code 0 and must not exceed it otherwise. Once the lane is idle after an end marker, ``stat_code`` and ``stat_error`` must give the segment's code.
+
+The bench also drives the link in ways that the top never uses but the interface allows:
+
+- ``DESC_A`` and ``DESC_C`` of the next segment are sent 0 to 63 cycles after the lane leaves idle, so they wait in the lane's command queue while the segment runs, and ``DESC_B`` follows once the lane is idle again. A run of three or more segments fails if fewer than four of these words met a busy lane.
+- In a cycle without a fill line, ``fill_window`` is random and ``fill_data`` holds random data, also during a restore. No window line may be taken in such a cycle.
+- ``cmd_op`` and ``cmd_data`` are random while ``cmd_valid`` is low, and ``hit_ready`` is dropped at random and held low for 100 to 600 cycles at random times.
+
+The first window or data line of a segment is sent at least 10 cycles after ``DESC_B``. The interface does not say when data lines may start, and a line that reaches the lane before it leaves idle would count as a line after the end of the previous segment, which the lane discards.
+
+The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``, that at most 4 hit beats arrive after ``hit_ready`` falls, that no credit is returned for a data line that was not sent, and that ``stat_idle`` is high with code 0 and neither ``hit_valid`` nor ``fill_credit`` high after a reset. A watchdog ends a run that stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+case``
+     - ``small``
+     - case folder in ``tests/cases``
+   * - ``+first``, ``+segments``
+     - 0, all
+     - first segment and number of segments to run
+   * - ``+fill_gap``
+     - 20
+     - percentage of cycles without a fill line while lines are waiting
+   * - ``+cmd_gap``
+     - 10
+     - percentage of cycles without a command while commands are waiting and ready allows
+   * - ``+hit_stall``
+     - 30
+     - percentage of cycles with ``hit_ready`` low, apart from the long holds
+   * - ``+reset_segment``
+     - none
+     - a core reset at a random point of that segment, after which every segment runs again without a new table load
+   * - ``+seed``
+     - 1
+     - random seed
+   * - ``+timeout_us``
+     - 400
+     - watchdog
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``small``
+     - records and end codes of six segments, one ending with code 4, with queued descriptor words and restore gaps
+   * - ``straddle``, 60% hit stall, 40% fill gaps
+     - replay at offsets 1, 255 and 256 with frequent gaps in the restore
+   * - ``malformed``
+     - end codes 1 to 7 in the marker and in ``stat_code``, and the next segment in the same lane
+   * - ``malformed``, six segments, reset in the fourth
+     - a reset in mid-restore or mid-data clears ``stat_code`` (2 before it), and the tables still hold afterwards
+   * - ``copies``, 50% command gaps
+     - 32 KB copies from the window and multi-member segments
+   * - ``dense``, 70% hit stall
+     - a record on nearly every byte while the hit link stalls
+   * - ``members``, no gaps or stalls
+     - every link at full rate
+
+The bench runs as an ``[[extra_bench]]`` of ``signoff/lane.toml``, beside the slice bench that holds the lane at ``g_lane[0].u_lane``, so its runs count in the lane's bench and mutant checks. The ``signoff`` command does not count an extra bench at a release, so there the lane's mutant check rests on the slice bench alone. ``make lane-sim`` builds the bench and runs the plusargs of ``signoff/lane.toml``.
 
 Project checks
 --------------

@@ -140,3 +140,40 @@ The new blocks catch the distance rank base (mutant 0), the rank select of the 1
 The slice's own draw (``signoff run signoff/slice.toml --only bench,coverage,mutants``) is unchanged at 27 of 30 and 15 of 20, with the same survivors, and line and branch coverage stay at 99.1% and 97.3%.
 
 Mutants 3 and 13 would need a bench of the lane itself, which can queue ``DESC_A`` and ``DESC_C`` while the lane is busy and drive ``fill_window`` freely while ``fill_valid`` is low. The four control survivors are the doubling of short copies (98), which only raises the copy rate above the DFA's byte per cycle (in a trial case, 180 copies at distances 1 to 3 took the same cycles with the mutant), the halt of the inflate phase (101), whose units are cleared by the error that ends the segment, the reset of ``stat_idle`` (102), which reads idle from the second cycle of a reset without it, because the lane state is idle by then, and the error code of a good stored length (105), which is registered but used only with a build error.
+
+Lane bench
+----------
+
+Mutants 3 and 13 are now caught by the bench of the lane alone, ``tb/scan_lane_tb.sv``, an extra bench of ``signoff/lane.toml`` (``signoff run signoff/lane.toml --only bench,mutants -j 3``, RTL of commit 1170282, same draw). The bench sends ``DESC_A`` and ``DESC_C`` of the next segment while a segment runs, so they wait in the lane's command queue, and in about one restore cycle in ten it leaves ``fill_valid`` low with ``fill_window`` high and random data on ``fill_data``. Its ``small`` run catches both mutants.
+
+With bit 1 of the queue's write pointer stuck at 0 (3), the third and fourth queued words overwrite the first two entries while the read pointer moves on to entries 2 and 3. Segment 2 of ``small`` then runs with a stale offset, 1,200 in place of 3,200:
+
+::
+
+   BENCH FAIL segment 2: record 0 is 0000000005e305c2, expected 000000000db305c2 (offset 000000000db3 state 05 tag c2)
+
+With ``fill_valid_q`` stuck at 1 in the window line (13), each of those gaps writes its random data as a window line, and the restore ends before the last lines of the window arrive:
+
+::
+
+   BENCH FAIL segment 1: record 0 is 0000000008a505c1, expected 0000000005050ec1 (offset 000000000505 state 0e tag c1)
+
+The same run also catches the reset condition of ``stat_idle`` (102). With the condition stuck, ``stat_idle`` stays high through every segment, which the bench reports because a lane must leave idle within 4 cycles of ``DESC_B``. The top reads ``stat_idle`` only together with its own busy flag of the lane, so the slice bench cannot see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - mutants caught
+     - in control logic
+     - lane bench runs
+   * - slice bench alone
+     - 25 of 30 (85% needed)
+     - 16 of 20 (70% needed)
+     -
+   * - with the lane bench
+     - 27 of 30
+     - 17 of 20
+     - 7 runs, 5.8 s
+
+The other six survivors (24, 26, 28, 98, 101 and 105) remain, for the reasons given above. An extra bench does not count at a release, and the slice bench alone still catches only 25 of 30 (83.3%), so the lane's mutant check at a release stays open.

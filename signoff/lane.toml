@@ -48,6 +48,20 @@ model = ["macros/model/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["macros/model/fakeregfile_64x64.v"]
 
+# the lane alone, for the command queue and the fill link cases that the top never sends
+[[extra_bench]]
+top = "scan_lane_tb"
+files = ["tb/scan_lane_tb.sv"]
+plusargs = [
+  "+case=small +seed=1",
+  "+case=straddle +seed=2 +hit_stall=60 +fill_gap=40",
+  "+case=malformed +seed=3",
+  "+case=malformed +segments=6 +reset_segment=3 +seed=4",
+  "+case=copies +seed=5 +cmd_gap=50",
+  "+case=dense +seed=6 +hit_stall=70",
+  "+case=members +seed=7 +fill_gap=0 +cmd_gap=0 +hit_stall=0"
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
