@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst`` and ``lane-signoff.rst``.
+One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst`` and ``second-route.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,66 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 8 router markers; no DRC marker outside the rules that stock blocks break
      - core 39,258 um2, cell area 8,698.8 um2
+   * - lane-place-4
+     - lane, RTL 820e556, floorplan d16c2ce, 8 threads
+     - placement with timing repair (``second-route.rst``)
+     - -57.8
+     - -8.3
+     - -11.1
+     - not routed
+     - not routed
+     - 22,378 um2, 57%
+   * - lane-cts-3
+     - lane, on lane-place-4
+     - clock tree, setup and hold repair
+     - -78.4
+     - -2.6
+     - +5.0
+     - not routed
+     - not routed
+     - 23,041 um2, 59%
+   * - lane-grt-3
+     - lane, on lane-cts-3
+     - global route, hold repair to 16 ps, no setup repair
+     - -111.3
+     - -13.1
+     - +4.7
+     - 0
+     - see lane-route-3
+     - 27.2% of routing resources
+   * - eco-trial-1
+     - lane, copy of lane-route-2, 4 threads
+     - ECO repair on extracted parasitics; detailed route stopped at 30% of its first iteration
+     - -33.4 (before rerouting)
+     - -0.13
+     - not measured
+     - not routed
+     - not routed
+     - 2,709 nets touched
+   * - slice-place-3
+     - slice, 9c886f6, lanes from lane-route-2's views, 4 threads
+     - placement with timing repair
+     - -1.3
+     - -0.003
+     - -9.4
+     - not routed
+     - not routed
+     - 190,932 um2, 77%
+   * - slice-cts-1
+     - slice, on slice-place-3, clock stage ac6aa4b
+     - lane trunk, tree, setup and hold repair
+     - +0.1
+     - 0
+     - +4.7
+     - not routed
+     - not routed
+     - 191,201 um2, 77%
+   * - slice-grt-1
+     - slice, on slice-cts-1
+     - global route, setup and hold repair
+     - -122.0
+     - -2.9
+     - -38.3
+     - 0
+     - 13,016 after the first detailed-route iteration
+     - 14.2% of routing resources
