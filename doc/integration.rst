@@ -33,7 +33,7 @@ The slice has 36 scan chains behind ``scan_en``. Chains 0 to 31 are the lanes' (
 Hand-off views
 --------------
 
-The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. These views come from the placed lane for now. The GDS and the routed netlists and parasitics follow once both levels are routed.
+The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. ``make handoff-lane`` writes them from the routed lane after its ECO stage, together with its netlist, parasitics, constraints and GDS. The top's GDS and the flat GDS follow once the slice is routed.
 
 Physical
 --------
