@@ -1,0 +1,14 @@
+name,figure,value
+lane,bench_slice_bytes_per_cycle,3.458
+lane,cell_area_um2,8929.83
+lane,core_area_um2,39121.6
+lane,die_area_um2,40032.6
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.002829
+lane,period_ns,1.176
+lane,power_mw,82.7285
+lane,setup_slack_ns,-0.095491
+lane,synth_cells,55298
+lane,timed_endpoints,39422
+lane,wire_length_um,513587
