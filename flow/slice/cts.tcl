@@ -33,8 +33,9 @@ proc place_clock_buffer {name master x y} {
   return $buffer
 }
 
+# a net takes its driver's name with a suffix, since Verilog keeps nets and instances in one name space
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   return $net
 }

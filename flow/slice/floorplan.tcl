@@ -71,7 +71,7 @@ foreach macro $staging {
 
 set index 0
 foreach macro $reorder {
-  set y [track_below [expr {$row_top - ($index / 2 + 1) * $reorder_height}]]
+  set y [track_below [expr {$row_top - ($index / 2 + 1) * ($reorder_height + $macro_gap)}]]
   if {$index % 2} {
     place_macro -macro_name [$macro getName] -location [list [expr {$centre + $pin_channel / 2}] $y] -orientation R0
   } else {

@@ -25,6 +25,8 @@ set pin_channel 20.0
 set centre_gap 30.0
 set pair_gap 10.0
 set halo 2.0
+# stacked memories need a gap, or a memory's lowest pin lies within M4 spacing of the memory below
+set macro_gap 1.08
 set place_density 0.5
 set pin_layer M3
 set east_pin_layer M4
