@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst`` and ``second-route.rst``.
+One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst``, ``second-route.rst`` and ``slice-signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,24 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - see lane-route-3
      - 27.2% of routing resources
+   * - lane-route-3
+     - lane, on lane-grt-3, 8 threads
+     - fill, detailed route, extraction, ECO stage without repair, GDS
+     - -95.5
+     - -4.1
+     - +0.2
+     - 0
+     - 0 router markers
+     - 59%
+   * - lane-signoff-2
+     - lane, on lane-route-3
+     - whole sign-off run, both modes, recorded (``lane-signoff.rst``)
+     - -95.5
+     - -4.1
+     - +2.8
+     - 0
+     - 0 router markers; no DRC marker outside the rules that stock blocks break
+     - core 39,122 um2, cell area 8,929.8 um2
    * - eco-trial-1
      - lane, copy of lane-route-2, 4 threads
      - ECO repair on extracted parasitics; detailed route stopped at 30% of its first iteration
@@ -186,3 +204,21 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 13,016 after the first detailed-route iteration
      - 14.2% of routing resources
+   * - slice-route-1
+     - slice, on slice-grt-1, 4 threads
+     - fill, detailed route (12 iterations), extraction, ECO stage without repair, GDS
+     - -98.1
+     - -1.7
+     - -107.3
+     - 0
+     - 2 (M4 spacing at abutting reorder memories)
+     - 77%
+   * - slice-signoff-1
+     - slice, on slice-route-1
+     - whole sign-off run, both modes (``slice-signoff.rst``)
+     - -105.8
+     - -1.75 (77 register and 9 output endpoints)
+     - -107.3
+     - 0
+     - 1,814 M7.W.2 and 16,563 V8.S.1-2 markers, one VDD to VSS short
+     - core 247,110 um2, cell area 5,367.7 um2
