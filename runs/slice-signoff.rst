@@ -70,8 +70,8 @@ the flow, all of them found in this run.
    * - electrical
      - 322 pins over 320 ps slew at SS, worst 589.6 ps at the scan enable pins in ``u_merge``
      - the repair after global route runs with ``scan_en`` held at 0, so its tree is left as placement built it
-     - ``scan_en`` is left free for that repair too, in the shared route script, which reaches the lane only when it
-       is rebuilt
+     - ``scan_en`` is left free for that repair too, in the shared route script, which reaches
+       each level at its next build
 
 Not run or not judged: the lane was read through its abstract, so the ``levels`` check stays open until the lane's
 own run passes, and the run has no record row because it failed.

@@ -11,7 +11,9 @@ global_route -guide_file $build/route.guide -congestion_iterations 50 \
 log_step "repair after global route"
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 # a trial route of a netlist far from timing may leave setup to the ECO stage (SETUP_REPAIR=0)
 if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
