@@ -248,3 +248,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 820e556, after the first routed lane and its whole sign-off run. The last changes before the freeze came from that run's timing report: the fill FIFO selects its head word by a one-hot copy of the read position and writes every line into its entries, and the copy engine holds its rotate amount in four copies, one for each quarter of the rotator. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
+
+The routed lane's sign-off report at SS showed the byte register of ``byte_fifo`` driving all 256 entries of the class select through 16 buffers and an inverter, the lane's second-worst path at -88.5 ps. The class table is now read in eight segments of 32 entries. Each segment is selected by its own copy of the byte's low five bits, and the byte's top three bits choose among the segments. The copies load with the byte register, so no cycle changes, and they are kept apart in synthesis. An assertion checks that every copy equals the byte register's low bits while a byte is valid.

@@ -1,5 +1,7 @@
 module byte_fifo #(
   parameter int DEPTH = 4,
+  parameter int COPIES = 1,
+  parameter int COPY_WIDTH = 8,
   parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic clk,
@@ -17,6 +19,7 @@ module byte_fifo #(
 
   output logic out_valid,
   output logic [7:0] out_byte,
+  output logic [COPIES-1:0][COPY_WIDTH-1:0] out_copy,
   output logic out_replay,
   input  logic out_ready,
   output logic empty
@@ -35,10 +38,12 @@ module byte_fifo #(
   logic [3:0] index_q;
   logic out_valid_q;
   logic [7:0] out_byte_q;
+  logic [COPIES-1:0][COPY_WIDTH-1:0] out_copy_q;
   logic out_replay_q;
 
   logic load;
   logic pop;
+  logic [7:0] next_byte;
 
   assign load = (count_q != '0) && (out_ready || !out_valid_q);
   assign pop = load && (index_q == entry_last[read_q]);
@@ -100,16 +105,35 @@ module byte_fifo #(
     end
   end
 
+  assign next_byte = entry_data[read_q][8*index_q +: 8];
+
+  // The low bits of the byte are held again in one copy for each segment of the class table after the first,
+  // because a single register drove all 256 entries of the class select through a long buffer tree. The byte
+  // register and the copies are kept apart from synthesis, which otherwise merges the register into a copy.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (load) begin
-      out_byte_q <= entry_data[read_q][8*index_q +: 8];
+      out_byte_q <= next_byte;
       out_replay_q <= entry_replay[read_q];
     end
   end
 
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load) begin
+        out_copy_q[copy] <= next_byte[COPY_WIDTH-1:0];
+      end
+    end
+  end
+
+  copies_equal: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !out_valid_q || out_copy_q == {COPIES{out_byte_q[COPY_WIDTH-1:0]}});
+
   assign count = count_q;
   assign out_valid = out_valid_q;
   assign out_byte = out_byte_q;
+  assign out_copy = out_copy_q;
   assign out_replay = out_replay_q;
   assign empty = (count_q == '0) && !out_valid_q;
 

@@ -17,6 +17,7 @@ module dfa
 
   input  logic byte_valid,
   input  logic [7:0] byte_value,
+  input  logic [CLASS_SEGMENTS-2:0][CLASS_SEGMENT_BITS-1:0] byte_copy,
   input  logic byte_replay,
   output logic byte_ready,
 
@@ -81,6 +82,24 @@ module dfa
     assign accept[64*word +: 64] = accept_q;
   end
 
+  // class select within each segment of the table, then across segments
+  localparam int SEGMENT_SIZE = 1 << CLASS_SEGMENT_BITS;
+
+  logic [CLASS_SEGMENTS-1:0][CLASS_SEGMENT_BITS-1:0] segment_index;
+  logic [CLASS_SEGMENTS-1:0][CLASS_WIDTH-1:0] segment_class;
+  logic [CLASS_WIDTH-1:0] byte_class_value;
+
+  assign segment_index = {byte_copy, byte_value[CLASS_SEGMENT_BITS-1:0]};
+
+  for (genvar segment = 0; segment < CLASS_SEGMENTS; segment++) begin : g_class_segment
+    logic [SEGMENT_SIZE*CLASS_WIDTH-1:0] classes;
+
+    assign classes = byte_class[SEGMENT_SIZE*CLASS_WIDTH*segment +: SEGMENT_SIZE*CLASS_WIDTH];
+    assign segment_class[segment] = classes[CLASS_WIDTH*segment_index[segment] +: CLASS_WIDTH];
+  end
+
+  assign byte_class_value = segment_class[byte_value[7:CLASS_SEGMENT_BITS]];
+
   // class stage
   logic class_valid_q;
   logic [CLASS_WIDTH-1:0] class_q;
@@ -102,7 +121,7 @@ module dfa
 
   always_ff @(posedge clk) begin
     if (byte_ready) begin
-      class_q <= byte_class[CLASS_WIDTH*byte_value +: CLASS_WIDTH];
+      class_q <= byte_class_value;
       class_replay_q <= byte_replay;
     end
   end

@@ -248,6 +248,7 @@ module scan_lane
   // scan path
   logic byte_valid;
   logic [7:0] byte_value;
+  logic [CLASS_SEGMENTS-2:0][CLASS_SEGMENT_BITS-1:0] byte_copy;
   logic byte_replay;
   logic byte_ready;
   logic hit_stall;
@@ -255,7 +256,9 @@ module scan_lane
   logic [63:0] hit_record;
 
   byte_fifo #(
-    .DEPTH(BYTE_DEPTH)
+    .DEPTH(BYTE_DEPTH),
+    .COPIES(CLASS_SEGMENTS - 1),
+    .COPY_WIDTH(CLASS_SEGMENT_BITS)
   ) u_byte_fifo (
     .clk(clk),
     .rst_n(lane_rst_n),
@@ -269,6 +272,7 @@ module scan_lane
     .count(byte_count),
     .out_valid(byte_valid),
     .out_byte(byte_value),
+    .out_copy(byte_copy),
     .out_replay(byte_replay),
     .out_ready(byte_ready),
     .empty(bytes_empty)
@@ -288,6 +292,7 @@ module scan_lane
     .segment_tag(segment_tag),
     .byte_valid(byte_valid),
     .byte_value(byte_value),
+    .byte_copy(byte_copy),
     .byte_replay(byte_replay),
     .byte_ready(byte_ready),
     .hit_stall(hit_stall),

@@ -5,6 +5,10 @@ package dse_pkg;
   parameter int CLASS_BITS = 5;
   parameter int NUM_TRANSITION_MACROS = NUM_CLASSES / 8;
 
+  // class table segments, each selected by its own copy of the byte's low bits
+  parameter int CLASS_SEGMENTS = 8;
+  parameter int CLASS_SEGMENT_BITS = 8 - $clog2(CLASS_SEGMENTS);
+
   // lane command link operations
   parameter logic [3:0] CMD_DESC_A = 4'd1;
   parameter logic [3:0] CMD_DESC_B = 4'd2;
