@@ -17,7 +17,7 @@ LINKS = [
 
 
 def read_ports(path):
-    """{(instance, port): {check: slack or None}} and the summary figures of one report."""
+    """{(instance, port): {check: slack, None or "tied"}} and the summary figures of one report."""
     if not path.is_file():
         sys.exit(f"missing report {path}")
     ports = {}
@@ -29,7 +29,7 @@ def read_ports(path):
         if fields[0] == "port" and len(fields) == 7 and fields[3] == "setup" and fields[5] == "hold":
             slacks = {}
             for check, value in (("setup", fields[4]), ("hold", fields[6])):
-                slacks[check] = None if value == "none" else float(value)
+                slacks[check] = {"none": None, "tied": "tied"}.get(value) if value in ("none", "tied") else float(value)
             ports[(fields[1], fields[2])] = slacks
         elif len(fields) == 2 and fields[0].endswith("_ps"):
             figures[fields[0]] = float(fields[1])
@@ -79,6 +79,13 @@ def main():
                     if (instance, port) not in flat:
                         sys.exit(f"{mode} {corner}: port {port} missing at {instance}")
                     contexts.append((flat[(instance, port)][check], instance))
+                if all(slack == "tied" for slack, _ in contexts):
+                    lines.append(f"{mode:5s} {check:5s} {port:16s} tied to a constant in every context, not judged")
+                    continue
+                if any(slack == "tied" for slack, _ in contexts) or budgeted == "tied":
+                    unmatched += 1
+                    lines.append(f"{mode:5s} {check:5s} {port:16s} budget {budgeted} contexts {contexts} FAIL (tied in some contexts only)")
+                    continue
                 timed = [item for item in contexts if item[0] is not None]
                 if budgeted is None and not timed:
                     lines.append(f"{mode:5s} {check:5s} {port:16s} untimed in the lane and in every context")

@@ -56,6 +56,15 @@ proc through_slack {pin delay} {
   return [format "%.1f" [expr {[[lindex $ends 0] slack] * 1e12}]]
 }
 
+# a lane input that the top ties to a constant has no path in the flat design
+proc tied {pin} {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  return [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]
+}
+
 if {$lanes eq {}} {
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -68,6 +77,10 @@ if {$lanes eq {}} {
     foreach pin [get_pins -of_objects $lane] {
       set name [get_name $pin]
       if {$name eq "clk"} continue
+      if {[tied $pin]} {
+        puts $file "port $instance $name setup tied hold tied"
+        continue
+      }
       puts $file "port $instance $name setup [through_slack $pin max] hold [through_slack $pin min]"
     }
   }
