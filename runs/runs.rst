@@ -222,3 +222,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 1,814 M7.W.2 and 16,563 V8.S.1-2 markers, one VDD to VSS short
      - core 247,110 um2, cell area 5,367.7 um2
+   * - flat-1
+     - slice with four lanes, from lane-signoff-1 and slice-signoff-1
+     - flat timing in sta, both modes, SS and FF; budget report
+     - -324.4
+     - -99.6
+     - -161.7
+     - 0
+     - not applicable
+     - trunk parasitics missing, not used for the rebudget

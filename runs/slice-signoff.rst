@@ -75,3 +75,39 @@ the flow, all of them found in this run.
 
 Not run or not judged: the lane was read through its abstract, so the ``levels`` check stays open until the lane's
 own run passes, and the run has no record row because it failed.
+
+Flat timing on these results (flat-1)
+-------------------------------------
+
+``scripts/flat_timing.sh`` ran on the netlists and SPEF of lane-signoff-1 and slice-signoff-1, two sessions at a time,
+about 35 minutes a session for the slice with its four lanes. The flat figures are far from either level's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func, SS
+     - -324.4
+     - -225.9
+   * - func, FF
+     - -23.8
+     - -161.7
+   * - shift, SS
+     - +254.5
+     - -213.8
+   * - shift, FF
+     - +542.8
+     - -156.7
+
+The lane registers arrive at about 400 ps at SS in the flat design and the top's at 676 ps. The slice's SPEF lost
+the trunk nets (the same name fault as above, ``pin clock_lane_centre:351 not found``), so the trunk was timed as
+bare wire, while the clock stage had balanced the top's tree against the trunk as estimated at placement. The output
+budgets also move in the flat design, because the mean clock arrival that ``at_mean_arrival`` gives now counts the
+lanes' registers, which outnumber the top's. The budget report (``make budget``) found 339 ports over the 30 ps limit,
+worst 299.1 ps at ``hit_ready``, and 4 not timed on both sides: ``cmd_op[3]``, which the top ties low. The flat
+timing script now marks such a port, and the report passes it only when it is tied in all four contexts.
+
+Because the trunk had no parasitics, flat-1 cannot serve for the one rebudget. The rebudget waits for the first
+flat run with the trunk extracted.
