@@ -150,7 +150,7 @@ Project checks
 - ``make cases-check``: the cases equal a fresh run of the generator, and the model's unit tests pass. A 257-byte pattern is refused by the compiler in one of the tests.
 - ``make model``: the Murphi models (see the protocol models document).
 - ``make check-floorplan``: the placed lane (and the slice, once placed) against the floorplan and scan targets, including the width of each channel between neighbouring lanes (at most 10 um). ``make check-floorplan-bad`` runs the same check on a spoiled lane and must fail. ``make check-floorplan-bad-slice`` spoils the slice the same way, and also moves the turned lane 6 um west so that one channel is 16 um wide.
-- Assertions in the RTL are checked in every bench run (Verilator ``--assert``). The DFA's ``high_increment_current`` holds that the upper part of the stream position steps from a current increment. With that increment left one step behind, the workload run (its case as of commit c8d4f18) stopped at the first carry out of the low 12 bits, at 73.6 us. In ``byte_fifo``, ``copies_equal`` holds that every copy of the byte's low bits for the class select equals the byte register while a byte is valid. With one bit of one copy inverted, the lane bench stopped on the assertion in its first run (``+case=small +seed=1``).
+- Assertions in the RTL are checked in every bench run (Verilator ``--assert``). The DFA's ``high_increment_current`` holds that the upper part of the stream position steps from a current increment. With that increment left one step behind, the workload run (its case as of commit c8d4f18) stopped at the first carry out of the low 12 bits, at 73.6 us. The lane's checks in ``fill_fifo`` and ``byte_fifo`` start at the first reset through a flag that starts set in simulation, because a gate-level run from a random start state otherwise checked state that no reset had cleared. The top's checks wait for the first reset through a flag without a start value, which a random start state can leave clear, so they can still fire before the first reset; this is a known weakness. In ``byte_fifo``, ``copies_equal`` holds that every copy of the byte's low bits for the class select equals the byte register while a byte is valid. With one bit of one copy inverted, the lane bench stopped on the assertion in its first run (``+case=small +seed=1``).
 - ``make four-state``: a four-state simulation of ``scan_slice`` in Icarus Verilog, described below.
 - ``make scan-shift LEVEL=lane|slice NETLIST=...``: a shift through every scan chain of a netlist, described below. ``make scan-shift-bad`` runs it on a copy with the scan input of one flop tied low, and must fail.
 - ``make targets``: the design targets that the ``signoff`` command does not judge, described below. ``make targets-bad`` reads the lane with its core 10% taller, and its utilization line must fail.
@@ -195,7 +195,7 @@ Flat timing and port budgets
 
 ``scripts/flat_timing.sh`` reads the netlists and parasitics that the sign-off runs of both levels extracted (``build/signoff/lane`` and ``build/signoff/slice``: ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``). For each mode and corner, one OpenSTA session links the slice netlist with the lane netlist, reads the slice's parasitics and the lane's once for each of the four instances (``read_spef -path``), and applies the slice's constraints of that mode, with the 10% derate of the typical-only memories extended to the lane's own memories. A second session times the lane alone with its own constraints. Both sessions write the worst slack and total negative slack of setup and hold, and the worst setup and hold slack through every lane port (through the pin of each instance in the flat session). ``make flat-timing`` fails when setup at SS or hold at FF misses in either mode.
 
-``scripts/budget.py`` compares, for every lane port in both modes, the budgeted slack (the lane alone, setup at SS and hold at FF) with the worst of its four flat contexts. A port passes when the budget is at most 30 ps optimistic, that is when the budgeted slack exceeds the worst flat slack by no more than 30 ps. A port that is timed on one side only fails. Ports that are untimed in the lane and in every context (``scan_en`` in each mode, where it is held by case analysis) are listed as such. The table, with the most optimistic port of each link, is written to ``build/flat/budget.txt``.
+``scripts/budget.py`` compares, for every lane port in both modes, the budgeted slack (the lane alone, setup at SS and hold at FF) with the worst of its four flat contexts. A port passes when the budget is at most 30 ps optimistic, that is when the budgeted slack exceeds the worst flat slack by no more than 30 ps. A port that is timed on one side only fails. A lane input that the top ties to a constant in all four contexts (``cmd_op[3]``) is listed as not judged, and one tied in some contexts only fails. Ports that are untimed in the lane and in every context (``scan_en`` in each mode, where it is held by case analysis) are listed as such. The table, with the most optimistic port of each link, is written to ``build/flat/budget.txt``.
 
 Design targets
 --------------

@@ -12,3 +12,17 @@ lane,setup_slack_ns,-0.095491
 lane,synth_cells,55298
 lane,timed_endpoints,39422
 lane,wire_length_um,513587
+slice,bench_slice_bytes_per_cycle,3.458
+slice,cell_area_um2,5306.89
+slice,core_area_um2,246431
+slice,die_area_um2,248617
+slice,excepted_endpoints,936
+slice,exceptions,14
+slice,hold_slack_ns,-0.034218
+slice,max_delays_ns,1.176
+slice,period_ns,1.176
+slice,power_mw,416.584
+slice,setup_slack_ns,-0.089291
+slice,synth_cells,29091
+slice,timed_endpoints,27156
+slice,wire_length_um,808641

@@ -111,3 +111,103 @@ timing script now marks such a port, and the report passes it only when it is ti
 
 Because the trunk had no parasitics, flat-1 cannot serve for the one rebudget. The rebudget waits for the first
 flat run with the trunk extracted.
+
+Second slice build and sign-off (slice-route-2, slice-signoff-2)
+----------------------------------------------------------------
+
+The slice was built again from synthesis at eight threads with the fixes of commit 9687f6b (the flow scripts of
+commit 0b12169), on the views of lane-route-3. The RTL of the top is that of commit 820e556. The ECO stage ran
+without its repair (``ECO_REPAIR=0``). The clock stage balanced the trunk as before::
+
+   balance step 0: top registers 413.4 ps, lane registers 591.0 ps
+   balance step 1: top registers 585.3 ps, lane registers 590.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - notes
+   * - slice-place-4
+     - +0.4
+     - 0
+     - -11.1 (ideal clock)
+     - 77.3% of the core, channels 9.94 um (``make check-floorplan-slice``)
+   * - slice-cts-2
+     - -0.3
+     - -0.0005
+     - +5.8
+     - 3.5 minutes
+   * - slice-grt-2
+     - -106.3
+     - -1.2
+     - +6.5
+     - 0 overflow, 14.6% of routing resources, 901,485 um
+   * - slice-route-2
+     - -52.9
+     - -0.45
+     - -9.0
+     - 12,195 markers after the first iteration, 0 at the end, 1 h 08 min, 808,640 um
+
+.. image:: img/slice_route.png
+   :width: 360px
+
+``signoff run signoff/slice.toml --record`` ran whole in both modes (run slice-signoff-2, 63 minutes, most of it in
+the DRC deck)::
+
+   SIGNOFF FAIL slice (not signed off): 13 passed; failed: equiv, rtl, routing, power, ir, drc, lvs, parasitics,
+   record; open: gatesim, structure, crossings, slack, clocks, electrical, levels
+
+Every failed check failed only on its old pending row, and those rows are removed. Routing has no marker and no
+short, DRC has no marker outside the rules that stock blocks break, LVS (traced, since the kit has no deck) is
+clean, the netlist is equivalent to the RTL, and every net has parasitics. IR drop is 1.60% on VSS and 1.44% on
+VDD against the slice's 2.5%, and power is 416.6 mW at TT, of which 403.9 mW is the memories and the lanes by their
+stated figures (an estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-signoff-1
+     - slice-signoff-2
+   * - setup at SS, registers
+     - -63.7 ps
+     - -51.9 ps (staging read into the restore centre register)
+   * - setup at SS, outputs
+     - -105.8 ps
+     - -89.3 ps (``hit_tdata``)
+   * - hold
+     - -107.3 ps at SS, -100.1 ps at FF
+     - -34.2 ps at SS, -29.9 ps at FF (``in_tdata`` into the ingress registers)
+   * - port register skew at SS (58.8 ps allowed)
+     - 179.8 ps
+     - 154.4 ps (``u_merge.port_q[60]``)
+   * - clock pin slew at TT (60 ps allowed)
+     - 84.6 ps
+     - 142.2 ps, 4 pins (``desc_start_bit[44]``)
+   * - signal slew at SS (320 ps allowed)
+     - 322 pins, worst 589.6 ps
+     - 307 pins, worst 489.4 ps
+   * - DRC markers beyond a stock block's
+     - 18,377
+     - 0
+   * - routing markers and shorts
+     - 2 and 1
+     - 0 and 0
+
+The structure and crossing checks had not run before, since the netlist could not be read. They found 9 constant
+outputs, 4 unread inputs and 3,120 crossings, each of them as the specification describes it (the hit stream's
+``hit_tlast`` tied high, request address bits below 32 bytes, the APB handshake and the reset synchronizers). They are
+now listed in the sign-off configuration with their reasons, and ``signoff run --only structure,crossings`` on the
+same netlist passes them.
+
+Gate-level simulation of the synthesized slice failed 12 runs under one of its random start states (seed1). The fill
+FIFO's head-select assertion fired at the first clock edge, because the lane's reset flop can start high and the
+assertion then checked state that no reset had yet cleared. The final netlist passed every run. The assertion now
+waits for the first reset (``awaiting_reset_q``, which starts set in simulation). A first repeat of the gate-level
+runs (``signoff run --only gatesim``, same netlists) then stopped on the new ``copies_equal`` assertion of the byte
+FIFO in the same way, and with the same change there all 24 runs pass. The top's own checks wait for the first
+reset through a flag without a start value, so the same hazard stands there; it is listed in the verification
+document.

@@ -127,7 +127,16 @@ module byte_fifo #(
     end
   end
 
-  copies_equal: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start at the first reset; the flag starts set in simulation, since the copies are unknown before it
+  logic awaiting_reset_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  copies_equal: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
                                  !out_valid_q || out_copy_q == {COPIES{out_byte_q[COPY_WIDTH-1:0]}});
 
   assign count = count_q;

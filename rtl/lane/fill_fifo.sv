@@ -105,9 +105,19 @@ module fill_fifo (
 
   assign fill_credit = credit_q;
 
+  // checks start at the first reset; the flag starts set in simulation, because the lane's reset flop may come up
+  // high and leave the head select unknown
+  logic awaiting_reset_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
   // a line beyond the credit would overwrite the oldest entry
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !awaiting_reset_q) begin
       assert (!(line_valid && !drop && (count_q == COUNT_BITS'(DEPTH)) && !pop));
       assert (word_select_q == ((4 * DEPTH)'(1) << {read_pointer_q, word_index_q}));
     end
