@@ -231,3 +231,48 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - not applicable
      - trunk parasitics missing, not used for the rebudget
+   * - slice-place-4
+     - slice, commit 0b12169 flow, lane views of lane-route-3, 8 threads
+     - placement with timing repair (``slice-signoff.rst``)
+     - +0.4
+     - 0
+     - -11.1
+     - not routed
+     - not routed
+     - 77.3%
+   * - slice-cts-2
+     - slice, on slice-place-4
+     - clock tree with the lane trunk, setup and hold repair
+     - -0.3
+     - -0.0005
+     - +5.8
+     - not routed
+     - not routed
+     - 77%
+   * - slice-grt-2
+     - slice, on slice-cts-2
+     - global route, setup and hold repair
+     - -106.3
+     - -1.2
+     - +6.5
+     - 0
+     - see slice-route-2
+     - 14.6% of routing resources
+   * - slice-route-2
+     - slice, on slice-grt-2
+     - fill, detailed route, extraction, ECO stage without repair, GDS
+     - -52.9
+     - -0.45
+     - -9.0
+     - 0
+     - 0 router markers
+     - 77%
+   * - slice-signoff-2
+     - slice, on slice-route-2
+     - whole sign-off run, both modes, recorded (``slice-signoff.rst``)
+     - -89.3
+     - -0.93 (20 register and 16 output endpoints)
+     - -34.2
+     - 0
+     - 0 markers beyond a stock block's
+     - core 246,431 um2, cell area 5,306.9 um2
