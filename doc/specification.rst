@@ -128,7 +128,7 @@ A segment runs through these states: idle, restore (2048 window lines at one per
 
 The DFA loop is fixed at one cycle. The transition macros' row for the current state (4 x 64 bits, about 240 ps after the clock with the derate), the 32:1 class select by the byte's class (registered one stage earlier) and the 2:1 stall select drive the macros' address directly. The macros' address register is the state register, and a flop copy of the next state serves the accept and hit logic. On a stall the held state is presented again with the macro enabled, because the macro output is undefined after an edge with the enable low. The budget is 240 ps of macro, 250 ps of select and wire, 55 ps of setup and 35 ps of uncertainty, with the derate about 650 ps of the 1176 ps period.
 
-The Huffman loop is fixed at one cycle: bit pointer, peek from the bit window, a parallel compare against the first codes of lengths 1 to 15, code length, canonical index, and the pointer plus code length plus extra bits. The symbol comes one cycle later from ``rf_64x64``, off the loop. What the loop needs is held in flops at table build: for each code length the number of literals and whether end of block has it, and the extra-bit counts of the length and distance codes by canonical index. The limits, rank bases and extra-bit counts of the alphabet in use are copied into flops at the edge before each code, so the choice between the literal/length and the distance alphabet stays off the loop, and the pointer after every code length with its extra bits is formed before the code length is known. A literal costs one cycle and a match two (length code with its extra bits, then distance code with its extra bits). Three cycles per match is the limit, because a match makes at least three bytes and the decoder must never fall below the DFA's byte per cycle.
+The Huffman loop is fixed at one cycle: bit pointer, peek from the bit window, a parallel compare against the first codes of lengths 1 to 15, code length, canonical index, and the pointer plus code length plus extra bits. The symbol comes one cycle later from ``rf_64x64``, off the loop. What the loop needs is held in flops at table build: for each code length the number of literals and whether end of block has it, and the extra-bit counts of the length and distance codes by canonical index. The limits, rank bases and extra-bit counts of the alphabet in use are copied into flops at the edge before each code, so the choice between the literal/length and the distance alphabet stays off the loop, and the pointer after every code length with its extra bits is formed before the code length is known, together with the word count after the pointer's step. The gzip header, the table build and the decode each give their advance as a one-hot code length and a one-hot count of extra bits, and the table build takes the extra bits of a repeat code from the code match itself. The canonical index of each length is looked up in two parts: the low two bits of the index plus the rank base pick one entry in each group of four, and the high three bits, with the carry of the low two, pick the group. A literal costs one cycle and a match two (length code with its extra bits, then distance code with its extra bits). Three cycles per match is the limit, because a match makes at least three bytes and the decoder must never fall below the DFA's byte per cycle.
 
 Top
 ---
@@ -250,3 +250,5 @@ RTL freeze
 The RTL is frozen at commit 820e556, after the first routed lane and its whole sign-off run. The last changes before the freeze came from that run's timing report: the fill FIFO selects its head word by a one-hot copy of the read position and writes every line into its entries, and the copy engine holds its rotate amount in four copies, one for each quarter of the rotator. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
 
 The routed lane's sign-off report at SS showed the byte register of ``byte_fifo`` driving all 256 entries of the class select through 16 buffers and an inverter, the lane's second-worst path at -88.5 ps. The class table is now read in eight segments of 32 entries. Each segment is selected by its own copy of the byte's low five bits, and the byte's top three bits choose among the segments. The copies load with the byte register, so no cycle changes, and they are kept apart in synthesis. An assertion checks that every copy equals the byte register's low bits while a byte is valid.
+
+The Huffman loop was changed after the second whole lane sign-off run (lane-signoff-2). Its worst setup path at SS, -95.5 ps, ran from ``peek`` through the gzip header compares, the code length and extra-bit selects and the bit window shift into ``compare_peek_n_q``, and the loop's other endpoints failed by up to 80 ps. The header and the table build now hand their advance to the bit reader in one-hot form, the word count is selected by code length like the pointer, and the rank lookup splits its sum after bit 1. The cycles per symbol are unchanged. At placement the loop went from 61 failing endpoints (worst -57.8 ps, TNS -1.83 ns) to one (-1.5 ps), with 55,252 cells at synthesis against 55,311.

@@ -21,7 +21,7 @@ module bit_reader (
   input  logic [15:0] advance_code,
   input  logic [15:0][13:0] advance_extra,
   input  logic [15:0] build_code,
-  input  logic [3:0] build_extra,
+  input  logic [7:0] build_extra,
 
   output logic [23:0] peek,
   output logic [14:0] compare_peek,
@@ -86,20 +86,18 @@ module bit_reader (
   assign compare_peek = ~compare_peek_n_q;
   assign lookup_peek = lookup_peek_q;
 
-  // advance of the owning unit
-  logic [4:0] header_bits;
+  // advance of the owning unit, as a one-hot code length and a one-hot count of extra bits
   logic [15:0] header_code;
-  logic [3:0] header_extra;
+  logic [9:0] header_extra;
 
-  always_comb begin
-    if (header_bits[4]) begin
-      header_code = 16'd1 << 15;
-      header_extra = header_bits[3:0] + 4'd1;
+  // a count of bits as a code length and extra bits
+  function automatic logic [25:0] header_step(input logic [4:0] bits);
+    if (bits[4]) begin
+      header_step = {16'd1 << 15, 10'd1 << (bits[3:0] + 4'd1)};
     end else begin
-      header_code = 16'd1 << header_bits[3:0];
-      header_extra = 4'd0;
+      header_step = {16'd1 << bits[3:0], 10'd1};
     end
-  end
+  endfunction
 
   // extra bits as a one-hot count for each code length
   logic [15:0] first_code;
@@ -108,11 +106,11 @@ module bit_reader (
   always_comb begin
     for (int a = 0; a < 16; a++) begin
       if (header_state_q != HEADER_IDLE) begin
-        first_extra[a] = 14'd1 << header_extra;
+        first_extra[a] = {4'd0, header_extra};
       end else if (decode_active) begin
         first_extra[a] = advance_extra[a];
       end else begin
-        first_extra[a] = 14'd1 << build_extra;
+        first_extra[a] = {6'd0, build_extra};
       end
     end
     if (header_state_q != HEADER_IDLE) begin
@@ -124,10 +122,26 @@ module bit_reader (
     end
   end
 
-  // pointer and bit count after each code length with its extra bits, ready before the code length is known
+  // word refill
+  logic skipping;
+  logic take;
+  logic place;
+  logic [2:0] count_placed;
+  logic [2:0] count_stepped;
+
+  assign skipping = (skip_words_q != 3'd0);
+  assign take = running_q && word_valid && !lines_done_q && (skipping || !count_q[2]);
+  assign place = take && !skipping;
+  assign word_take = take;
+  assign count_placed = count_q + {2'd0, place};
+  assign count_stepped = (count_placed != 3'd0) ? count_placed - 3'd1 : count_placed;
+
+  // pointer, bit count and word count after each code length with its extra bits, ready before the code length
+  // is known
   logic [28:0][5:0] reach;
   logic [15:0][5:0] sum_by_code;
   logic [15:0][5:0] consumed_by_code;
+  logic [15:0][2:0] words_by_code;
 
   for (genvar k = 0; k < 29; k++) begin : g_reach
     assign reach[k] = {1'b0, offset_q[4:0]} + 6'(k);
@@ -143,6 +157,7 @@ module bit_reader (
           consumed_by_code[a] = consumed_by_code[a] | 6'(a + e);
         end
       end
+      words_by_code[a] = sum_by_code[a][5] ? count_stepped : count_placed;
     end
   end
 
@@ -152,6 +167,7 @@ module bit_reader (
   logic [13:0] extra;
   logic [5:0] sum;
   logic [5:0] consumed;
+  logic [2:0] words_next;
   logic [23:0] peek_next;
 
   assign aligned = window[{2'd0, offset_q[4:0]} +: 52];
@@ -160,11 +176,13 @@ module bit_reader (
     tail = '0;
     sum = '0;
     consumed = '0;
+    words_next = '0;
     for (int a = 0; a < 16; a++) begin
       if (first_code[a]) begin
         tail = tail | aligned[a +: 37];
         sum = sum | sum_by_code[a];
         consumed = consumed | consumed_by_code[a];
+        words_next = words_next | words_by_code[a];
       end
     end
   end
@@ -180,11 +198,11 @@ module bit_reader (
       end
     end
     if (header_state_q != HEADER_IDLE) begin
-      extra = 14'd1 << header_extra;
+      extra = {4'd0, header_extra};
     end else if (decode_active) begin
       extra = decode_extra;
     end else begin
-      extra = 14'd1 << build_extra;
+      extra = {6'd0, build_extra};
     end
   end
 
@@ -198,16 +216,6 @@ module bit_reader (
   end
 
   assign code_tail = tail[12:0];
-
-  // word refill
-  logic skipping;
-  logic take;
-  logic place;
-
-  assign skipping = (skip_words_q != 3'd0);
-  assign take = running_q && word_valid && !lines_done_q && (skipping || !count_q[2]);
-  assign place = take && !skipping;
-  assign word_take = take;
 
   // copies of the peek for the decoder's compares and rank lookup, each kept distinct so that synthesis
   // does not merge them back into one register of large fanout
@@ -230,10 +238,6 @@ module bit_reader (
       end
     end
   end
-
-  logic [2:0] count_placed;
-
-  assign count_placed = count_q + {2'd0, place};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,7 +262,7 @@ module bit_reader (
       running_q <= 1'b0;
       final_ready_q <= 1'b0;
     end else begin
-      count_q <= (sum[5] && (count_placed != 3'd0)) ? count_placed - 3'd1 : count_placed;
+      count_q <= words_next;
       offset_q <= sum;
       if (take && skipping) begin
         skip_words_q <= skip_words_q - 3'd1;
@@ -287,6 +291,13 @@ module bit_reader (
   end
 
   assign overrun = check_q && ({2'd0, consumed_q} > avail_q);
+
+  // every owner advances by exactly one code length
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot(first_code));
+    end
+  end
 
   // gzip member header and trailer
   logic [7:0] byte0;
@@ -320,17 +331,17 @@ module bit_reader (
     trailer_next = trailer_q;
     take_flags = 1'b0;
     fields_next = 1'b0;
-    header_bits = '0;
+    {header_code, header_extra} = header_step(5'd0);
     header_error = 1'b0;
     if (bits_ready) begin
       case (header_state_q)
         HEADER_ALIGN: begin
-          header_bits = {2'd0, 3'd0 - offset_q[2:0]};
+          {header_code, header_extra} = header_step({2'd0, 3'd0 - offset_q[2:0]});
           header_next = HEADER_SKIP;
           skip_bytes_next = 16'd8;
         end
         HEADER_SKIP: begin
-          header_bits = {skip_now, 3'd0};
+          {header_code, header_extra} = header_step({skip_now, 3'd0});
           skip_bytes_next = skip_bytes_q - {14'd0, skip_now};
           if (skip_bytes_q == {14'd0, skip_now}) begin
             if (trailer_q) begin
@@ -343,37 +354,37 @@ module bit_reader (
         end
         HEADER_ID: begin
           if (byte0 != 8'h1f) begin
-            header_bits = 5'd8;
+            {header_code, header_extra} = header_step(5'd8);
             header_error = 1'b1;
           end else begin
-            header_bits = 5'd16;
+            {header_code, header_extra} = header_step(5'd16);
             header_error = (byte1 != 8'h8b);
           end
           header_next = HEADER_METHOD;
         end
         HEADER_METHOD: begin
           if (byte0 != 8'd8) begin
-            header_bits = 5'd8;
+            {header_code, header_extra} = header_step(5'd8);
             header_error = 1'b1;
           end else begin
-            header_bits = 5'd16;
+            {header_code, header_extra} = header_step(5'd16);
           end
           header_next = HEADER_SKIP;
           skip_bytes_next = 16'd6;
           take_flags = 1'b1;
         end
         HEADER_EXTRA_LENGTH: begin
-          header_bits = 5'd16;
+          {header_code, header_extra} = header_step(5'd16);
           header_next = HEADER_SKIP;
           skip_bytes_next = {byte1, byte0};
         end
         HEADER_NAME, HEADER_COMMENT: begin
           if (byte0 == 8'd0) begin
-            header_bits = 5'd8;
+            {header_code, header_extra} = header_step(5'd8);
           end else if (byte1 == 8'd0) begin
-            header_bits = 5'd16;
+            {header_code, header_extra} = header_step(5'd16);
           end else begin
-            header_bits = 5'd24;
+            {header_code, header_extra} = header_step(5'd24);
           end
           fields_next = field_end;
         end

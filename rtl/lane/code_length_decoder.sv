@@ -13,7 +13,8 @@ module code_length_decoder (
   output logic found,
   output logic [4:0] symbol,
   output logic [2:0] code_length,
-  output logic [7:0] code_select
+  output logic [7:0] code_select,
+  output logic [7:0] extra_select
 );
 
   localparam int SYMBOLS = 19;
@@ -124,18 +125,31 @@ module code_length_decoder (
   assign ready = ready_q;
   assign oversubscribed = oversubscribed_q;
 
-  // parallel match of every code against the peeked bits
+  // extra bits of the repeat symbols
+  function automatic int repeat_bits(input int index);
+    case (index)
+      16: repeat_bits = 2;
+      17: repeat_bits = 3;
+      18: repeat_bits = 7;
+      default: repeat_bits = 0;
+    endcase
+  endfunction
+
+  // parallel match of every code against the peeked bits; the extra bits come one-hot from the match itself,
+  // so that the bit reader does not wait for the symbol
   always_comb begin
     found = 1'b0;
     symbol = '0;
     code_length = '0;
     code_select = '0;
+    extra_select = '0;
     for (int i = 0; i < SYMBOLS; i++) begin
       if ((lengths_q[i] != 3'd0) && ((peek & ~(7'h7f << lengths_q[i])) == codes_q[i])) begin
         found = 1'b1;
         symbol = symbol | 5'(i);
         code_length = code_length | lengths_q[i];
         code_select = code_select | (8'd1 << lengths_q[i]);
+        extra_select = extra_select | (8'd1 << repeat_bits(i));
       end
     end
   end

@@ -9,7 +9,7 @@ module huff_build (
   input  logic [2:0] bit_phase,
   input  logic lookup_idle,
   output logic [15:0] advance_code,
-  output logic [3:0] advance_extra,
+  output logic [7:0] advance_extra,
 
   output logic stored_done,
   output logic [15:0] stored_length,
@@ -68,12 +68,12 @@ module huff_build (
     BUILD_FINISH
   } build_state_t;
 
-  // bits to advance as a code length and extra bits, the form the bit reader takes
-  function automatic logic [19:0] advance_of(input logic [4:0] bits);
+  // bits to advance as a one-hot code length and a one-hot count of extra bits, the form the bit reader takes
+  function automatic logic [23:0] advance_of(input logic [4:0] bits);
     if (bits[4]) begin
-      advance_of = {16'd1 << 15, bits[3:0] + 4'd1};
+      advance_of = {16'd1 << 15, 8'd1 << (bits[3:0] + 4'd1)};
     end else begin
-      advance_of = {16'd1 << bits[3:0], 4'd0};
+      advance_of = {16'd1 << bits[3:0], 8'd1};
     end
   endfunction
 
@@ -211,6 +211,7 @@ module huff_build (
   logic [4:0] code_symbol;
   logic [2:0] code_length;
   logic [7:0] code_select;
+  logic [7:0] code_extra;
 
   code_length_decoder u_code_length_decoder (
     .clk(clk),
@@ -226,11 +227,11 @@ module huff_build (
     .found(code_found),
     .symbol(code_symbol),
     .code_length(code_length),
-    .code_select(code_select)
+    .code_select(code_select),
+    .extra_select(code_extra)
   );
 
   // repeat codes 16, 17 and 18
-  logic [3:0] repeat_extra;
   logic [6:0] after_code;
   logic [7:0] repeat_count;
   logic repeat_symbol;
@@ -249,19 +250,15 @@ module huff_build (
   always_comb begin
     case (code_symbol)
       5'd16: begin
-        repeat_extra = 4'd2;
         repeat_count = 8'd3 + {6'd0, after_code[1:0]};
       end
       5'd17: begin
-        repeat_extra = 4'd3;
         repeat_count = 8'd3 + {5'd0, after_code[2:0]};
       end
       5'd18: begin
-        repeat_extra = 4'd7;
         repeat_count = 8'd11 + {1'b0, after_code};
       end
       default: begin
-        repeat_extra = 4'd0;
         repeat_count = 8'd1;
       end
     endcase
@@ -547,7 +544,7 @@ module huff_build (
   always_comb begin
     if (use_code) begin
       advance_code = {8'd0, code_select} | {!code_found, 15'd0};
-      advance_extra = repeat_extra;
+      advance_extra = code_extra | {7'd0, !code_found};
     end else begin
       {advance_code, advance_extra} = advance_of(fixed_bits);
     end

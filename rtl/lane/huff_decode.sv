@@ -81,19 +81,19 @@ module huff_decode (
     end
   end
 
-  // one-hot of (a + b) mod 32, each output checked bit by bit without a carry chain
-  function automatic logic [31:0] sum_select(input logic [4:0] a, input logic [4:0] b);
-    logic [4:0] propagate;
-    logic [4:0] generate_both;
-    logic [4:0] generate_either;
+  // one-hot of (a + b) mod 8, each output checked bit by bit without a carry chain
+  function automatic logic [7:0] sum_select(input logic [2:0] a, input logic [2:0] b);
+    logic [2:0] propagate;
+    logic [2:0] generate_both;
+    logic [2:0] generate_either;
     logic match;
     logic carry;
     propagate = a ^ b;
     generate_both = a & b;
     generate_either = a | b;
-    for (int sum = 0; sum < 32; sum++) begin
+    for (int sum = 0; sum < 8; sum++) begin
       match = (propagate[0] == sum[0]);
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      for (int bit_index = 0; bit_index < 2; bit_index++) begin
         carry = sum[bit_index] ? generate_both[bit_index] : generate_either[bit_index];
         match = match && ((propagate[bit_index + 1] ^ sum[bit_index + 1]) == carry);
       end
@@ -142,7 +142,11 @@ module huff_decode (
 
   for (genvar length = 1; length < 16; length++) begin : g_length
     logic [7:0] shifted;
-    logic [31:0] rank_select;
+    logic [2:0] low_sum;
+    logic [3:0] low_select;
+    logic [7:0] high_sum;
+    logic [7:0] group_select;
+    logic [7:0][4:0] group_entry;
     logic [4:0] entry;
     logic [3:0] length_extra;
 
@@ -157,12 +161,22 @@ module huff_decode (
     assign prefix[length] = shifted;
     assign rank_by_length[length] = shifted[4:0] + rank_base_q[length];
     assign lookup_shifted = 5'(lookup_value >> (15 - length));
-    assign rank_select = sum_select(lookup_shifted, rank_base_q[length]);
+
+    // entry at the rank: the low two bits of the sum pick one entry in each group of four, and the high three,
+    // with the carry of the low two, pick the group, so that no carry runs through all five bits
+    assign low_sum = {1'b0, lookup_shifted[1:0]} + {1'b0, rank_base_q[length][1:0]};
+    assign low_select = 4'd1 << low_sum[1:0];
+    assign high_sum = sum_select(lookup_shifted[4:2], rank_base_q[length][4:2]);
+    assign group_select = low_sum[2] ? {high_sum[6:0], high_sum[7]} : high_sum;
 
     always_comb begin
       entry = '0;
-      for (int index = 0; index < 32; index++) begin
-        entry = entry | ({5{rank_select[index]}} & entry_q[index]);
+      for (int group = 0; group < 8; group++) begin
+        group_entry[group] = '0;
+        for (int index = 0; index < 4; index++) begin
+          group_entry[group] = group_entry[group] | ({5{low_select[index]}} & entry_q[group * 4 + index]);
+        end
+        entry = entry | ({5{group_select[group]}} & group_entry[group]);
       end
     end
 

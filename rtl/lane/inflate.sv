@@ -57,7 +57,7 @@ module inflate (
 
   // block build
   logic [15:0] build_code;
-  logic [3:0] build_extra;
+  logic [7:0] build_extra;
   logic stored_done;
   logic [15:0] stored_length;
   logic tables_done;
