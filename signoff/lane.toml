@@ -31,6 +31,79 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# the one rebudget, from flat run flat-2: each link moved by the worst optimism of its ports, rounded up to 10 ps
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.910]
+output_ns = [0.0, 0.830]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [-0.040, 0.350]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [-0.040, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [-0.080, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.310]
+output_ns = [0.0, 4.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["cmd_*", "fill_*"]
+modes = ["shift"]
+input_ns = [-0.040, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["hit_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [-0.080, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 # the top's staging memory, for the slice bench that tests the lanes where they stand
 [[macro]]
 name = "fakeram7_256x256"

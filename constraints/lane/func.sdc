@@ -18,34 +18,51 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every link is registered in the top, at most 215 um from the lane pins
+# first budgets: every link is registered in the top, at most 215 um from the lane pins
 set input_budget 350
 set output_budget 300
 
+# one rebudget from the first flat run with extracted parasitics (flat-2): each link's budget moved by the worst
+# optimism of its ports in the four contexts, rounded up to 10 ps
+set reset_budget 530
+set scan_in_budget 910
+set scan_out_budget 830
+set command_ready_budget 340
+set credit_budget 350
+set hit_budget 350
+set status_budget 390
+set command_hold 40
+set fill_hold 40
+set hit_hold 80
+
 # core and test
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # command link
 set_input_delay {*}$outside -max $input_budget [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports cmd_ready]
+set_input_delay {*}$outside -min -$command_hold [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
+set_output_delay {*}$outside -max $command_ready_budget [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # fill link
 set_input_delay {*}$outside -max $input_budget [get_ports {fill_valid fill_window fill_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_window fill_data[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports fill_credit]
+set_input_delay {*}$outside -min -$fill_hold [get_ports {fill_valid fill_window fill_data[*]}]
+set_output_delay {*}$outside -max $credit_budget [get_ports fill_credit]
 set_output_delay {*}$outside -min 0 [get_ports fill_credit]
 
 # hit link
 set_input_delay {*}$outside -max $input_budget [get_ports hit_ready]
 set_input_delay {*}$outside -min 0 [get_ports hit_ready]
-set_output_delay {*}$outside -max $output_budget [get_ports {hit_valid hit_end hit_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {hit_valid hit_end hit_data[*]}]
+set_output_delay {*}$outside -max $hit_budget [get_ports {hit_valid hit_end hit_data[*]}]
+set_output_delay {*}$outside -min -$hit_hold [get_ports {hit_valid hit_end hit_data[*]}]
 
 # status
-set_output_delay {*}$outside -max $output_budget [get_ports {stat_idle stat_error stat_code[*]}]
+set_output_delay {*}$outside -max $status_budget [get_ports {stat_idle stat_error stat_code[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_idle stat_error stat_code[*]}]

@@ -22,21 +22,30 @@ set outside [at_mean_arrival clk]
 set input_budget 4000
 set output_budget 4000
 
+# one rebudget from the first flat run with extracted parasitics (flat-2), as in functional mode
+set scan_in_budget 4310
+set scan_out_budget 4290
+set command_hold 40
+set fill_hold 40
+set hit_hold 80
+
 # core and test
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # command link
 set_input_delay {*}$outside -max $input_budget [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
+set_input_delay {*}$outside -min -$command_hold [get_ports {cmd_valid cmd_op[*] cmd_data[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # fill link
 set_input_delay {*}$outside -max $input_budget [get_ports {fill_valid fill_window fill_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_window fill_data[*]}]
+set_input_delay {*}$outside -min -$fill_hold [get_ports {fill_valid fill_window fill_data[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports fill_credit]
 set_output_delay {*}$outside -min 0 [get_ports fill_credit]
 
@@ -44,7 +53,7 @@ set_output_delay {*}$outside -min 0 [get_ports fill_credit]
 set_input_delay {*}$outside -max $input_budget [get_ports hit_ready]
 set_input_delay {*}$outside -min 0 [get_ports hit_ready]
 set_output_delay {*}$outside -max $output_budget [get_ports {hit_valid hit_end hit_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {hit_valid hit_end hit_data[*]}]
+set_output_delay {*}$outside -min -$hit_hold [get_ports {hit_valid hit_end hit_data[*]}]
 
 # status
 set_output_delay {*}$outside -max $output_budget [get_ports {stat_idle stat_error stat_code[*]}]
