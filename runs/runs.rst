@@ -276,3 +276,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 markers beyond a stock block's
      - core 246,431 um2, cell area 5,306.9 um2
+   * - flat-2
+     - slice with four lanes, from lane-signoff-2 and slice-signoff-2
+     - flat timing in sta, both modes, SS and FF; budget report; the one rebudget
+     - -95.5
+     - -17.3
+     - -16.1 at FF (-32.6 at SS)
+     - 0
+     - not applicable
+     - 186 ports over the budget limit before the rebudget

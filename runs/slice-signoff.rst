@@ -211,3 +211,106 @@ runs (``signoff run --only gatesim``, same netlists) then stopped on the new ``c
 FIFO in the same way, and with the same change there all 24 runs pass. The top's own checks wait for the first
 reset through a flag without a start value, so the same hazard stands there; it is listed in the verification
 document.
+
+Flat timing with the trunk extracted (flat-2), and the rebudget
+---------------------------------------------------------------
+
+``scripts/flat_timing.sh`` ran on the results of lane-signoff-2 and slice-signoff-2 at four sessions at a time (about
+70 minutes while the DRC deck ran). The flat figures now lie near those of the two levels alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+   * - func, SS
+     - -95.5
+     - -17.3
+     - -32.6
+   * - func, FF
+     - +176.4
+     - 0
+     - -16.1
+   * - shift, SS
+     - +170.4
+     - 0
+     - -33.5
+   * - shift, FF
+     - +551.5
+     - 0
+     - -16.1
+
+The worst setup path is the lane's own Huffman loop, as in lane-signoff-2. The budget report (``make budget``) found
+186 ports over the 30 ps limit and none timed on one side only (``cmd_op[3]``, tied low by the top, is not judged).
+The worst optimism of each link, from ``build/flat/budget.txt``::
+
+   func  hold  hits              79.1 (hit_data[41] at g_lane[0].u_lane)
+   func  setup core and test    557.5 (scan_in[2] at g_lane[2].u_lane)
+   func  setup status            88.0 (stat_idle at g_lane[3].u_lane)
+   func  setup hits              48.5 (hit_data[50] at g_lane[3].u_lane)
+   func  setup fill              47.6 (fill_credit at g_lane[3].u_lane)
+   func  hold  command           36.6 (cmd_data[13] at g_lane[1].u_lane)
+   shift setup core and test    309.7 (scan_in[2] at g_lane[2].u_lane)
+
+This is the first flat run with every net extracted, and the one rebudget was made from it: each link's budget in
+each direction moved by the worst optimism of its ports, rounded up to 10 ps, and links within the limit kept their
+budgets. There will be no later rebudget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - before (func)
+     - after (func)
+     - after (shift)
+   * - ``rst_n``
+     - 350 ps
+     - 530 ps
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - 350 ps, 300 ps
+     - 910 ps, 830 ps
+     - 4.31 ns, 4.29 ns
+   * - ``cmd_ready``
+     - 300 ps
+     - 340 ps
+     - 4 ns
+   * - ``fill_credit``, hit outputs
+     - 300 ps
+     - 350 ps
+     - 4 ns
+   * - status outputs
+     - 300 ps
+     - 390 ps
+     - 4 ns
+   * - command and fill inputs, minimum
+     - 0
+     - -40 ps
+     - -40 ps
+   * - hit outputs, minimum
+     - 0
+     - -80 ps
+     - -80 ps
+
+The new budgets stand in the lane's constraints of both modes and in the sign-off configuration's port entries, and
+``signoff run signoff/lane.toml --only sdc`` passes on the routed lane. The lane has not been built with them yet, so
+the budget report has not been run on them.
+
+Scan shift and targets on the final netlists
+--------------------------------------------
+
+``make scan-shift LEVEL=slice`` shifted through all 36 chains of the final slice netlist with its four lanes (32 lane
+chains of 1,131 flops, top chains 32 to 34 of 1,658 flops and chain 35 of 86) and passed in 741 s. ``make targets`` on the final
+databases::
+
+   lane utilization         59.3% (59.8% with taps, lane/6_final.odb)  56% +- 2%                      FAIL
+   channels between lanes   9.936 9.936 9.936 um (slice/6_final.odb)   <= 10 um                       PASS
+   SLVT share, lane         0.0% (0 of 62062, lane/6_final.odb)        <= 25%                         PASS
+   SLVT share, slice        0.0% (0 of 34606, slice/6_final.odb)       <= 25%                         PASS
+   restore latency, lane 0  6 cycles (6 to 6 over 2048 lines)          <= 6 cycles                    PASS
+   IR drop, every rail      2.48% (lane 0.88%, slice 1.60%)            <= 3% (lane 0.5%, slice 2.5%)  FAIL
+
+(lanes 1 to 3 restore in 6 cycles too). The lane's utilization grew from 57% at placement to 59.3% through the
+clock tree and 4,073 hold buffers. The summed drop meets 3%, but the lane's share is missed.

@@ -2,34 +2,34 @@
 
 Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is signed off flat at 850 MHz. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
 
-![routed lane](runs/img/lane_route.png)
+![routed slice](runs/img/slice_route.png)
 
 ## Status
 
-The design is not signed off. The lane has been routed twice and has had a whole `signoff` run in both modes (`runs/lane-signoff.rst`). The slice has been placed, clocked and globally routed on the routed lane's views, and its detailed route, GDS and sign-off run are not done yet, so flat timing and the port budget report have not run either (`runs/second-route.rst`). The RTL is frozen at commit 820e556 (see the specification). Every miss is listed in `signoff/pending`.
+The design is not signed off. Both levels are routed, written to GDS and have had a whole `signoff` run in both modes: the lane in run lane-signoff-2 (`runs/lane-signoff.rst`) and the slice, on the lane's views, in run slice-signoff-2 (`runs/slice-signoff.rst`). At the slice, DRC, LVS, routing, equivalence, IR drop and parasitics pass, and timing, clock skew and slew are still open. Flat timing of the slice with its four lanes (run flat-2) and the port budget report have run, and the one rebudget was made from that flat run. The RTL is frozen at commit 820e556 (see the specification). After the routed runs, the Huffman loop and the class select were changed with reasons from the lane's timing report, and the lane constraints carry the new budgets. The lane has not been rebuilt with either change, so the routed figures below come from the earlier RTL and budgets. Every miss is listed in `signoff/pending`.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane routed and extracted -95.5 ps (TNS -4.1 ns), no ECO repair yet; slice -122.0 ps at global route | runs lane-route-3, slice-grt-1 |
-| hold at FF | >= 0 | lane +0.2 ps extracted; slice -38.3 ps at global route | runs lane-route-3, slice-grt-1 |
-| routing | no DRC marker | lane 0 markers after detailed route (8 in lane-route-2, cleared by the gap between stacked memories) | run lane-route-3 |
-| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload, also on the lane's final netlist in run lane-signoff-1 |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane -95.5 ps; slice -89.3 ps (-51.9 ps at registers); flat -95.5 ps; placed lane after the RTL changes -2.3 ps | runs lane-signoff-2, slice-signoff-2, flat-2; placement of commit f005092 |
+| hold at FF | >= 0 | lane +2.8 ps; slice -29.9 ps (-34.2 ps at SS, ingress inputs); flat -16.1 ps | runs lane-signoff-2, slice-signoff-2, flat-2 |
+| routing | no DRC marker | 0 router markers at both levels, no DRC marker beyond a stock block's | runs lane-signoff-2, slice-signoff-2 |
+| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
-| lane utilization | 56% | 57% placed | run lane-place-4 |
-| lane size | about 26,000 cells | 55,311 at synthesis | run lane-place-4 |
-| top size | about 15,000 cells | 29,161 at synthesis | run slice-place-2 |
-| channels between lanes | at most 10 um | missed in run slice-place-2 (10.008, 9.972, 10.008 um); the pitch is now a multiple of 0.108 um, not yet measured | `make targets` |
-| SLVT share | at most 25% | 0% (lane 21,164 LVT and 36,082 RVT cells placed) | run lane-place-4 |
+| lane utilization | 56% | 59.3% routed (57% placed) | `make targets` on lane-route-3 |
+| lane size | about 26,000 cells | 55,252 at synthesis | commit f005092 |
+| top size | about 15,000 cells | 29,091 at synthesis | run slice-signoff-2 |
+| channels between lanes | at most 10 um | 9.936 um | `make targets` on slice-route-2 |
+| SLVT share | at most 25% | 0% at both levels | `make targets` |
 | layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels | `make check-floorplan` |
-| static IR drop | 0.5% lane, 2.5% slice | not run (the lane's power run needed the bench instance renamed) | run lane-signoff-1 |
-| lane port budgets | 30 ps against flat contexts | not run: the slice is not routed | `make flat-timing budget` |
-| restore latency | at most 6 cycles | 6 in every lane in simulation of the RTL of commit 1efdd04 (the lane's input flops add a stage to the 5 edges of the specification) | `make targets` |
-| coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` on the RTL of commit b2b8563 with the bench as now |
+| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.88%, slice 1.60%, 2.48% in all | runs lane-signoff-2, slice-signoff-2 |
+| lane port budgets | 30 ps against flat contexts | 186 ports over before the rebudget; not yet measured after it | run flat-2, `make budget` |
+| restore latency | at most 6 cycles | 6 in every lane | `make targets` |
+| coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` (CI) |
 | mutants | 85% of all, 70% in control logic | slice 27 of 30, 15 of 20; lane 27 of 30, 17 of 20 with its own bench, 25 of 30 with the slice bench alone (what a release counts) | `signoff run --only mutants`, `runs/mutant-check.rst` |
-| four-state reset | no unknown control output | passes, 5,840 samples | `make four-state` on the RTL of commit c8a2315 |
-| scan shift | every chain | 8 lane chains of 1,124 to 1,125 flops on the final netlist of lane-route-2 | `make scan-shift` |
+| four-state reset | no unknown control output | passes | `make four-state` |
+| scan shift | every chain | lane 8 chains of 1,131 flops; slice 36 chains | `make scan-shift` on the final netlists of lane-route-3 and slice-route-2 |
 
 ## Documents
 
