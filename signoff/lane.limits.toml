@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at 56% utilization: 14,279 um2 of memories and 8,930 um2 of cells (routed lane at RTL freeze) over a
+# 41,444 um2 core, 1.08 um die margin
+[[goal]]
+figure = "die_area_um2"
+max = 42400

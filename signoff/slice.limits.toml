@@ -61,3 +61,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_slice_bytes_per_cycle"
 min = 3.0
+
+# outline: four lanes at 56% utilization with 10 um channels, above the 131.2 um top strip
+[[goal]]
+figure = "die_area_um2"
+max = 261100
