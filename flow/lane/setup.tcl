@@ -17,7 +17,9 @@ set utilization 0.56
 set utilization_tolerance 0.02
 set core_margin 1.08
 set aspect_ratio 2.0
-set repair_allowance 0.10
+# the routed lane of run lane-route-3 had 29% more cell area than its scan netlist; 25% keeps the outline inside
+# its 42,400 um2 goal
+set repair_allowance 0.25
 set bank_rows 2
 set pin_channel 20.0
 set min_spine 21.0

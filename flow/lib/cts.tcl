@@ -14,9 +14,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock pins may see 60 ps of slew at TT. The tree is built on the SS views, where slews are longer, so its leaves
+# are kept smaller than the builder's default and its nets are held to 75 ps there.
 log_step "clock tree"
+set_max_transition 75 -clock_path [all_clocks]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets
 
 log_step "macro clocks"
 

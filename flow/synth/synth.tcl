@@ -6,7 +6,7 @@ set out $::env(OUT)
 set clock_period $::env(CLOCK_PERIOD)
 
 # cells and macros as black boxes
-set libs [cell_libs SS]
+set libs [cell_libs SS $synth_flavours]
 foreach macro $::env(MACROS) {
   lappend libs $lib_dir/$macro.lib
 }
@@ -32,7 +32,7 @@ foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 # flops of the first flavour
-dfflibmap -liberty [lindex [cell_libs SS] 0] {*}$dont_use_args
+dfflibmap -liberty [lindex [cell_libs SS $synth_flavours] 0] {*}$dont_use_args
 opt
 
 set constraints $out/abc.constr
@@ -41,7 +41,7 @@ puts $file "set_driving_cell $port_driver"
 puts $file "set_load 10"
 close $file
 set liberty_args {}
-foreach lib [cell_libs SS] {
+foreach lib [cell_libs SS $synth_flavours] {
   lappend liberty_args -liberty $lib
 }
 abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args
