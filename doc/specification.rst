@@ -188,14 +188,150 @@ Per lane and 16 KB segment: the restore takes 2048 cycles, the replay runs besid
 Floorplan
 ---------
 
-Lane: the macros take about 14,300 um\ :sup:`2` (eight 16.72 x 84 um banks, four 16.72 x 42 um transition macros and one 8.36 x 28 um register file). With about 4,300 um\ :sup:`2` of cells after scan and repair, 18,600 um\ :sup:`2` at 56% utilization needs a core of about 33,200 um\ :sup:`2`, for example 128 um wide by 259 um tall. A bank row needs 67 um of macros plus its channels and spine, so the lane stays near 128 um wide.
+Both outlines are derived from measured areas. The lane's cells are counted per unit below, from a synthesis of the RTL of commit f005092 with the flow's settings and the hierarchy kept (``scripts/unit_sizes.py``, written to ``build/unit_sizes``). ``huff_build`` includes its ``code_length_decoder``, and the own logic of ``inflate`` holds the wrapper of ``rf_64x64``.
 
-- The window banks fill the upper 168 um as two rows of four. Each row is two face-to-face pairs (MY with pins east, R0 with pins west) around a 20 um pin channel, and a 21 um spine separates the pairs. Each channel carries about 530 nets of two banks.
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - cell area (um\ :sup:`2`)
+     - share of cell area
+     - memories
+     - memory area (um\ :sup:`2`)
+   * - ``huff_build``
+     - 16,487
+     - 1,901.4
+     - 26.3%
+     -
+     -
+   * - ``fill_fifo``
+     - 8,224
+     - 1,063.8
+     - 14.7%
+     -
+     -
+   * - ``dfa``
+     - 5,418
+     - 831.0
+     - 11.5%
+     - 4 ``fakeram_256x64``
+     - 2,809.0
+   * - ``copy_engine``
+     - 7,156
+     - 804.8
+     - 11.1%
+     -
+     -
+   * - ``huff_decode``
+     - 6,827
+     - 777.5
+     - 10.8%
+     -
+     -
+   * - ``bit_reader``
+     - 4,971
+     - 548.5
+     - 7.6%
+     -
+     -
+   * - ``window``
+     - 2,922
+     - 291.3
+     - 4.0%
+     - 8 ``fakeram_256x128``
+     - 11,235.8
+   * - ``lane_ctrl``
+     - 1,792
+     - 274.5
+     - 3.8%
+     -
+     -
+   * - ``byte_fifo``
+     - 1,711
+     - 274.2
+     - 3.8%
+     -
+     -
+   * - ``token_queue``
+     - 1,818
+     - 234.7
+     - 3.2%
+     -
+     -
+   * - ``hit_out``
+     - 1,101
+     - 165.3
+     - 2.3%
+     -
+     -
+   * - ``scan_lane``, own logic
+     - 283
+     - 45.5
+     - 0.6%
+     -
+     -
+   * - ``inflate``, own logic
+     - 124
+     - 12.3
+     - 0.2%
+     - 1 ``fakeregfile_64x64``
+     - 234.1
+   * - ``reset_sync``
+     - 5
+     - 0.9
+     - 0.0%
+     -
+     -
+   * - total
+     - 58,839
+     - 7,225.7
+     - 100%
+     - 13
+     - 14,278.9
+
+With the hierarchy kept no logic is shared or removed across a boundary, so the units add up to more than the flat synthesis of the same RTL, which gives 55,512 cells and 13 memories, with 7,043.2 um\ :sup:`2` of cells (``make synth-lane``). The DEFLATE front end (``huff_build``, ``fill_fifo``, ``huff_decode``, ``bit_reader``, ``token_queue`` and ``inflate``) takes 63% of the cell area.
+
+Lane: the memories take 14,279 um\ :sup:`2` (eight 16.72 x 84 um banks, four 16.72 x 42 um transition macros and one 8.36 x 28 um register file). The routed lane of run lane-route-3 holds 8,930 um\ :sup:`2` of cells (run lane-signoff-2), 29% more than the 6,934 um\ :sup:`2` of its scan netlist, through the clock tree, hold buffers and repair. The scan netlist's area comes from the floorplan step repeated on that run's RTL (commit 820e556), which gives the run's core of 139.860 x 279.720 um again. Memories and routed cells at 56% utilization need a core of (14,279 + 8,930) / 0.56 = 41,444 um\ :sup:`2`.
+
+The floorplan step therefore takes the cell area of the scan netlist with a 25% allowance for that growth. The core is (1.25 x cells + memories) / 0.56 at an aspect ratio of 2, with the width rounded up to the 0.054 um site and the height to the 0.27 um row. On the RTL of commit f005092 the scan netlist holds 6,940 um\ :sup:`2` of cells, so the core needs (1.25 x 6,940 + 14,279) / 0.56 = 40,989 um\ :sup:`2` and comes out at 143.208 x 286.470 um (41,025 um\ :sup:`2`). The 1.08 um margin on each side makes the die 145.368 x 288.630 um (41,958 um\ :sup:`2`), within the goal of 42,400 um\ :sup:`2`. Neither macro arrangement limits the outline: a bank row needs 4 x 16.72 + 2 x 20 + 21 = 127.9 um of width, and the macro columns 2 x 84 + 2 x 42 + 4 x 1.08 + 6 = 262.3 um of height. If the cells grow by 29% again, the routed lane holds (1.29 x 6,940 + 14,279) / 41,025 = 56.6% of its core.
+
+- The window banks fill the upper 169 um as two rows of four. Each row is two face-to-face pairs (MY with pins east, R0 with pins west) around a 20 um pin channel, and the spine between the pairs takes the rest of the width (at least 21 um, 36.3 um in the outline above). Each channel carries about 530 nets of two banks.
 - The restore and line-copy buses run up the spine from the fill pins at the bottom centre. Bank reads are registered in the pair channels and multiplexed along the spine.
 - The transition macros form a 2 x 2 face-to-face block in the lower east, with the class select and state logic in its channel. The Huffman units, ``fill_fifo`` and ``rf_64x64`` lie in the lower west, next to the fill and command pins.
 - Every pin is on the bottom edge, grouped by link: command and status west, fill centre, hits east, test at the ends.
 
-Slice: four lanes in a row with channels of at most 10 um, so about 542 um wide, above a top strip about 130 um tall, so about 542 x 390 um. The staging macros are four face-to-face pairs in one row, two west and two east of the centre. The reorder block and merge sit in the centre, with the ingress and fetch logic below them at the south-centre pins and ``apb_if`` to the west. A band under the lanes holds each lane's stations directly below its pins. The egress stations run from the merge to the east-edge hit pins. Every slice pin is on the south edge except the hit stream, which is on the east edge.
+Slice: four lanes in a row along the north edge above the top strip. The core is four lane dies and three 10 um channels wide, and the lane die plus 130 um tall, rounded to the site and the row, with the same 1.08 um margin. The lane pitch is rounded down to a multiple of 0.108 um, so each channel is slightly under 10 um. The lanes' bottom edge is rounded down to a 0.048 um grid, 131.2 um above the die's south edge, which leaves the strip that height for the staging and reorder memories, the stations and the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed slice (lane of run lane-route-3)
+     - next build (lane outline above)
+   * - lane die
+     - 142.020 x 281.880 um
+     - 145.368 x 288.630 um
+   * - core width, 4 x lane + 3 x 10 um
+     - 598.104 um
+     - 611.496 um
+   * - core height, lane + 130 um
+     - 412.020 um
+     - 418.770 um
+   * - lane pitch, channel
+     - 151.956 um, 9.936 um
+     - 155.304 um, 9.936 um
+   * - lanes' bottom edge above the south edge
+     - 131.184 um
+     - 131.184 um
+   * - die
+     - 600.264 x 414.180 um
+     - 613.656 x 420.930 um
+   * - die area
+     - 248,617 um\ :sup:`2` (run slice-signoff-2)
+     - 258,306 um\ :sup:`2`, within the goal of 261,100 um\ :sup:`2`
+
+The staging macros are four face-to-face pairs in one row, two west and two east of the centre. The reorder block and merge sit in the centre, with the ingress and fetch logic below them at the south-centre pins and ``apb_if`` to the west. A band under the lanes holds each lane's stations directly below its pins. The egress stations run from the merge to the east-edge hit pins. Every slice pin is on the south edge except the hit stream, which is on the east edge. Standard cells are placed in the strip only, and the channels between lanes carry wires.
 
 Signals use M1 to M6 in the lanes and M1 to M7 in the top.
 
