@@ -27,7 +27,7 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - case
      - content
    * - ``workload``
-     - one stream of sixteen 16 KB segments, two dynamic 8 KB blocks each, the first without a window
+     - one stream of twelve 16 KB segments, two dynamic 8 KB blocks each, the first without a window
    * - ``short_match``
      - back-to-back 3-byte matches, and literals alternating with 3-byte matches, in fixed and dynamic blocks, a dynamic block in which 23 length symbols and 24 distance symbols have 10-bit codes, and two blocks with complete codes of up to 15 bits in both alphabets that use every length symbol and every repeat code of the code lengths at its shortest and longest
    * - ``stored``
@@ -42,6 +42,8 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
      - a hit on nearly every byte for several kilobytes
    * - ``small``
      - a short stream of five segments and one more that ends inside a block with code 4, for the reset runs
+   * - ``members``
+     - eight segments that each start at a gzip member header without a window, so the first four go to lanes 0 to 3 in order, with FEXTRA, FNAME, FCOMMENT and FHCRC in several combinations, a segment ending with code 7 and one with literal/length symbol 286, a closing block of one literal after a dynamic header in every member, and a DFA of 31 byte classes
 
 Testbench runs
 --------------
@@ -54,7 +56,7 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
    * - run
      - checks
    * - ``workload``
-     - every record and end code; ``FIGURE slice_bytes_per_cycle`` from the end of the fourth segment to the end of the sixteenth, at least 3.0
+     - every record and end code; ``FIGURE slice_bytes_per_cycle`` from the end of the fourth segment to the end of the twelfth, at least 3.0
    * - ``short_match`` (R1)
      - records, and one byte per cycle within each segment
    * - ``stored`` (R2, D6)
@@ -63,6 +65,8 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - matches across checkpoints reported once, no record from window padding
    * - ``copies``
      - overlapping and 32 KB copies, member headers and trailers
+   * - ``members``
+     - member headers in every lane, records and end codes
    * - ``malformed`` (D2)
      - each end code through ``SEG_ERROR``, ``LAST_END`` and ``LANE_CODES``, and the next segment in the same lane
    * - ``dense`` (R5, R13)
@@ -228,3 +232,45 @@ The restore latency comes from ``tb/restore_latency_tb.sv``, which wraps the ben
 
 The IR figures are taken from every ``ir_drop_pct`` in a report that is not a limit. A figure is assigned to a net by a suffix of its name (``ir_drop_pct_VDD``) or by an enclosing entry named after the net, and a figure with no net counts for every rail of its level. Until sign-off has run on both levels the line fails as not measured.
 
+Record
+------
+
+Each verification rule of the requirements is listed with the bench runs and checks that cover it and the latest recorded result. The bench results are those of the ``bench`` check of the ``signoff`` command, which runs every bench run of ``tb/runs.json`` and, for the lane, the runs of its extra bench. That check passed in runs lane-signoff-2 (RTL 820e556, bench of commit 254877c) and slice-signoff-2, and the benches were run again and passed with the Huffman loop change (commit f005092).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - rule
+     - covered by
+     - latest result
+   * - each reset alone in mid-traffic
+     - ``core_reset``: ``rst_n`` in mid-window and in mid-data, then the case again. ``apb_reset``: ``apb_presetn`` during a table load, and while a case runs, which must complete. Lane bench, ``malformed`` with a reset in the fourth segment (mid-restore or mid-data).
+     - pass, runs lane-signoff-2 and slice-signoff-2, and commit f005092
+   * - an access in the first cycle after each reset ends
+     - The first access after every reset starts in the first ``apb_pclk`` cycle after the release: ``SEG_DONE`` after ``rst_n`` alone (``core_reset``), ``CONTROL`` after ``rst_n`` during an access, ``TABLE_ADDR`` and ``SEG_DONE`` after ``apb_presetn`` alone (``apb_reset``), ``ID`` after both (``reset_sweep``).
+     - pass, as above
+   * - resets at their minimum length, alone and together
+     - Every reset of the bench lasts 80 ns, alone in ``core_reset`` and ``apb_reset`` and together in ``reset_sweep``. ``make four-state`` applies both together, each alone and both again at 80 ns.
+     - bench pass, as above; four-state pass, commit f005092
+   * - from a random start state
+     - ``reset_sweep`` starts from random register and memory values (``+verilator+rand+reset+2``) and asserts both resets before the first clock edge. The ``gatesim`` check runs every bench run on the synthesized and final netlists from three random starts and from all ones.
+     - ``reset_sweep`` pass, as above. Gate level: 12 runs failed under one random start in run slice-signoff-2, and all 24 pass on the same netlists once the lane's checks wait for the first reset (commit c142591). The top's checks can still fire before the first reset (see the project checks).
+   * - a reset in each cycle of a transfer between clocks
+     - ``reset_sweep`` asserts ``rst_n`` in every ``clk`` cycle of an APB write and of an APB read, from the setup phase to two cycles after completion. ``apb_reset`` asserts ``apb_presetn`` in one random cycle, 0 to 12 ``clk`` cycles into a write and into a read.
+     - ``rst_n`` sweep pass, as above. No run asserts ``apb_presetn``, or both resets together, in each cycle of a transfer.
+   * - sustained workload and its throughput
+     - ``workload``: twelve 16 KB segments of one stream over the four lanes, restores included, at least 3.0 bytes per cycle from the end of the fourth segment to the end of the twelfth.
+     - 3.458 bytes per cycle, runs lane-signoff-2 and slice-signoff-2
+   * - four-state run
+     - ``make four-state``, outside CI, with ``FORCE_X`` as its failing input
+     - pass on the RTL of commit f005092; the runs table has no row for it
+   * - scan shift through every chain
+     - ``make scan-shift LEVEL=lane`` and ``LEVEL=slice``, outside CI, with ``make scan-shift-bad`` as the failing input
+     - lane: 8 chains of 1,131 flops pass on the final netlist of run lane-route-3. Slice: 36 chains pass in 741 s on the final netlist of run slice-route-2 with its lanes. Neither netlist has the RTL changes after commit 820e556.
+   * - mutants
+     - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
+     - slice: 27 of 30 and 15 of 20 in control logic, pass (run slice-signoff-2). Lane: 27 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-2). The slice bench alone, which is what a release counts, catches 25 of 30 of the lane's draw (83.3%, 85% needed), so the lane's check at a release is open.
+   * - coverage
+     - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
+     - 99.1% of lines and 97.3% of branches with the bench of commit 1170282 (Mutant check on the Yosys reading of the RTL, Lane draw)
