@@ -150,7 +150,7 @@ A descriptor is one beat of 32 bytes at ``DESC_BASE + 32 * n``.
      - uncompressed offset of the segment's first byte within its stream
    * - 223:192
      - ``length``
-     - uncompressed bytes in the segment, at least 1
+     - uncompressed bytes in the segment
    * - 231:224
      - ``tag``
      - job tag, copied into every hit record of the segment
@@ -169,6 +169,10 @@ The window holds the 32,768 uncompressed bytes that precede ``offset``, oldest f
 A segment must end where a DEFLATE block ends, after exactly ``length`` bytes. The first segment of a stream has ``has_window`` low and ``member_start`` high. Segments of one stream are dispatched in descriptor order, and may run in different lanes at once.
 
 Compressed data is fetched from the beat that holds ``start_bit`` up to the beat that holds ``end_address - 1``. A lane never reads bits beyond the end of its segment's last block, but it may have fetched up to the end of the chunk.
+
+A descriptor whose ``end_address`` is at or below its start byte (``end_address <= start_bit / 8``) leaves no compressed byte to fetch and is refused. Nothing is fetched for it after its own beat, neither window nor data. No lane takes it and it sends no hit record. It is refused when its turn for dispatch comes, which needs ``run`` but no idle lane, and it ends with code 8 in descriptor order. It is counted in ``SEG_DONE`` and ``SEG_ERROR`` after every segment of earlier descriptors and before any segment of later descriptors, and when it is counted ``LAST_END`` gives its tag and code 8. ``LANE_CODES`` and the lane bits of ``STATUS`` do not change. Later descriptors proceed normally.
+
+A descriptor with ``length`` 0 is not refused. Its segment runs in a lane under the end codes below, so it ends with code 0 at the end of a first block that produces no byte, and with code 4 at its first literal or match.
 
 Segment processing
 ------------------
@@ -241,6 +245,9 @@ Segment end codes
    * - 7
      - data exhausted
      - the segment needs compressed data at or beyond ``end_address``
+   * - 8
+     - bad descriptor
+     - the descriptor was refused, as described under Descriptor
 
 A segment that ends with an error keeps the hit records found before the error. Its remaining compressed data is discarded, and the lane is ready for the next segment.
 

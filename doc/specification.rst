@@ -143,7 +143,7 @@ Top
    * - ``ingress``
      - routes returned beats to the descriptor queue, staging or a lane's data buffer, discards data of ended segments
    * - ``dispatch``
-     - hands the oldest staged segment to an idle lane whose credits are all back, keeps the segment order queue
+     - hands the oldest staged segment to an idle lane whose credits are all back, refuses a descriptor with no compressed byte, keeps the segment order queue
    * - ``staging``
      - two window slots in eight ``sram_256x256``
    * - ``restore``
@@ -151,7 +151,7 @@ Top
    * - ``reorder``
      - a ``sram_256x64`` per lane, end markers kept as pointers, bypass when the oldest lane's buffer is empty
    * - ``merge``
-     - drains the lane that holds the oldest segment up to its end marker, egress stations to the east edge
+     - drains the lane that holds the oldest segment up to its end marker, ends a refused descriptor at once, egress stations to the east edge
    * - ``apb_if``, ``csr``
      - APB3 slave in ``pclk``, request and acknowledge handshake to ``clk``, registers and table words
 
@@ -159,7 +159,7 @@ The restore pipeline is the same for all four lanes: the staging address is regi
 
 Every ``clk`` output of the top comes from flops next to its pins through at most two gates. The fetch request and the hit stream each end in a port stage of two entries, and ``req_tready`` and ``hit_tready`` move only its read side. A fetch request is registered once after it is chosen and then written into the port stage, so it reaches ``req_tvalid`` two cycles after the choice. A hit record leaves the egress FIFO for the port stage, and an end marker is retired only when the port stage is empty. ``in_tready``, ``req_tvalid`` and ``hit_tvalid`` are gated by reset synchronizers of their own at the south and east edges, which release two cycles after the core reset.
 
-No adder in the top is wider than 17 bits in one cycle, because synthesis maps a wider one as a ripple chain that does not fit the period. A fetched descriptor counts as loaded two cycles after its beat, once the line count for ``DESC_C``, the first beat of the last data chunk and the next 32 KB page of its window have been derived from it in 16-bit steps. The descriptor count applies a ``DESC_ADD`` write or a fetch in two steps, the low half and then the high half with its carry. The lanes' next data beats, the ring address and the segment counters carry between their 16-bit parts by flags.
+No adder in the top is wider than 17 bits in one cycle, because synthesis maps a wider one as a ripple chain that does not fit the period. A fetched descriptor counts as loaded two cycles after its beat, once the line count for ``DESC_C``, the first beat of the last data chunk and the next 32 KB page of its window have been derived from it in 16-bit steps, and its end address has been compared with its start byte in 16-bit parts. The descriptor count applies a ``DESC_ADD`` write or a fetch in two steps, the low half and then the high half with its carry. The lanes' next data beats, the ring address and the segment counters carry between their 16-bit parts by flags.
 
 The reorder macros are single-port. A record of the oldest lane bypasses its macro when that buffer is empty. Otherwise the lane's writes and the merge's reads alternate, so a backed-up oldest lane drains at one record every two cycles. A lane stalls when its reorder buffer cannot take four more records (the beats that can be in flight on the hit link). The merge always drains the lane with the oldest segment, so that lane always makes progress.
 
