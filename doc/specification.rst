@@ -252,3 +252,5 @@ The RTL is frozen at commit 820e556, after the first routed lane and its whole s
 The routed lane's sign-off report at SS showed the byte register of ``byte_fifo`` driving all 256 entries of the class select through 16 buffers and an inverter, the lane's second-worst path at -88.5 ps. The class table is now read in eight segments of 32 entries. Each segment is selected by its own copy of the byte's low five bits, and the byte's top three bits choose among the segments. The copies load with the byte register, so no cycle changes, and they are kept apart in synthesis. An assertion checks that every copy equals the byte register's low bits while a byte is valid.
 
 The Huffman loop was changed after the second whole lane sign-off run (lane-signoff-2). Its worst setup path at SS, -95.5 ps, ran from ``peek`` through the gzip header compares, the code length and extra-bit selects and the bit window shift into ``compare_peek_n_q``, and the loop's other endpoints failed by up to 80 ps. The header and the table build now hand their advance to the bit reader in one-hot form, the word count is selected by code length like the pointer, and the rank lookup splits its sum after bit 1. The cycles per symbol are unchanged. At placement the loop went from 61 failing endpoints (worst -57.8 ps, TNS -1.83 ns) to one (-1.5 ps), with 55,252 cells at synthesis against 55,311.
+
+The design review (row D7) found that a descriptor whose end address lies at or below its start byte was dispatched like any other. Where the end address lay in an earlier beat than the start, the last data chunk lay below the first, and the data fetch could run on until the address wrapped. The ingress now compares the end address with the start byte in 16-bit parts during the two cycles in which the descriptor's sizes are derived, and loads such a descriptor as refused and without a window. Dispatch enters a refused descriptor in the segment order queue without a lane, and the merge ends it with code 8 when it reaches the head of that queue. The change adds 17 flops to the top: six in the compare, one for each of the two slots and one for each entry and the head of the segment order queue.

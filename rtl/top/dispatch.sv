@@ -15,6 +15,7 @@ module dispatch
   input  logic [1:0][7:0] desc_tag,
   input  logic [1:0] desc_has_window,
   input  logic [1:0] desc_member_start,
+  input  logic [1:0] desc_refused,
   output logic [1:0] slot_taken,
   output logic [1:0] slot_release,
 
@@ -40,6 +41,7 @@ module dispatch
   output logic order_valid,
   output logic [1:0] order_lane,
   output logic [7:0] order_tag,
+  output logic order_refused,
   input  logic order_pop,
 
   input  logic table_request,
@@ -78,8 +80,8 @@ module dispatch
   logic [3:0] wait_q;
   logic [3:0] busy_q;
 
-  logic [ORDER_DEPTH-1:0][9:0] order_q;
-  logic [9:0] order_head_q;
+  logic [ORDER_DEPTH-1:0][10:0] order_q;
+  logic [10:0] order_head_q;
   logic [2:0] order_write_q;
   logic [2:0] order_read_q;
   logic [2:0] order_read_next;
@@ -97,6 +99,8 @@ module dispatch
   logic lane_found;
   logic [1:0] free_lane;
   logic start;
+  logic refuse;
+  logic push;
   logic [3:0] send;
   logic [3:0] op;
   logic [63:0] data;
@@ -140,8 +144,13 @@ module dispatch
     end
   end
 
-  assign start = state_q == IDLE && !table_request && run && slot_ready[slot_q] && lane_found
+  assign start = state_q == IDLE && !table_request && run && slot_ready[slot_q] && !desc_refused[slot_q] && lane_found
                  && order_count_q != 4'(ORDER_DEPTH) && (!desc_has_window[slot_q] || !restore_busy);
+
+  // a refused descriptor takes its turn in the segment order without a lane
+  assign refuse = state_q == IDLE && !table_request && run && slot_ready[slot_q] && desc_refused[slot_q]
+                  && order_count_q != 4'(ORDER_DEPTH);
+  assign push = start || refuse;
   assign all_ready = &cmd_ready_q;
 
   // sequence of one segment or one table word
@@ -159,6 +168,8 @@ module dispatch
           end else if (start) begin
             state_q <= SEND_A;
             lane_q <= free_lane;
+          end else if (refuse) begin
+            slot_q <= !slot_q;
           end
         end
         SEND_A: begin
@@ -306,6 +317,9 @@ module dispatch
     if (state_q == SEND_B && cmd_ready_q[lane_q] && !desc_has_window[slot_q]) begin
       slot_release[slot_q] = 1'b1;
     end
+    if (refuse) begin
+      slot_release[slot_q] = 1'b1;
+    end
     if (restore_done) begin
       slot_release[restore_done_slot] = 1'b1;
     end
@@ -322,17 +336,17 @@ module dispatch
       order_read_q <= '0;
       order_count_q <= '0;
     end else begin
-      if (start) begin
+      if (push) begin
         order_write_q <= order_write_q + 3'd1;
       end
       order_read_q <= order_read_next;
-      order_count_q <= order_count_q + {3'b0, start} - {3'b0, order_pop};
+      order_count_q <= order_count_q + {3'b0, push} - {3'b0, order_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      order_q[order_write_q] <= {free_lane, desc_tag[slot_q]};
+    if (push) begin
+      order_q[order_write_q] <= {refuse, free_lane, desc_tag[slot_q]};
     end
   end
 
@@ -341,14 +355,15 @@ module dispatch
   assign order_read_next = order_read_q + 3'(order_pop);
 
   always_ff @(posedge clk) begin
-    if (start && order_write_q == order_read_next) begin
-      order_head_q <= {free_lane, desc_tag[slot_q]};
+    if (push && order_write_q == order_read_next) begin
+      order_head_q <= {refuse, free_lane, desc_tag[slot_q]};
     end else begin
       order_head_q <= order_q[order_read_next];
     end
   end
 
   assign order_valid = order_count_q != 4'd0;
+  assign order_refused = order_head_q[10];
   assign order_lane = order_head_q[9:8];
   assign order_tag = order_head_q[7:0];
 

@@ -24,6 +24,7 @@ module ingress
   output logic [1:0][7:0] desc_tag,
   output logic [1:0] desc_has_window,
   output logic [1:0] desc_member_start,
+  output logic [1:0] desc_refused,
 
   output logic window_write_valid,
   output logic window_write_slot,
@@ -84,6 +85,12 @@ module ingress
   logic first_odd_late_q;
   logic [32:0] next_page_q;
   logic [15:0] lines_high;
+  logic end_low_at_most_q;
+  logic end_middle_below_q;
+  logic end_middle_equal_q;
+  logic end_high_below_q;
+  logic end_high_equal_q;
+  logic refused_q;
 
   logic [1:0] slot_loaded_q;
   logic window_chunk_done_q;
@@ -188,11 +195,17 @@ module ingress
         desc_has_window[s] <= beat_q[232];
         desc_member_start[s] <= beat_q[233];
       end
+
+      // a refused descriptor is loaded without a window, so none is fetched for it
+      if (derive_valid_q[1] && derive_slot_q[1] == 1'(s) && refused_q) begin
+        desc_has_window[s] <= 1'b0;
+      end
     end
   end
 
   // sizes derived from a descriptor in 16-bit steps over two more cycles, before the slot counts as loaded:
-  // the lines that the lane may read, the first beat of the last data chunk, and the window's next 32 KB page
+  // the lines that the lane may read, the first beat of the last data chunk, the window's next 32 KB page,
+  // and whether end_address lies at or below the start byte
   always_ff @(posedge clk) begin
     ceil_low_q <= {1'b0, beat_q[67:52]} + 17'(|beat_q[51:48]);
     end_middle_q <= beat_q[83:68];
@@ -203,6 +216,11 @@ module ingress
     first_odd_q <= beat_q[8];
     page_low_q <= {1'b0, beat_q[126:111]} + 17'd1;
     page_high_q <= beat_q[143:127];
+    end_low_at_most_q <= beat_q[63:48] <= beat_q[18:3];
+    end_middle_below_q <= beat_q[79:64] < beat_q[34:19];
+    end_middle_equal_q <= beat_q[79:64] == beat_q[34:19];
+    end_high_below_q <= beat_q[95:80] < {3'b0, beat_q[47:35]};
+    end_high_equal_q <= beat_q[95:80] == {3'b0, beat_q[47:35]};
 
     ceil_high_q <= end_middle_q + 16'(ceil_low_q[16]);
     lines_low_q <= {1'b0, ceil_low_q[15:0]} - {1'b0, start_line_q[14:0], 1'b0};
@@ -212,6 +230,8 @@ module ingress
     end_top_late_q <= end_top_q;
     first_odd_late_q <= first_odd_q;
     next_page_q <= {page_high_q + 17'(page_low_q[16]), page_low_q[15:0]};
+    refused_q <= end_high_below_q
+                 || (end_high_equal_q && (end_middle_below_q || (end_middle_equal_q && end_low_at_most_q)));
   end
 
   assign lines_high = ceil_high_q - start_line_high_q - 16'(lines_low_q[16]);
@@ -235,6 +255,7 @@ module ingress
         desc_final_beat[s] <= {end_top_late_q - 16'(final_middle_q[16]), final_middle_q[15:0], final_low_late_q[15:6],
                                first_odd_late_q};
         desc_window_next_page[s] <= next_page_q;
+        desc_refused[s] <= refused_q;
       end
     end
   end

@@ -5,6 +5,7 @@ module merge (
   input  logic order_valid,
   input  logic [1:0] order_lane,
   input  logic [7:0] order_tag,
+  input  logic order_refused,
   output logic order_pop,
 
   input  logic [3:0] record_valid,
@@ -28,9 +29,12 @@ module merge (
 );
 
   localparam int EGRESS_DEPTH = 6;
+  localparam logic [3:0] END_BAD_DESCRIPTOR = 4'd8;
 
   logic [2:0] credit_q;
   logic emit;
+  logic refused_pop;
+  logic [3:0] marker_code;
   logic [63:0] marker;
 
   logic stage_valid_q;
@@ -68,13 +72,16 @@ module merge (
   logic [7:0] done_tag_q;
   logic awaiting_reset_q;
 
-  // one action a cycle for the oldest segment
+  // one action a cycle for the oldest segment. a refused descriptor has no lane and ends at once
   always_comb begin
+    refused_pop = 1'b0;
     end_pop = 1'b0;
     read = 1'b0;
     bypass = 1'b0;
     if (order_valid && credit_q != 3'd0) begin
-      if (segment_end[order_lane]) begin
+      if (order_refused) begin
+        refused_pop = 1'b1;
+      end else if (segment_end[order_lane]) begin
         end_pop = 1'b1;
       end else if (!buffer_empty[order_lane] && !record_valid[order_lane]) begin
         read = 1'b1;
@@ -85,9 +92,10 @@ module merge (
   end
 
   assign read_lane = order_lane;
-  assign order_pop = end_pop;
-  assign emit = end_pop || read || bypass;
-  assign marker = {52'b0, end_code[order_lane], order_tag};
+  assign order_pop = end_pop || refused_pop;
+  assign emit = order_pop || read || bypass;
+  assign marker_code = order_refused ? END_BAD_DESCRIPTOR : end_code[order_lane];
+  assign marker = {52'b0, marker_code, order_tag};
 
   // read data follows the macro enable by one cycle
   always_ff @(posedge clk) begin
@@ -100,9 +108,9 @@ module merge (
 
   always_ff @(posedge clk) begin
     stage_read_q <= read;
-    stage_marker_q <= end_pop;
+    stage_marker_q <= order_pop;
     stage_lane_q <= order_lane;
-    stage_data_q <= end_pop ? marker : record_data[order_lane];
+    stage_data_q <= order_pop ? marker : record_data[order_lane];
   end
 
   always_ff @(posedge clk) begin

@@ -82,6 +82,7 @@ module scan_slice
   logic [1:0][7:0] desc_tag;
   logic [1:0] desc_has_window;
   logic [1:0] desc_member_start;
+  logic [1:0] desc_refused;
   logic window_write_valid;
   logic window_write_slot;
   logic [9:0] window_write_beat;
@@ -123,6 +124,7 @@ module scan_slice
   logic order_valid;
   logic [1:0] order_lane;
   logic [7:0] order_tag;
+  logic order_refused;
   logic order_pop;
   logic [3:0] record_valid;
   logic [3:0][63:0] record_data;
@@ -304,6 +306,7 @@ module scan_slice
     .desc_tag(desc_tag),
     .desc_has_window(desc_has_window),
     .desc_member_start(desc_member_start),
+    .desc_refused(desc_refused),
     .window_write_valid(window_write_valid),
     .window_write_slot(window_write_slot),
     .window_write_beat(window_write_beat),
@@ -329,6 +332,7 @@ module scan_slice
     .desc_tag(desc_tag),
     .desc_has_window(desc_has_window),
     .desc_member_start(desc_member_start),
+    .desc_refused(desc_refused),
     .slot_taken(slot_taken),
     .slot_release(slot_release),
     .lane_load(lane_load),
@@ -350,6 +354,7 @@ module scan_slice
     .order_valid(order_valid),
     .order_lane(order_lane),
     .order_tag(order_tag),
+    .order_refused(order_refused),
     .order_pop(order_pop),
     .table_request(table_request),
     .table_address(table_address),
@@ -434,6 +439,7 @@ module scan_slice
     .order_valid(order_valid),
     .order_lane(order_lane),
     .order_tag(order_tag),
+    .order_refused(order_refused),
     .order_pop(order_pop),
     .record_valid(record_valid),
     .record_data(record_data),
