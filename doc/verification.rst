@@ -150,7 +150,7 @@ Project checks
 - ``make cases-check``: the cases equal a fresh run of the generator, and the model's unit tests pass. A 257-byte pattern is refused by the compiler in one of the tests.
 - ``make model``: the Murphi models (see the protocol models document).
 - ``make check-floorplan``: the placed lane (and the slice, once placed) against the floorplan and scan targets, including the width of each channel between neighbouring lanes (at most 10 um). ``make check-floorplan-bad`` runs the same check on a spoiled lane and must fail. ``make check-floorplan-bad-slice`` spoils the slice the same way, and also moves the turned lane 6 um west so that one channel is 16 um wide.
-- Assertions in the RTL are checked in every bench run (Verilator ``--assert``). The DFA's ``high_increment_current`` holds that the upper part of the stream position steps from a current increment. With that increment left one step behind, the workload run (its case as of commit c8d4f18) stopped at the first carry out of the low 12 bits, at 73.6 us. The lane's checks in ``fill_fifo`` and ``byte_fifo`` start at the first reset through a flag that starts set in simulation, because a gate-level run from a random start state otherwise checked state that no reset had cleared. The top's checks wait for the first reset through a flag without a start value, which a random start state can leave clear, so they can still fire before the first reset; this is a known weakness. In ``byte_fifo``, ``copies_equal`` holds that every copy of the byte's low bits for the class select equals the byte register while a byte is valid. With one bit of one copy inverted, the lane bench stopped on the assertion in its first run (``+case=small +seed=1``).
+- Assertions in the RTL are checked in every bench run (Verilator ``--assert``). The DFA's ``high_increment_current`` holds that the upper part of the stream position steps from a current increment. With that increment left one step behind, the workload run (its case as of commit c8d4f18) stopped at the first carry out of the low 12 bits, at 73.6 us. The checks of the lane's ``fill_fifo`` and ``byte_fifo`` and of every module of the top start at the first reset through a flag that starts set in simulation. From a random start state they would otherwise check state that no reset had cleared, as the lane's did in a gate-level run. In ``byte_fifo``, ``copies_equal`` holds that every copy of the byte's low bits for the class select equals the byte register while a byte is valid. With one bit of one copy inverted, the lane bench stopped on the assertion in its first run (``+case=small +seed=1``).
 - ``make four-state``: a four-state simulation of ``scan_slice`` in Icarus Verilog, described below.
 - ``make scan-shift LEVEL=lane|slice NETLIST=...``: a shift through every scan chain of a netlist, described below. ``make scan-shift-bad`` runs it on a copy with the scan input of one flop tied low, and must fail.
 - ``make targets``: the design targets that the ``signoff`` command does not judge, described below. ``make targets-bad`` reads the lane with its core 10% taller, and its utilization line must fail.

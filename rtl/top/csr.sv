@@ -76,7 +76,7 @@ module csr (
   logic [31:0] segment_error_q;
   logic done_low_full_q;
   logic error_low_full_q;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
   logic [11:0] last_end_q;
   logic [11:0] table_address_q;
   logic [31:0] table_low_q;
@@ -320,7 +320,8 @@ module csr (
     end
   end
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

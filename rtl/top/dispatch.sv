@@ -107,7 +107,7 @@ module dispatch
   logic all_ready;
 
   logic [47:0] start_bit;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   assign start_bit = desc_start_bit[slot_q];
 
@@ -367,7 +367,8 @@ module dispatch
   assign order_lane = order_head_q[9:8];
   assign order_tag = order_head_q[7:0];
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

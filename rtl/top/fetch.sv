@@ -87,7 +87,7 @@ module fetch
   logic issue_desc;
   logic issue_window;
   logic [63:0] issue_request;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   // data chunks, each only with credit for all four lines
   always_comb begin
@@ -316,7 +316,8 @@ module fetch
   assign request_valid = port_count_q != 2'd0;
   assign request_data = port_q[port_read_q];
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

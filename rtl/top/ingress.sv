@@ -97,7 +97,7 @@ module ingress
   logic [1:0] window_complete_q;
 
   logic [3:0] beat_for_lane;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   // ready drops for one cycle after a data beat when the next beat goes to the same lane, because the
   // lane's fill link takes half a beat per cycle. the fetch leaves room for every other beat
@@ -295,7 +295,8 @@ module ingress
   assign data_discarded = beat_for_lane & ~lane_running;
   assign data_beat = beat_q;
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

@@ -70,7 +70,7 @@ module merge (
   logic done_q;
   logic [3:0] done_code_q;
   logic [7:0] done_tag_q;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   // one action a cycle for the oldest segment. a refused descriptor has no lane and ends at once
   always_comb begin
@@ -212,7 +212,8 @@ module merge (
   assign segment_code = done_code_q;
   assign segment_tag = done_tag_q;
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

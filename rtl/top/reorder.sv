@@ -46,7 +46,7 @@ module reorder (
   logic [3:0][8:0] stored;
   logic [3:0][9:0] occupancy;
   logic [3:0] room;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   // stations under the lanes, one hop from the buffers at the centre
   always_ff @(posedge clk) begin
@@ -154,7 +154,8 @@ module reorder (
 
   assign hit_ready = ready_q;
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

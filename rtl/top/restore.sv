@@ -64,7 +64,7 @@ module restore
   logic [3:0] send_station;
   logic [3:0] line_sent;
 
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
   logic [3:0][3:0] lane_lines_q;
 
   // line counter, one staging read per line (edge 1 is the macro address)
@@ -214,7 +214,8 @@ module restore
     end
   end
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;

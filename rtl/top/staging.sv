@@ -17,7 +17,7 @@ module staging (
   logic [7:0] macro_read;
   logic [7:0][255:0] macro_data;
   logic [1:0][1:0] read_macro_q;
-  logic awaiting_reset_q;
+  logic awaiting_reset_q = 1'b1;
 
   // slot s in macros 4s to 4s+3, beat b in macro b[9:8], row b[7:0]
   for (genvar m = 0; m < 8; m++) begin : g_macro
@@ -53,7 +53,8 @@ module staging (
     end
   end
 
-  // checks start after the first reset
+  // checks start after the first reset. the flag starts set in simulation, so that a random start state
+  // cannot enable them early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_reset_q <= 1'b0;
