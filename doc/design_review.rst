@@ -107,3 +107,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - The lane's ``fill_fifo`` holds the whole 12-line credit and the top keeps no data buffer, so three chunks per lane can be in flight. ``in_tready`` drops for one cycle where a second beat for a lane meets a station that still holds a half line.
      - bench run ``stored`` at 64 cycles of source latency
+   * - D7
+     - A descriptor whose ``end_address`` lay at or below its start byte, with no compressed byte to fetch, was dispatched like any other. Where the end address lay in an earlier beat than the start, its last data chunk lay below its first, and the data fetch could run on until the address wrapped.
+     - serious
+     - Such a descriptor is refused. Nothing is fetched for it, no lane takes it, and it ends with code 8 (bad descriptor) in descriptor order, counted in ``SEG_DONE`` and ``SEG_ERROR`` between the segments of the descriptors before and after it.
+     - bench run ``bad_descriptor``
