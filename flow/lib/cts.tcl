@@ -70,9 +70,10 @@ foreach {iterm root_net} $macro_clocks {
     error "no register leaf of the clock tree for [[$iterm getInst] getName]"
   }
 
-  # a memory far from every leaf gets a buffer of its own beside its pin, fed from the level above the leaf, so
-  # that the long wire is driven by a trunk buffer and the pin arrives with the leaves
-  if {$best_distance > 20 * [$block getDbUnitsPerMicron]} {
+  # every memory gets a buffer of its own beside its pin, fed from the level above the nearest leaf, so that the
+  # pin arrives with the leaves; hung on a leaf, a memory's clock pin took that leaf past the 60 ps slew limit at TT
+  # (four leaves, up to 85 ps, at the clock stage of the lane)
+  if {1} {
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
     set name macro_clock_[llength [$block getInsts]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
