@@ -1,4 +1,4 @@
-include = "signoff/slice.limits.toml"
+include = ["signoff/slice.limits.toml", "signoff/slice.bumps.toml"]
 design = "design.json"
 patience = 4
 
