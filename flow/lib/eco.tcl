@@ -83,7 +83,7 @@ if {[llength $nets]} {
   if {$repair} {
     log_step "fill"
     set fill_cells {}
-    foreach flavour {L R} {
+    foreach flavour {L R SL} {
       foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
       }
