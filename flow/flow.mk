@@ -43,8 +43,8 @@ LANE_ABSTRACT := build/lane/stamps/abstract.$(call hash,$(LANE_VIEWS_FROM) $(LAN
 # the lane is read for its ports alone; its macros are named so that the wrappers in the library can be read
 SLICE_SYNTH := build/slice/stamps/synth.$(call hash,$(SLICE_SYNTH_SETTINGS),$(SYNTH_FLOW) $(LANE_RTL) $(SLICE_RTL))
 SLICE_FLOORPLAN := build/slice/stamps/floorplan.$(call hash,$(SLICE_SYNTH) $(LANE_ABSTRACT) $(THREADS),$(FLOORPLAN_FLOW) flow/slice/setup.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl constraints/slice/func.sdc)
-SLICE_PLACE := build/slice/stamps/place.$(call hash,$(SLICE_FLOORPLAN) $(THREADS),$(PLACE_FLOW) flow/slice/place.tcl)
-SLICE_CTS := build/slice/stamps/cts.$(call hash,$(SLICE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/slice/cts.tcl)
+SLICE_PLACE := build/slice/stamps/place.$(call hash,$(SLICE_FLOORPLAN) $(THREADS),$(PLACE_FLOW) flow/slice/ports.tcl flow/slice/place.tcl)
+SLICE_CTS := build/slice/stamps/cts.$(call hash,$(SLICE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan.tcl flow/slice/ports.tcl flow/slice/cts.tcl)
 SLICE_ROUTE := build/slice/stamps/route.$(call hash,$(SLICE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/slice/route.tcl)
 SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/slice/finish.tcl)
 SLICE_ECO := build/slice/stamps/eco.$(call hash,$(SLICE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/eco.tcl flow/lib/views.tcl flow/slice/eco.tcl)

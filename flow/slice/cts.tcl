@@ -170,6 +170,115 @@ while 1 {
   estimate_parasitics -placement
 }
 
+# Port budgets count from the mean arrival, and port registers must arrive within 58.8 ps of it. Each leaf of
+# port registers that arrives late is fed again from a level higher in the tree through a leaf buffer of its own,
+# and one that arrives early gets a delay buffer, aiming 10 ps ahead of the mean.
+source flow/lib/scan.tcl
+source flow/slice/ports.tcl
+log_step "port register clocks"
+set port_leaves {}
+dict for {inst bterms} [port_registers] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+  dict lappend port_leaves [[$inst findITerm CLK] getNet] $inst
+}
+
+proc group_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+proc feed_group {insts source name} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $insts]
+  set buffer [place_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$x / $count}] [expr {$y / $count}]]
+  set net [clock_net $name]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  return $net
+}
+
+# the net that feeds a leaf's buffer, if that is a buffer of the tree
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  return [[$inst findITerm A] getNet]
+}
+
+set groups {}
+dict for {leaf insts} $port_leaves {
+  lappend groups [list $leaf $insts]
+}
+set spread_before {}
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mean_clock_arrival clk ss]
+  set target [expr {$mean - 10.0}]
+  set next {}
+  set changed 0
+  foreach group $groups {
+    lassign $group leaf insts
+    set arrival [group_arrival $insts]
+    if {$round == 0} {
+      lappend spread_before [expr {$arrival - $mean}]
+    }
+    set name port_clock_${round}_[llength $next]
+    if {$arrival > $target + 15.0} {
+      set source [parent_net $leaf]
+      if {$source ne "" && [parent_net $source] ne ""} {
+        set source [parent_net $source]
+      }
+      if {$source ne ""} {
+        set leaf [feed_group $insts $source $name]
+        incr changed
+      }
+    } elseif {$arrival < $target - 25.0} {
+      set leaf [feed_group $insts $leaf $name]
+      incr changed
+    }
+    lappend next [list $leaf $insts]
+  }
+  set groups $next
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "port register clocks round %d: mean %.1f ps, %d leaves of %d fed again" $round $mean $changed \
+    [llength $groups]]
+  if {!$changed} break
+}
+# leaf buffers left without a register
+set removed 0
+foreach leaf [dict keys $port_leaves] {
+  if {[llength [$leaf getITerms]] > 1} continue
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $leaf
+  incr removed
+}
+puts "leaf buffers removed: $removed"
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk ss]
+set spread_after [lmap group $groups {expr {[group_arrival [lindex $group 1]] - $mean}}]
+puts [format "port register leaves from the mean: %.1f to %.1f ps before, %.1f to %.1f ps after" \
+  [tcl::mathfunc::min {*}$spread_before] [tcl::mathfunc::max {*}$spread_before] \
+  [tcl::mathfunc::min {*}$spread_after] [tcl::mathfunc::max {*}$spread_after]]
+
 set setup_margin 0
 set hold_margin 8
 source flow/lib/cts_repair.tcl

@@ -1,6 +1,6 @@
 # Ranong-DSE slice
 
-Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is signed off flat at 850 MHz. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
+Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is built for flat sign-off at 850 MHz at every corner; the Status section says what the runs have shown so far. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
 
 ![routed slice](runs/img/slice_route.png)
 
