@@ -170,17 +170,18 @@ while 1 {
   estimate_parasitics -placement
 }
 
-# Port budgets count from the mean arrival, and port registers must arrive within 58.8 ps of it. Each leaf of
-# port registers that arrives late is fed again from a level higher in the tree through a leaf buffer of its own,
-# and one that arrives early gets a delay buffer, aiming 10 ps ahead of the mean.
+# Port budgets count from the mean arrival, and port registers must arrive within 58.8 ps of it. The port
+# registers beside the south pins and those inside the east edge get a branch of their own each, from the root
+# buffer at the clock pin through delay buffers, a trunk and leaves of at most 16 registers; each branch gets delay
+# buffers until it arrives 10 ps ahead of the mean.
 source flow/lib/scan.tcl
 source flow/slice/ports.tcl
 log_step "port register clocks"
-set port_leaves {}
+set sides {south {} east {}}
 dict for {inst bterms} [port_registers] {
   if {[$inst findITerm CLK] eq "NULL"} continue
   if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
-  dict lappend port_leaves [[$inst findITerm CLK] getNet] $inst
+  dict lappend sides [expr {[string match hit_* [[lindex $bterms 0] getName]] ? "east" : "south"}] $inst
 }
 
 proc group_arrival {insts} {
@@ -191,7 +192,7 @@ proc group_arrival {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
-proc feed_group {insts source name} {
+proc centre_of {insts} {
   set x 0
   set y 0
   foreach inst $insts {
@@ -199,85 +200,97 @@ proc feed_group {insts source name} {
     incr x $inst_x
     incr y $inst_y
   }
-  set count [llength $insts]
-  set buffer [place_clock_buffer $name BUFx4_ASAP7_75t_L [expr {$x / $count}] [expr {$y / $count}]]
-  set net [clock_net $name]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  foreach inst $insts {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set mean_before [mean_clock_arrival clk ss]
+set branch_inputs {}
+foreach side {south east} {
+  set insts [dict get $sides $side]
+  if {![llength $insts]} continue
+  set axis [expr {$side eq "east" ? 1 : 0}]
+  set insts [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] $axis]}]] {
+    lindex $entry 0
+  }]
+  puts [format "%s port registers %d, %.1f ps from the mean" $side [llength $insts] \
+    [expr {[group_arrival $insts] - $mean_before}]]
+
+  # trunk from the clock pin to the registers' centre, a buffer every 60 um along the south edge and then up
+  set head [place_clock_buffer port_${side}_head BUFx12_ASAP7_75t_L $port_x $port_y]
+  [$head findITerm A] connect $tree_net
+  dict set branch_inputs $side [$head findITerm A]
+  set net [clock_net port_${side}_head]
+  [$head findITerm Y] connect $net
+  lassign [centre_of $insts] centre_x centre_y
+  set step [$block micronsToDbu 60.0]
+  set points {}
+  set distance [expr {abs($centre_x - $port_x)}]
+  for {set along $step} {$along < $distance} {incr along $step} {
+    lappend points [list [expr {$port_x + ($centre_x > $port_x ? $along : -$along)}] $port_y]
   }
-  return $net
-}
+  for {set along $step} {$along < abs($centre_y - $port_y)} {incr along $step} {
+    lappend points [list $centre_x [expr {$port_y + $along}]]
+  }
+  set index 0
+  foreach point $points {
+    set repeater [place_clock_buffer port_${side}_trunk_$index BUFx12_ASAP7_75t_L {*}$point]
+    [$repeater findITerm A] connect $net
+    set net [clock_net port_${side}_trunk_$index]
+    [$repeater findITerm Y] connect $net
+    incr index
+  }
 
-# the net that feeds a leaf's buffer, if that is a buffer of the tree
-proc parent_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
-  return [[$inst findITerm A] getNet]
+  set index 0
+  for {set first 0} {$first < [llength $insts]} {incr first 16} {
+    set group [lrange $insts $first [expr {$first + 15}]]
+    set leaf [place_clock_buffer port_${side}_leaf_$index BUFx4_ASAP7_75t_L {*}[centre_of $group]]
+    [$leaf findITerm A] connect $net
+    set leaf_net [clock_net port_${side}_leaf_$index]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach inst $group {
+      set clock_pin [$inst findITerm CLK]
+      set old [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      # tree buffers left without a load go
+      while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0 && [$old getFirstOutput] ne "NULL"} {
+        set buffer [[$old getFirstOutput] getInst]
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $above
+      }
+    }
+    incr index
+  }
 }
+detailed_placement
+estimate_parasitics -placement
 
-set groups {}
-dict for {leaf insts} $port_leaves {
-  lappend groups [list $leaf $insts]
-}
-set spread_before {}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set mean [mean_clock_arrival clk ss]
-  set target [expr {$mean - 10.0}]
-  set next {}
   set changed 0
-  foreach group $groups {
-    lassign $group leaf insts
-    set arrival [group_arrival $insts]
-    if {$round == 0} {
-      lappend spread_before [expr {$arrival - $mean}]
+  dict for {side input} $branch_inputs {
+    set gap [expr {$mean - 10.0 - [group_arrival [dict get $sides $side]]}]
+    puts [format "port register clocks round %d: %s branch %.1f ps ahead of the mean" $round $side [expr {$gap + 10.0}]]
+    if {$gap <= 8.0} continue
+    set count [expr {max(1, int(($gap - 4.0) / $buffer_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      add_delay input port_${side}_delay_${round}_$index
     }
-    set name port_clock_${round}_[llength $next]
-    if {$arrival > $target + 15.0} {
-      set source [parent_net $leaf]
-      if {$source ne "" && [parent_net $source] ne ""} {
-        set source [parent_net $source]
-      }
-      if {$source ne ""} {
-        set leaf [feed_group $insts $source $name]
-        incr changed
-      }
-    } elseif {$arrival < $target - 25.0} {
-      set leaf [feed_group $insts $leaf $name]
-      incr changed
-    }
-    lappend next [list $leaf $insts]
+    dict set branch_inputs $side $input
+    incr changed
   }
-  set groups $next
+  if {!$changed} break
   detailed_placement
   estimate_parasitics -placement
-  puts [format "port register clocks round %d: mean %.1f ps, %d leaves of %d fed again" $round $mean $changed \
-    [llength $groups]]
-  if {!$changed} break
 }
-# leaf buffers left without a register
-set removed 0
-foreach leaf [dict keys $port_leaves] {
-  if {[llength [$leaf getITerms]] > 1} continue
-  set driver [$leaf getFirstOutput]
-  if {$driver ne "NULL"} {
-    odb::dbInst_destroy [$driver getInst]
-  }
-  odb::dbNet_destroy $leaf
-  incr removed
-}
-puts "leaf buffers removed: $removed"
-estimate_parasitics -placement
 set mean [mean_clock_arrival clk ss]
-set spread_after [lmap group $groups {expr {[group_arrival [lindex $group 1]] - $mean}}]
-puts [format "port register leaves from the mean: %.1f to %.1f ps before, %.1f to %.1f ps after" \
-  [tcl::mathfunc::min {*}$spread_before] [tcl::mathfunc::max {*}$spread_before] \
-  [tcl::mathfunc::min {*}$spread_after] [tcl::mathfunc::max {*}$spread_after]]
+dict for {side insts} $sides {
+  if {[llength $insts]} {
+    puts [format "%s port registers now %.1f ps from the mean" $side [expr {[group_arrival $insts] - $mean}]]
+  }
+}
 
 set setup_margin 0
 set hold_margin 8
