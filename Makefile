@@ -12,7 +12,7 @@ TB_FILES := $(filter-out tb/four_state_tb.sv tb/restore_latency_tb.sv tb/scan_la
 TB_CELLS := $(sort $(wildcard tb/cells/*.v))
 
 .PHONY: all cases cases-check model-test sim lane-sim bench model four-state scan-shift scan-shift-bad targets targets-bad
-.PHONY: flat-timing budget budget-bad
+.PHONY: flat-timing budget budget-bad pictures
 .PHONY: signoff ci ci-signoff ci-early ci-floorplan-bad clean
 
 all: sim
@@ -121,6 +121,13 @@ budget:
 budget-bad:
 	! $(PYTHON) scripts/budget.py $(FLAT) --spoil --out $(FLAT)/budget_bad.txt
 	grep -q 'optimistic by .* FAIL$$' $(FLAT)/budget_bad.txt
+
+# a placed or routed database drawn with its cells coloured by top-level unit
+ODB ?= build/$(LEVEL)/6_final.odb
+PICTURE ?= build/img/$(LEVEL)_units.png
+
+pictures:
+	$(OPENROAD) -python scripts/unit_picture.py $(ODB) $(PICTURE)
 
 # protocol models, outside ci
 model:

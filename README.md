@@ -55,6 +55,7 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make four-state` | simulates both resets of the RTL in Icarus with unknown start values (outside CI) |
 | `make scan-shift LEVEL=lane\|slice NETLIST=...` | shifts a stream through every scan chain of a netlist (outside CI) |
 | `make targets` | the design targets that `signoff` does not judge (utilization, channels, SLVT share, restore latency, IR drop per rail), into `build/targets.txt` (outside CI) |
+| `make pictures LEVEL=lane\|slice ODB=...` | a PNG of a placed or routed database (by default `build/LEVEL/6_final.odb`) with its standard cells coloured by top-level unit and its macros outlined and named, into `build/img/LEVEL_units.png` (outside CI) |
 | `make flat-timing`, `make budget` | flat timing of the slice with its four lanes on the sign-off runs' netlists and parasitics, and the lane port budgets against it, into `build/flat` (outside CI) |
 | `make lane-sim` | builds and runs the bench of the lane alone |
 | `make place-lane`, `make place-slice` | synthesis, scan, floorplan, power grid and placement of each level |
