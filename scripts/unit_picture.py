@@ -30,7 +30,7 @@ TOP_LEVEL = "top level"
 BUFFERS = "repair buffers"
 CLOCK = "clock tree"
 PHYSICAL = "fill and tap"
-GROUP_COLOURS = {BUFFERS: "8c8c8c", CLOCK: "000000", PHYSICAL: "d0d0d0"}
+GROUP_COLOURS = {BUFFERS: "8c8c8c", CLOCK: "000000", PHYSICAL: "e0e0e0"}
 
 # 5x8 glyphs, one byte a row from the top, bit 4 at the left
 FONT = {
@@ -324,19 +324,23 @@ def main():
         bottom = max(y_pixel(box.yMin(), SUPERSAMPLE), top + 1)
         fine[top:bottom, left:right] = code[group]
 
-    # each pixel shows the unit that covers most of it, lighter where the cells cover less of it
+    # each pixel shows the unit that covers most of it, lighter where the cells cover less of it; fill and taps
+    # show only where nothing else is, or the fill of a routed database would pale every unit
     blocks = fine.reshape(die_height, SUPERSAMPLE, die_width, SUPERSAMPLE).swapaxes(1, 2)
     blocks = blocks.reshape(die_height, die_width, SUPERSAMPLE * SUPERSAMPLE)
     best = numpy.zeros((die_height, die_width), numpy.uint8)
     best_count = numpy.zeros((die_height, die_width), numpy.int32)
-    for value in range(1, len(order) + 1):
+    for value in range(code[PHYSICAL] + 1, len(order) + 1):
         count = (blocks == value).sum(axis=2)
         better = count > best_count
         best[better] = value
         best_count[better] = count[better]
-    covered = (blocks != 0).sum(axis=2)
+    covered = (blocks > code[PHYSICAL]).sum(axis=2)
     level = numpy.ceil(covered * LEVELS / (SUPERSAMPLE * SUPERSAMPLE)).astype(int)
     area = numpy.zeros((die_height, die_width), numpy.uint8)
+    physical = (best == 0) & (blocks == code[PHYSICAL]).any(axis=2)
+    if physical.any():
+        area[physical] = canvas.colour(colours[PHYSICAL])
     for group, value in code.items():
         for step in range(1, LEVELS + 1):
             where = (best == value) & (level == step)
