@@ -58,7 +58,7 @@ HIERARCHY = re.compile(r"(?<!\\)[./]")
 RESIZER_BUFFER = re.compile(
     r"(input|output|wire|load_slew|max_cap|max_length|fanout|rebuffer|split|gain|hold|buffer|repeater)\d*$")
 ANONYMOUS = re.compile(r"_\d+_$|clone\d+$")
-CLOCK_NAME = re.compile(r"clkbuf|clkload|clkinv|clock_|macro_clock|cts_")
+CLOCK_NAME = re.compile(r"clkbuf|clkload|clkinv|delaybuf|clock_|macro_clock|cts_")
 
 
 def fail(message):
