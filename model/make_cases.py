@@ -13,7 +13,7 @@ from model.deflate import (STORED, FIXED, DYNAMIC, END_OF_BLOCK, LENGTH_BASE, MA
                            run_length_symbols, write_dynamic_header, write_fixed, write_stored)
 from model.gzipgen import StreamBuilder
 from model.inflate import (END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
-                           END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, checkpoints)
+                           END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, Inflater, checkpoints)
 from model.slice import Case, window_of
 from model.text import WORDS, Random, binary, english, word, zeros
 
@@ -377,12 +377,13 @@ def malformed():
     rng = Random(0x4D41)
     case = Case("malformed", WORD_PATTERNS, ring_base=0x600)
     good = case.add_stream(checked(text_stream(0x474F, [1500, 1700, 1200, 2000, 1600, 1400, 1800, 1300, 1500,
-                                                        1700, 1200, 1600, 1400, 1300, 1100, 1500],
+                                                        1700, 1200, 1600, 1400, 1300, 1100, 1500, 1400],
                                                [DYNAMIC, FIXED, DYNAMIC, STORED, DYNAMIC, FIXED] * 2
-                                               + [DYNAMIC, FIXED, STORED, DYNAMIC])), skew=9)
+                                               + [DYNAMIC, FIXED, STORED, DYNAMIC, FIXED])), skew=9)
     plain = case.add_stream(checked(text_stream(0x504C, [3000, 3000, 3000, 3000],
                                                 [DYNAMIC, DYNAMIC, FIXED, DYNAMIC])), skew=21)
     bad = []
+    end_bytes = {}
 
     def crafted(write, produced=b"", prefix=1500, prefix_type=FIXED, **header):
         builder = StreamBuilder()
@@ -489,11 +490,17 @@ def malformed():
     stream = crafted(repeat_past_end, prefix_type=STORED)
     bad.append((stream, 0, 5000, False, END_BAD_CODE))
 
+    # a line limit one bit short of the end of a distance field with a 2-bit code and 3 extra bits
+    stream, skew, end_byte = distance_past_limit()
+    case.add_stream(stream, skew=skew)
+    end_bytes[len(bad)] = end_byte
+    bad.append((stream, 0, len(stream.data), False, END_DATA_EXHAUSTED))
+
     good_starts = [block.start for block in good.blocks] + [len(good.data)]
     tag = 0x80
     for index, (stream, offset, length, has_window, code) in enumerate(bad):
-        end_byte = None
-        if code == END_DATA_EXHAUSTED:
+        end_byte = end_bytes.get(index)
+        if code == END_DATA_EXHAUSTED and end_byte is None:
             block = stream.blocks[stream.block_index(offset)]
             end_byte = (block.checkpoint_bit + block.end_bit) // 16
         case.add_segment(stream, offset, length, tag, has_window=has_window, expected=code, end_byte=end_byte)
@@ -501,6 +508,37 @@ def malformed():
         tag += 2
     assert len(bad) == len(good.blocks)
     return case
+
+
+def produced_within(stream, limit):
+    inflater = Inflater(stream.compressed, 0, limit, len(stream.data))
+    inflater.run()
+    return len(inflater.output())
+
+
+def distance_past_limit():
+    """one member whose only match, at distance 20 into a run of "with", has a distance field that ends one bit
+    past a byte; a skew puts that byte at the end of a 128-bit line"""
+    distance_lengths = [0] * 30
+    distance_lengths[0] = 1
+    distance_lengths[8] = 2
+    distance_lengths[9] = 2
+    for padding in range(64):
+        head = b" " * padding + b"with" * 8
+        tokens = list(head) + [(4, 20)] + list(b" the river and the stone with the river" * 4)
+        builder = StreamBuilder()
+        builder.begin_member(name=b"edge.txt")
+        builder.block(DYNAMIC, tokens=tokens, lengths=(dynamic_lengths(tokens)[0], distance_lengths), final=True)
+        builder.end_member()
+        stream = checked(builder)
+
+        # the field ends at the first limit that lets the copy out
+        field_end = next(limit for limit in range(8 * len(stream.compressed))
+                         if produced_within(stream, limit) > len(head))
+        if field_end % 8 == 1:
+            end_byte = (field_end - 1) // 8
+            return stream, -end_byte % 16, end_byte
+    raise AssertionError("no padding puts the distance field one bit past a byte")
 
 
 def spread_code_lengths(rotation):
