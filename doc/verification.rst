@@ -37,7 +37,7 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - ``copies``
      - overlapping copies, copies at distance 32,768, a multi-member stream with optional header fields
    * - ``malformed``
-     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, and a run of zero lengths past the end of the lists
+     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, a run of zero lengths past the end of the lists, and a line limit that ends one bit before the end of a distance field
    * - ``dense``
      - a hit on nearly every byte for several kilobytes
    * - ``small``
@@ -143,6 +143,51 @@ The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``
      - every link at full rate
 
 The bench runs as an ``[[extra_bench]]`` of ``signoff/lane.toml``, beside the slice bench that holds the lane at ``g_lane[0].u_lane``, so its runs count in the lane's bench and mutant checks. The ``signoff`` command does not count an extra bench at a release, so there the lane's mutant check rests on the slice bench alone. ``make lane-sim`` builds the bench and runs the plusargs of ``signoff/lane.toml``.
+
+Lane mutants beyond the slice's reach
+-------------------------------------
+
+At a release the lane's mutants are judged in lane 0 of the slice bench alone. On the draw of the RTL of commit f005092, the slice bench catches 26 of the 30 mutants over all modules and 16 of the 20 in control logic (85% and 70% needed). The survivors change nothing that the slice's ports can show. Three of them are caught by the lane bench, which drives the lane links in ways that the top never uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by the lane bench
+     - reason the slice cannot reach it
+   * - 3
+     - bit 1 of the command queue's write pointer stuck at 0
+     - in every run (in ``small``, segment 2 runs with a stale offset)
+     - The top sends descriptor words only to an idle lane and table words only while every lane is idle, and an idle lane takes each word in the cycle after it arrives, so the queue is never written.
+   * - 13
+     - ``fill_valid_q`` stuck at 1 in the window line enable
+     - in every run but ``members`` (in ``small``, the random data of restore gaps is written as window lines)
+     - The top registers ``fill_window`` and ``fill_valid`` from the same window station, so ``fill_window`` is never high without ``fill_valid``.
+   * - 22
+     - reset value of the bit reader's word count with bit 0 set
+     - no
+     - The count is loaded with zero at every segment start, and nothing reads it while the reader is not running.
+   * - 27
+     - bit 3 of the extra-bit count of the 10-bit length codes stuck at 0 in the compare against 14
+     - no
+     - A block writes counts of at most 13, so only an entry that no block has written since power-up can hold 14 or 15, and no input sets its content.
+   * - 98
+     - doubling of short copies never enabled
+     - no
+     - It only lowers the copy rate of copies below 16 bytes, which stays above the DFA's byte per cycle.
+   * - 101
+     - the inflate phase ignores a late error
+     - no
+     - The error that ends the segment clears the units anyway.
+   * - 102
+     - ``stat_idle`` without its reset
+     - in every run (the lane stays idle after ``DESC_B``)
+     - The top reads ``stat_idle`` only together with its own busy flag of the lane.
+   * - 105
+     - bit 0 of the error code set after a good stored length
+     - no
+     - The code is registered but used only with a build error.
 
 Project checks
 --------------

@@ -177,3 +177,43 @@ The same run also catches the reset condition of ``stat_idle`` (102). With the c
      - 7 runs, 5.8 s
 
 The other six survivors (24, 26, 28, 98, 101 and 105) remain, for the reasons given above. An extra bench does not count at a release, and the slice bench alone still catches only 25 of 30 (83.3%), so the lane's mutant check at a release stays open.
+
+Slice bench alone
+-----------------
+
+A release does not count the extra bench, and ``signoff run`` refuses ``--release`` together with ``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``). The lane's mutants were therefore judged on a copy of ``signoff/lane.toml`` without its ``[[extra_bench]]`` table, kept in the build folder (``signoff run build/lane-slice-only.toml --only mutants -j 4``). The Huffman loop change of commit f005092 moved part of the draw, so the survivors differ from those above. On the RTL of f005092 and the bench of commit e97dd2a the check failed:
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 538 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+The survivors over all modules were 3 and 13 (the command queue and the window line enable, as above), 22 (the reset value of the bit reader's word count, the former 26), 27 (the compare of an extra-bit count against 14, the former 28) and a new one, 31. The control survivors were 98, 101, 102 and 105, as before. Each was run by hand in every run of the lane bench, from the mutated build of a check with the extra bench. Mutant 3 fails every run, 13 every run but ``members``, and 102 every run. No run of the lane bench catches 22, 27, 31, 98, 101 or 105.
+
+Mutant 31 clears bit 0 of the bits consumed by a 2-bit code with 1, 3 or 5 extra bits, so such a field is counted one bit short. The count is used only for code 7, by the check that no field reaches past the last line the segment may read, and the mutant takes a field that ends exactly one bit past that line. ``malformed`` now has such a segment in lane 0. Its only match (length 4, distance 20) has distance symbol 8 with a 2-bit code and 3 extra bits, at the end of a run of "with", and the line limit ends one bit before the end of the distance field. The model ends the segment with code 7 before the copy. With the mutant the lane makes the copy, whatever the bit past the line holds (distance 20 or 24, both a multiple of the run's period), and its "with" hits:
+
+::
+
+   BENCH FAIL sink: record 341 is 00000000002609a0, expected 000000005e1805a1 (offset 000000005e18 state 05 tag a1) at cycle 166367
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench (slice bench alone)
+     - mutants caught
+     - in control logic
+     - bench runs (cycles)
+   * - bench of e97dd2a
+     - 25 of 30 (85% needed)
+     - 16 of 20 (70% needed)
+     - 1,010,146
+   * - with the distance field segment (commit e39f6bb)
+     - 26 of 30
+     - 16 of 20
+     - 1,017,901
+
+The figures come from ``build/signoff/lane-mutants`` and ``build/signoff/lane-mutants-2``, both on the RTL of f005092. The new segment and its good neighbour add 7,755 cycles to ``malformed`` (166,563 to 174,318). The twelve runs took 26.5 s and 31.1 s of processor time on the Yosys reading in the two checks, which ran at different machine loads, so most of that difference is load rather than the 0.8% more cycles. ``make sim`` on the RTL took 39 s for all twelve runs at a load of about 8, against the 40 s that mutant runs are meant for.
+
+The remaining survivors are out of the slice's reach, for the reasons listed in the verification document (section "Lane mutants beyond the slice's reach").
+
+On commit e39f6bb the lane's own configuration with its extra bench (``signoff run signoff/lane.toml --only mutants -j 4``, into ``build/signoff/lane-mutants-own``) catches 28 of 30 and 17 of 20, and notes that the slice bench alone gives 86.7% and 80.0%. The slice's own draw (``signoff run signoff/slice.toml --only bench,coverage,mutants -j 4``, into ``build/signoff/slice-mutants``) is unchanged at 27 of 30 and 15 of 20, with line and branch coverage at 99.1% and 97.4%. Its bench check noted that the twelve runs took 50 s at a load of about 6, over the 40 s that mutant runs are meant for.

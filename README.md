@@ -27,7 +27,7 @@ Figures come from the runs named in each row. Timing through the SRAMs rests on 
 | lane port budgets | 30 ps against flat contexts | 186 ports over before the rebudget; not yet measured after it | run flat-2, `make budget` |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` |
 | coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` (CI) |
-| mutants | 85% of all, 70% in control logic | slice 27 of 30, 15 of 20; lane 27 of 30, 17 of 20 with its own bench, 25 of 30 with the slice bench alone (what a release counts) | `signoff run --only mutants`, `runs/mutant-check.rst` |
+| mutants | 85% of all, 70% in control logic | slice 27 of 30, 15 of 20; lane 28 of 30, 17 of 20 with its own bench, 26 of 30, 16 of 20 with the slice bench alone (what a release counts) | `signoff run --only mutants` on commit e39f6bb, `runs/mutant-check.rst` |
 | four-state reset | no unknown control output | passes | `make four-state` |
 | scan shift | every chain | lane 8 chains of 1,131 flops; slice 36 chains | `make scan-shift` on the final netlists of lane-route-3 and slice-route-2 |
 
