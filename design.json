@@ -65,6 +65,7 @@
       "tb/apb_master.sv",
       "tb/fetch_source.sv",
       "tb/hit_sink.sv",
+      "tb/scan_lane_tb.sv",
       "tb/scan_slice_tb.sv"
     ],
     "inc": [],
@@ -82,9 +83,8 @@
       "+test=stream +case=malformed +serial=1 +seed=6",
       "+test=dense +case=dense +seed=7",
       "+test=core_reset +case=small +latency=0 +seed=11",
-      "+test=apb_reset +case=small +seed=13",
-      "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
-      "+test=table_busy +case=small +req_stall=10 +seed=19"
+      "+test=apb_reset +then=table_busy +case=small +req_stall=10 +seed=13",
+      "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17"
     ]
   },
   "spec": "doc/specification.rst",

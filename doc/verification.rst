@@ -76,6 +76,8 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
 
+The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
+
 Lane testbench
 --------------
 

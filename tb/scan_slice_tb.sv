@@ -138,6 +138,7 @@ module scan_slice_tb;
 
   // run settings
   string test_name = "stream";
+  string next_test = "";
   string case_name = "small";
   real clk_period_ns = 1.176;
   int seed = 1;
@@ -952,11 +953,24 @@ module scan_slice_tb;
     end
   endtask
 
+  task automatic run_test();
+    case (test_name)
+      "workload", "stream": test_stream();
+      "dense": test_dense();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_sweep": test_reset_sweep();
+      "table_busy": test_table_busy();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   // main sequence
   initial begin
     int limit_us;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("serial=%d", serial));
@@ -984,15 +998,14 @@ module scan_slice_tb;
     $display("test %s, case %s, clk %0.3f ns, latency %0d, request stall %0d%%, hit stall %0d%%, serial %0d, seed %0d",
              test_name, case_name, clk_period_ns, latency, request_stall, hit_stall, serial, seed);
 
-    case (test_name)
-      "workload", "stream": test_stream();
-      "dense": test_dense();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "reset_sweep": test_reset_sweep();
-      "table_busy": test_table_busy();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test();
+
+    // a second test in the same run starts from its own power-up reset
+    if (next_test != "") begin
+      test_name = next_test;
+      $display("then test %s", test_name);
+      run_test();
+    end
     finish_run();
   end
 
