@@ -217,3 +217,5 @@ The figures come from ``build/signoff/lane-mutants`` and ``build/signoff/lane-mu
 The remaining survivors are out of the slice's reach, for the reasons listed in the verification document (section "Lane mutants beyond the slice's reach").
 
 On commit e39f6bb the lane's own configuration with its extra bench (``signoff run signoff/lane.toml --only mutants -j 4``, into ``build/signoff/lane-mutants-own``) catches 28 of 30 and 17 of 20, and notes that the slice bench alone gives 86.7% and 80.0%. The slice's own draw (``signoff run signoff/slice.toml --only bench,coverage,mutants -j 4``, into ``build/signoff/slice-mutants``) is unchanged at 27 of 30 and 15 of 20, with line and branch coverage at 99.1% and 97.4%. Its bench check noted that the twelve runs took 50 s at a load of about 6, over the 40 s that mutant runs are meant for.
+
+The ``signoff`` command takes at most twelve bench runs (``fail bench/runs: 13 runs (at most 12)`` in a trial of the design check), so ``table_busy`` now follows ``apb_reset`` in one run to leave room for the refused-descriptor run. On commit d27f835 the slice bench alone still catches 26 of 30 and 16 of 20 of the lane's draw (``build/signoff/lane-mutants-3``), and the slice's draw stays at 27 of 30 and 15 of 20 with the same survivors and coverage (``build/signoff/slice-mutants-2``). The joined run takes 85,738 cycles against 85,686 for the two runs apart, and all runs 1,017,953 cycles. The bench check gave 54 s for the twelve runs at a load of about 12.
