@@ -14,7 +14,7 @@ from model.deflate import (STORED, FIXED, DYNAMIC, END_OF_BLOCK, LENGTH_BASE, MA
 from model.gzipgen import StreamBuilder
 from model.inflate import (END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
                            END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, Inflater, checkpoints)
-from model.slice import Case, window_of
+from model.slice import END_BAD_DESCRIPTOR, Case, window_of
 from model.text import WORDS, Random, binary, english, word, zeros
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -656,7 +656,47 @@ def small():
     return case
 
 
-CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members]
+def bad_descriptor():
+    case = Case("bad_descriptor", WORD_PATTERNS, ring_base=0x400)
+    good = case.add_stream(checked(text_stream(0x4244, [1600, 1500, 1800, 1400, 1700],
+                                               [DYNAMIC, FIXED, STORED, DYNAMIC, FIXED])), skew=13)
+
+    # refused descriptors point into a stream and windows of their own, so that a fetch for one shows by its
+    # address as well as by its tag
+    refused = case.add_stream(checked(text_stream(0x5246, [1200, 1300, 1100, 1400, 900],
+                                                  [FIXED, DYNAMIC, FIXED, DYNAMIC, STORED])), skew=5)
+    good_starts = [block.start for block in good.blocks] + [len(good.data)]
+
+    def take(index, tag):
+        case.add_segment(good, good_starts[index], good_starts[index + 1] - good_starts[index], tag)
+
+    def refuse(index, tag, below, has_window):
+        block = refused.blocks[index]
+        case.add_segment(refused, block.start, block.end - block.start, tag, has_window=has_window,
+                         expected=END_BAD_DESCRIPTOR, end_byte=block.checkpoint_bit // 8 - below)
+
+    # end at the start byte, first in the ring and again with a start bit inside the byte
+    refuse(0, 0xE0, 0, False)
+    take(0, 0xE1)
+    take(1, 0xE2)
+    assert refused.blocks[1].checkpoint_bit % 8 != 0
+    refuse(1, 0xE3, 0, True)
+    take(2, 0xE4)
+
+    # end below the start, twice in a row
+    refuse(3, 0xE5, 700, True)
+    refuse(4, 0xE6, 1, False)
+
+    # one byte past the start byte is a descriptor like any other, which runs out of data
+    block = good.blocks[3]
+    case.add_segment(good, block.start, block.end - block.start, 0xE7, expected=END_DATA_EXHAUSTED,
+                     end_byte=block.checkpoint_bit // 8 + 1)
+    take(3, 0xE8)
+    take(4, 0xE9)
+    return case
+
+
+CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members, bad_descriptor]
 
 
 def write_cases(directory):

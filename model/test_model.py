@@ -7,7 +7,8 @@ from model.deflate import (BitWriter, STORED, FIXED, DYNAMIC, limited_lengths, k
 from model.dfa import Dfa, PatternError
 from model.gzipgen import StreamBuilder, member_header
 from model.inflate import Inflater, checkpoints
-from model.slice import MEMORY_BYTES, BEAT_BYTES, Descriptor, REPLAY_BYTES, window_of
+from model.slice import (END_BAD_DESCRIPTOR, MEMORY_BYTES, BEAT_BYTES, Descriptor, REPLAY_BYTES, run_segment,
+                         window_of)
 from model.text import Random, english, binary
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -147,6 +148,19 @@ class SegmentEnds(unittest.TestCase):
         self.assertEqual(descriptor.data_lines(), 5)
         self.assertEqual(descriptor.line_limit(), 8 * (96 + 80))
 
+    def test_bad_descriptor(self):
+        data = raw_blocks(lambda writer: write_stored(writer, b"ab", True))
+        memory = bytearray(1024)
+        memory[100:100 + len(data)] = data
+        dfa = Dfa([b"ab"])
+        for start_bit, end_address in ((8 * 100 + 3, 99), (8 * 100 + 3, 100), (8 * 100, 100)):
+            descriptor = Descriptor(start_bit, end_address, 0, 0, 2, 1, False, False)
+            self.assertEqual(run_segment(memory, descriptor, dfa), (END_BAD_DESCRIPTOR, b"", []))
+
+        # one byte past the start byte is taken, and the line limit reaches the whole block
+        descriptor = Descriptor(8 * 100, 101, 0, 0, 2, 1, False, False)
+        self.assertEqual(run_segment(memory, descriptor, dfa)[:2], (0, b"ab"))
+
 
 def read_words(path):
     return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
@@ -228,7 +242,7 @@ class CaseFiles(unittest.TestCase):
                     state = transitions[state][classes[byte]]
             inflater = Inflater(memory, descriptor.start_bit, descriptor.line_limit(), descriptor.length, history,
                                 descriptor.member_start)
-            code = inflater.run()
+            code = END_BAD_DESCRIPTOR if descriptor.refused() else inflater.run()
             for position, byte in enumerate(inflater.output()):
                 state = transitions[state][classes[byte]]
                 if accepting[state]:
