@@ -72,7 +72,8 @@
       "+test=dense +case=dense +seed=7",
       "+test=core_reset +case=small +latency=0 +seed=11",
       "+test=apb_reset +then=table_busy +case=small +req_stall=10 +seed=13",
-      "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17"
+      "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=bad_descriptor +case=bad_descriptor +seed=29"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

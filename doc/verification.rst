@@ -16,6 +16,8 @@ The model settles these points, which the RTL follows:
 - When exactly ``length`` bytes are out at the end of a block the segment ends with code 0, and a member trailer after it is not read.
 - Incomplete Huffman codes are accepted. A bit pattern with no code gives code 2.
 
+The model also refuses a descriptor whose ``end_address`` is at or below ``start_bit / 8``. Such a segment ends with code 8 (bad descriptor) and produces nothing, as the interface specification requires. The RTL does not refuse these descriptors yet.
+
 Case files
 ----------
 
@@ -42,11 +44,13 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
      - a hit on nearly every byte for several kilobytes
    * - ``small``
      - a short stream of five segments and one more that ends inside a block with code 4, for the reset runs
+   * - ``bad_descriptor``
+     - five good segments and four refused descriptors between them: the first in the ring ends at its start byte, one ends at its start byte with the start bit inside that byte, and two in a row end below their start, two of the four with a window. The refused descriptors point into a stream and windows that no good segment uses. One more descriptor ends one byte past its start byte, is taken by a lane and ends with code 7.
 
 Testbench runs
 --------------
 
-The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a run that stops. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag.
+The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a run that stops. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +79,12 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - both resets together at the minimum length, the core reset asserted in every ``clk`` cycle of an APB access, from a random start state
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
+   * - ``bad_descriptor`` (fails on the present RTL)
+     - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
 The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
+
+The ``bad_descriptor`` run fails on the present RTL, which fetches and dispatches refused descriptors. It passed on a trial copy of the top that refuses them, outside the repository. While it fails, the ``signoff`` command judges no mutant, because every run must pass with no mutant on, so the mutant figures of this document are from commit d27f835, before the run was added.
 
 Lane testbench
 --------------

@@ -55,6 +55,7 @@ module fetch_source (
   longint segment_last_beat [0:MAX_SEGMENTS-1];
   longint segment_window [0:MAX_SEGMENTS-1];
   logic segment_has_window [0:MAX_SEGMENTS-1];
+  logic segment_refused [0:MAX_SEGMENTS-1];
 
   logic request_pending = 1'b0;
   logic [63:0] request_held = '0;
@@ -123,6 +124,32 @@ module fetch_source (
     return 1'b0;
   endfunction
 
+  // a refused descriptor is fetched alone: no request carries its tag or reaches its window or data
+  task automatic check_refused(input logic [1:0] kind, input logic [7:0] tag, input longint address);
+    longint beat_address;
+    longint start_beat;
+    longint end_beat;
+    logic latest;
+    beat_address = address / 32;
+    latest = 1'b1;
+    for (int s = segments - 1; s >= 0; s--) begin
+      if (segment_tag[s] == tag) begin
+        if (latest && segment_refused[s])
+          fail($sformatf("request of kind %0d at %h carries the tag %h of a refused descriptor", kind, address, tag));
+        latest = 1'b0;
+      end
+      if (!segment_refused[s])
+        continue;
+      start_beat = segment_first_beat[s];
+      end_beat = segment_last_beat[s];
+      if (kind == 2'd1 && address >= segment_window[s] && address < segment_window[s] + 32768)
+        fail($sformatf("window request at %h in the window of refused descriptor %h", address, segment_tag[s]));
+      if (kind == 2'd2 && beat_address + 1 >= (start_beat < end_beat ? start_beat : end_beat)
+          && beat_address <= (start_beat > end_beat ? start_beat : end_beat))
+        fail($sformatf("data request at %h in the data of refused descriptor %h", address, segment_tag[s]));
+    end
+  endtask
+
   // in_tready may drop only where the next beat goes to the lane of the data beat just taken
   task automatic check_drop(input logic [1:0] kind, input logic [7:0] tag);
     if (kind != 2'd2 || tag != drop_tag)
@@ -155,6 +182,8 @@ module fetch_source (
       fail($sformatf("request %h outside memory", request));
 
     // against the descriptors
+    if (kind != 2'd0)
+      check_refused(kind, tag, address);
     case (kind)
       2'd0: begin
         if (descriptor_outstanding)
@@ -207,6 +236,7 @@ module fetch_source (
     segment_last_beat[segments] = (longint'(descriptor[95:48]) - 1) / 32;
     segment_window[segments] = longint'(descriptor[143:96]);
     segment_has_window[segments] = descriptor[232];
+    segment_refused[segments] = descriptor[95:48] <= descriptor[47:3];
     segments++;
   endtask
 

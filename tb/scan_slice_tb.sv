@@ -21,6 +21,9 @@ module scan_slice_tb;
   localparam logic [15:0] TABLE_DATA_HI = 16'h048;
   localparam logic [31:0] ID_VALUE = 32'h5244_0001;
 
+  // end code of a descriptor that the top refuses
+  localparam logic [3:0] CODE_BAD_DESCRIPTOR = 4'd8;
+
   localparam int MAX_SEGMENTS = 4096;
   localparam int MAX_TABLE_WORDS = 4096;
 
@@ -489,14 +492,28 @@ module scan_slice_tb;
     int first;
     int last;
     longint span;
+    logic refused;
+    int window_requests;
+    int data_requests;
+    logic [31:0] status;
 
     apb_read(LANE_CODES, codes_before);
     for (int k = 0; k < segment_count; k++) begin
+      refused = ends[k][11:8] == CODE_BAD_DESCRIPTOR;
+      window_requests = u_source.window_requests;
+      data_requests = u_source.data_requests;
       u_source.mark_data = 1'b1;
       add_descriptors(1);
       do begin
         apb_read(SEG_DONE, count);
         stamp = u_source.cycle;
+
+        // no lane leaves idle for a refused descriptor
+        if (refused) begin
+          apb_read(STATUS, status);
+          if (status[3:0] != 4'hF)
+            fail($sformatf("STATUS %h while refused descriptor %0d is pending", status, k + 1));
+        end
       end while (int'(count) == k);
       if (int'(count) != k + 1) begin
         fail($sformatf("SEG_DONE reads %0d, expected %0d", count, k + 1));
@@ -511,7 +528,11 @@ module scan_slice_tb;
       if (last_end[11:0] != ends[k][11:0])
         fail($sformatf("LAST_END %h after segment %0d, expected tag %h code %0d", last_end, k + 1, ends[k][7:0], code));
 
-      // exactly one lane took the segment and holds its code
+      if (refused && (u_source.window_requests != window_requests || u_source.data_requests != data_requests))
+        fail($sformatf("%0d window and %0d data requests for refused descriptor %0d",
+                       u_source.window_requests - window_requests, u_source.data_requests - data_requests, k + 1));
+
+      // exactly one lane took the segment and holds its code, and none took a refused one
       apb_read(LANE_CODES, codes);
       changed = 0;
       found = 1'b0;
@@ -521,7 +542,7 @@ module scan_slice_tb;
         if (codes[4 * lane +: 4] == code)
           found = 1'b1;
       end
-      if (!found || changed > 1)
+      if (refused ? changed != 0 : !found || changed > 1)
         fail($sformatf("LANE_CODES %h after %h, segment %0d ended with code %0d", codes, codes_before, k + 1, code));
       codes_before = codes;
       check_lane_status();
@@ -698,6 +719,24 @@ module scan_slice_tb;
     u_sink.stall_percent = (hit_stall > 0) ? hit_stall : 50;
     wait_parallel();
     finish_case();
+  endtask
+
+  // all descriptors at once, then one at a time after a core reset
+  task automatic test_bad_descriptor();
+    int refused;
+    refused = 0;
+    for (int k = 0; k < segment_count; k++)
+      refused += int'(ends[k][11:8] == CODE_BAD_DESCRIPTOR);
+    if (refused == 0 || ends[0][11:8] != CODE_BAD_DESCRIPTOR)
+      fail($sformatf("case %s has %0d refused descriptors, and needs one first in the ring", case_name, refused));
+
+    power_up_reset();
+    load_tables();
+    serial = 0;
+    run_case();
+    core_reset_alone("after all descriptors at once");
+    serial = 1;
+    run_case();
   endtask
 
   task automatic test_core_reset();
@@ -961,6 +1000,7 @@ module scan_slice_tb;
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
       "table_busy": test_table_busy();
+      "bad_descriptor": test_bad_descriptor();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -6,7 +6,7 @@ Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four ident
 
 ## Status
 
-The design is not signed off. Both levels are routed, written to GDS and have had a whole `signoff` run in both modes: the lane in run lane-signoff-2 (`runs/lane-signoff.rst`) and the slice, on the lane's views, in run slice-signoff-2 (`runs/slice-signoff.rst`). At the slice, DRC, LVS, routing, equivalence, IR drop and parasitics pass, and timing, clock skew and slew are still open. Flat timing of the slice with its four lanes (run flat-2) and the port budget report have run, and the one rebudget was made from that flat run. The RTL is frozen at commit 820e556 (see the specification). After the routed runs, the Huffman loop and the class select were changed with reasons from the lane's timing report, and the lane constraints carry the new budgets. The lane has not been rebuilt with either change, so the routed figures below come from the earlier RTL and budgets. Every miss is listed in `signoff/pending`.
+The design is not signed off. Both levels are routed, written to GDS and have had a whole `signoff` run in both modes: the lane in run lane-signoff-2 (`runs/lane-signoff.rst`) and the slice, on the lane's views, in run slice-signoff-2 (`runs/slice-signoff.rst`). At the slice, DRC, LVS, routing, equivalence, IR drop and parasitics pass, and timing, clock skew and slew are still open. Flat timing of the slice with its four lanes (run flat-2) and the port budget report have run, and the one rebudget was made from that flat run. The RTL is frozen at commit 820e556 (see the specification). After the routed runs, the Huffman loop and the class select were changed with reasons from the lane's timing report, and the lane constraints carry the new budgets. The lane has not been rebuilt with either change, so the routed figures below come from the earlier RTL and budgets. The bench run `bad_descriptor` checks the refusal of descriptors whose data ends at or before their start, which the RTL does not do yet, so it fails and no mutant can be judged until it passes. Every miss is listed in `signoff/pending`.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
