@@ -16,6 +16,8 @@ The model settles these points, which the RTL follows:
 - When exactly ``length`` bytes are out at the end of a block the segment ends with code 0, and a member trailer after it is not read.
 - Incomplete Huffman codes are accepted. A bit pattern with no code gives code 2.
 
+The model also refuses a descriptor whose ``end_address`` is at or below ``start_bit / 8``. Such a segment ends with code 8 (bad descriptor) and produces nothing, as the interface specification requires. The RTL does not refuse these descriptors yet.
+
 Case files
 ----------
 
@@ -37,18 +39,20 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - ``copies``
      - overlapping copies, copies at distance 32,768, a multi-member stream with optional header fields
    * - ``malformed``
-     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, and a run of zero lengths past the end of the lists
+     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, a run of zero lengths past the end of the lists, and a line limit that ends one bit before the end of a distance field
    * - ``dense``
      - a hit on nearly every byte for several kilobytes
    * - ``small``
      - a short stream of five segments and one more that ends inside a block with code 4, for the reset runs
    * - ``members``
      - eight segments that each start at a gzip member header without a window, so the first four go to lanes 0 to 3 in order, with FEXTRA, FNAME, FCOMMENT and FHCRC in several combinations, a segment ending with code 7 and one with literal/length symbol 286, a closing block of one literal after a dynamic header in every member, and a DFA of 31 byte classes
+   * - ``bad_descriptor``
+     - five good segments and four refused descriptors between them: the first in the ring ends at its start byte, one ends at its start byte with the start bit inside that byte, and two in a row end below their start, two of the four with a window. The refused descriptors point into a stream and windows that no good segment uses. One more descriptor ends one byte past its start byte, is taken by a lane and ends with code 7.
 
 Testbench runs
 --------------
 
-The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a run that stops. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag.
+The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a run that stops. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +83,12 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - both resets together at the minimum length, the core reset asserted in every ``clk`` cycle of an APB access, from a random start state
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
+   * - ``bad_descriptor`` (fails on the present RTL)
+     - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
+
+The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
+
+The ``bad_descriptor`` run fails on the present RTL, which fetches and dispatches refused descriptors. It passed on a trial copy of the top that refuses them, outside the repository. While it fails, the ``signoff`` command judges no mutant, because every run must pass with no mutant on, so the mutant figures of this document are from commit d27f835, before the run was added.
 
 Lane testbench
 --------------
@@ -147,6 +157,51 @@ The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``
      - every link at full rate
 
 The bench runs as an ``[[extra_bench]]`` of ``signoff/lane.toml``, beside the slice bench that holds the lane at ``g_lane[0].u_lane``, so its runs count in the lane's bench and mutant checks. The ``signoff`` command does not count an extra bench at a release, so there the lane's mutant check rests on the slice bench alone. ``make lane-sim`` builds the bench and runs the plusargs of ``signoff/lane.toml``.
+
+Lane mutants beyond the slice's reach
+-------------------------------------
+
+At a release the lane's mutants are judged in lane 0 of the slice bench alone. On the draw of the RTL of commit f005092, the slice bench catches 26 of the 30 mutants over all modules and 16 of the 20 in control logic (85% and 70% needed). The survivors change nothing that the slice's ports can show. Three of them are caught by the lane bench, which drives the lane links in ways that the top never uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by the lane bench
+     - reason the slice cannot reach it
+   * - 3
+     - bit 1 of the command queue's write pointer stuck at 0
+     - in every run (in ``small``, segment 2 runs with a stale offset)
+     - The top sends descriptor words only to an idle lane and table words only while every lane is idle, and an idle lane takes each word in the cycle after it arrives, so the queue is never written.
+   * - 13
+     - ``fill_valid_q`` stuck at 1 in the window line enable
+     - in every run but ``members`` (in ``small``, the random data of restore gaps is written as window lines)
+     - The top registers ``fill_window`` and ``fill_valid`` from the same window station, so ``fill_window`` is never high without ``fill_valid``.
+   * - 22
+     - reset value of the bit reader's word count with bit 0 set
+     - no
+     - The count is loaded with zero at every segment start, and nothing reads it while the reader is not running.
+   * - 27
+     - bit 3 of the extra-bit count of the 10-bit length codes stuck at 0 in the compare against 14
+     - no
+     - A block writes counts of at most 13, so only an entry that no block has written since power-up can hold 14 or 15, and no input sets its content.
+   * - 98
+     - doubling of short copies never enabled
+     - no
+     - It only lowers the copy rate of copies below 16 bytes, which stays above the DFA's byte per cycle.
+   * - 101
+     - the inflate phase ignores a late error
+     - no
+     - The error that ends the segment clears the units anyway.
+   * - 102
+     - ``stat_idle`` without its reset
+     - in every run (the lane stays idle after ``DESC_B``)
+     - The top reads ``stat_idle`` only together with its own busy flag of the lane.
+   * - 105
+     - bit 0 of the error code set after a good stored length
+     - no
+     - The code is registered but used only with a build error.
 
 Project checks
 --------------
