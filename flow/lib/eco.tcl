@@ -19,6 +19,10 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+}
 
 # a trial run may leave the repair out (ECO_REPAIR=0), which leaves only the router's markers to route again
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
@@ -52,6 +56,47 @@ foreach net [$block getNets] {
   }
 }
 set repaired [llength $nets]
+
+# A cell that moves can land under the wires of nets that it does not touch, and the router then finds no access
+# to its pins (DRT-1231 at u_dfa.byte_class[894]_reg/SI in the lane's first ECO run). Nets with a pin within 3 um
+# of a moved or new cell lose their wires too.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+    if {![string match FILL* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+      lappend moved $inst
+    }
+  }
+}
+set reach [$block micronsToDbu 3.0]
+set grid [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $reach}] [expr {[$box yMin] / $reach}]" $inst
+}
+set near 0
+foreach inst $moved {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $reach}]
+  set row [expr {[$box yMin] / $reach}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $grid $key]} continue
+      foreach neighbour [dict get $grid $key] {
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && $net ni $nets} {
+            lappend nets $net
+            incr near
+          }
+        }
+      }
+    }
+  }
+}
+puts "moved or new cells: [llength $moved], nets beside them: $near"
 set file [open $build/route_drc_finish.rpt]
 while {[gets $file line] >= 0} {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
@@ -65,7 +110,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "nets touched by the repair: $repaired, named by the router's markers: [expr {[llength $nets] - $repaired}]"
+puts "nets touched by the repair: $repaired, beside moved cells: $near, named by the router's markers: [expr {[llength $nets] - $repaired - $near}]"
 
 if {[llength $nets]} {
   log_step "reroute"
