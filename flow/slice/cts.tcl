@@ -208,10 +208,15 @@ set branch_inputs {}
 foreach side {south east} {
   set insts [dict get $sides $side]
   if {![llength $insts]} continue
+  # leaves take registers in bands of 20 um across the side's axis, in order along it
   set axis [expr {$side eq "east" ? 1 : 0}]
-  set insts [lmap entry [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] $axis]}]] {
-    lindex $entry 0
-  }]
+  set band [$block micronsToDbu 20.0]
+  set keyed {}
+  foreach inst $insts {
+    set location [$inst getLocation]
+    lappend keyed [list $inst [expr {[lindex $location [expr {1 - $axis}]] / $band}] [lindex $location $axis]]
+  }
+  set insts [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
   puts [format "%s port registers %d, %.1f ps from the mean" $side [llength $insts] \
     [expr {[group_arrival $insts] - $mean_before}]]
 

@@ -10,9 +10,9 @@ set_dont_use $dont_use
 log_step "global placement"
 global_placement -skip_io -density $place_density -timing_driven -routability_driven
 
-# Port registers, and the gates between them and a pin, go beside their pins: ingress and fetch above the south
-# edge, hits inside the east edge. The placer took the ingress registers up to 200 um from their pins, where their
-# clock arrived up to 158 ps after the mean; beside the pins they can share leaves that are balanced to the mean.
+# The hit registers, and the gates between them and a pin, go beside their pins inside the east edge, since the
+# output budget leaves no time for the wire across the strip. The ingress registers stay where the placer puts them:
+# beside the south pins they lengthened the hop to the lanes' fill registers to 300 um (-482 ps at global route).
 source flow/slice/ports.tcl
 log_step "port registers"
 set block [ord::get_db_block]
@@ -22,21 +22,17 @@ set moved 0
 dict for {inst bterms} [port_registers] {
   if {[llength [lsort -unique $bterms]] != 1} continue
   set bterm [lindex $bterms 0]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
   set name [$bterm getName]
+  if {![string match hit_* $name]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   dict incr stacked $name
   set depth [expr {[dict get $stacked $name] - 1}]
-  if {[string match hit_* $name]} {
-    set x [expr {$die_east - [$block micronsToDbu [expr {$core_margin + 2.0 + 1.5 * $depth}]]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  } else {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [$block micronsToDbu [expr {$core_margin + 1.0 + 0.54 * $depth}]]
-  }
+  set x [expr {$die_east - [$block micronsToDbu [expr {$core_margin + 2.0 + 1.5 * $depth}]]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setLocation $x $y
   incr moved
 }
-puts "port registers and gates of one pin each moved beside it: $moved"
+puts "hit registers and gates of one pin each moved beside it: $moved"
 
 # chains 32 to 34 take the core flops of the top, chain 35 the apb flops
 log_step "scan chains"
