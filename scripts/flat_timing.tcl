@@ -14,7 +14,8 @@ foreach macro {fakeram7_256x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 # the layout's clock tree is timed as built, and the port budgets count from its mean arrival
 set ::clock_tree_built 1
 
-# the lane netlist gives the module that the slice netlist instantiates four times
+# the lane netlist gives the module that the slice netlist instantiates four times; the model level reads the
+# lane's Liberty in its place, as the slice's own timing does
 if {$::env(LEVEL) eq "flat"} {
   read_verilog $::env(LANE_NETLIST)
   read_verilog $::env(SLICE_NETLIST)
@@ -32,6 +33,16 @@ if {$::env(LEVEL) eq "flat"} {
   set lane_memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
   set_timing_derate -cell_delay -early 0.90 $lane_memories
   set_timing_derate -cell_delay -late 1.10 $lane_memories
+} elseif {$::env(LEVEL) eq "model"} {
+  read_liberty $::env(LANE_LIBERTY)
+  read_verilog $::env(SLICE_NETLIST)
+  link_design scan_slice
+  set lanes [get_cells -filter "ref_name == scan_lane" *]
+  if {[llength $lanes] != 4} {
+    error "expected four lanes in the slice netlist, found [llength $lanes]"
+  }
+  read_spef $::env(SLICE_SPEF)
+  read_sdc constraints/slice/$mode.sdc
 } else {
   read_verilog $::env(LANE_NETLIST)
   link_design scan_lane
