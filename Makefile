@@ -12,7 +12,7 @@ TB_FILES := $(filter-out tb/four_state_tb.sv tb/restore_latency_tb.sv tb/scan_la
 TB_CELLS := $(sort $(wildcard tb/cells/*.v))
 
 .PHONY: all cases cases-check model-test sim lane-sim bench model four-state scan-shift scan-shift-bad targets targets-bad
-.PHONY: flat-timing budget budget-bad
+.PHONY: flat-timing budget budget-bad handoff handoff-bad
 .PHONY: signoff ci ci-signoff ci-early ci-floorplan-bad clean
 
 all: sim
@@ -121,6 +121,20 @@ budget:
 budget-bad:
 	! $(PYTHON) scripts/budget.py $(FLAT) --spoil --out $(FLAT)/budget_bad.txt
 	grep -q 'optimistic by .* FAIL$$' $(FLAT)/budget_bad.txt
+
+# hand-off views for integration, from the databases, sign-off runs and flat run of a build folder, with their checks
+# and a manifest, into build/handoff; no stage is rebuilt, and a missing file stops it before anything is written
+HANDOFF_BUILD ?= build
+
+handoff:
+	$(PYTHON) scripts/handoff.py $(HANDOFF_BUILD) --stamps "$(LANE_ABSTRACT) $(LANE_ECO) $(SLICE_ECO) $(SLICE_GDS)"
+
+# the same on a spoiled copy in build/handoff_bad: a lane pin on the top edge, a supply shape on M5 and an
+# obstruction on M7 in the LEF, the slow Liberty in place of the fast one, and in the flat GDS one lane instance and
+# one cell's layout taken out, a shape added to the lane and a stray top cell; every check must fail
+handoff-bad:
+	! $(PYTHON) scripts/handoff.py $(HANDOFF_BUILD) --spoil
+	! grep '^PASS' $(HANDOFF_BUILD)/handoff_bad/check.txt
 
 # protocol models, outside ci
 model:
