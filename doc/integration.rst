@@ -33,7 +33,41 @@ The slice has 36 scan chains behind ``scan_en``. Chains 0 to 31 are the lanes' (
 Hand-off views
 --------------
 
-The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. ``make handoff-lane`` writes them from the routed lane after its ECO stage, together with its netlist, parasitics, constraints and GDS. The top's GDS and the flat GDS follow once the slice is routed.
+The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists, the parasitics and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. ``make handoff-lane`` writes them from the routed lane after its ECO stage, together with its netlist, parasitics, constraints and GDS.
+
+``make handoff`` gathers the views of both levels into ``build/handoff`` once ``make signoff`` has run in the same build folder. It rebuilds no stage, and it stops before writing anything when an input is missing, naming the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - taken from
+   * - lane abstract
+     - ``scan_lane.lef``
+     - ``build/lane/handoff``
+   * - lane timing models
+     - ``scan_lane_ss.lib``, ``scan_lane_ff.lib``, ``scan_lane_tt.lib``
+     - ``build/lane/handoff``
+   * - budgets
+     - ``scan_lane_func.sdc``, ``scan_lane_shift.sdc``, ``budget.txt``
+     - ``constraints/lane``, the flat run's budget report
+   * - netlists
+     - ``scan_lane.v``, ``scan_slice.v``, ``scan_slice_flat.v``
+     - the final netlist of each level, and the sign-off runs' netlists of both levels in one file, as the flat run links them
+   * - parasitics
+     - ``scan_lane_ss.spef``, ``scan_lane_ff.spef``, ``scan_slice_ss.spef``, ``scan_slice_ff.spef``
+     - the sign-off runs' extraction at SS and FF, which the flat run reads
+   * - SDC
+     - ``scan_slice_func.sdc``, ``scan_slice_shift.sdc``
+     - ``constraints/slice``
+   * - GDS
+     - ``scan_slice_flat.gds``, ``scan_slice.gds``
+     - the slice's GDS with the lane's layout merged in, and a copy in which each lane is a reference to a ``scan_lane`` cell that the file does not define
+
+The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the mean clock arrival that their port delays count from, so a tool that reads them needs that file too.
+
+``MANIFEST`` lists every file of ``build/handoff`` with its size, its SHA-256 and the run that made it (the stage stamp in the build folder, the sign-off run or the flat run), and gives the build folder and the commit, with a note when the tree differs from the commit or when a stamp is no longer the one that the current tree gives. The checks of the views are described in the verification document, and their results are written to ``check.txt`` and ``liberty_vs_flat.txt`` beside the views.
 
 Physical
 --------

@@ -155,6 +155,7 @@ Project checks
 - ``make scan-shift LEVEL=lane|slice NETLIST=...``: a shift through every scan chain of a netlist, described below. ``make scan-shift-bad`` runs it on a copy with the scan input of one flop tied low, and must fail.
 - ``make targets``: the design targets that the ``signoff`` command does not judge, described below. ``make targets-bad`` reads the lane with its core 10% taller, and its utilization line must fail.
 - ``make flat-timing`` and ``make budget``: flat timing across the hierarchy and the lane port budgets against it, described below. ``make budget-bad`` makes one budget 100 ps more optimistic, and the report must fail.
+- ``make handoff``: the hand-off views of a whole build and their checks, described below. ``make handoff-bad`` runs every check on a spoiled copy of the views, and each must fail.
 
 CI runs ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``, so the coverage bars of 90% of lines and of branches are held on every change. The four-state and scan shift checks are run by hand.
 
@@ -228,3 +229,27 @@ The restore latency comes from ``tb/restore_latency_tb.sv``, which wraps the ben
 
 The IR figures are taken from every ``ir_drop_pct`` in a report that is not a limit. A figure is assigned to a net by a suffix of its name (``ir_drop_pct_VDD``) or by an enclosing entry named after the net, and a figure with no net counts for every rail of its level. Until sign-off has run on both levels the line fails as not measured.
 
+Hand-off views
+--------------
+
+``scripts/handoff.py`` copies the hand-off views of a build folder into its ``handoff`` folder (the files are listed in the integration notes), writes the top's GDS from the flat GDS, checks the views and writes ``MANIFEST``. Each check prints one line with PASS or FAIL into ``check.txt``, and the target fails when any line fails. A check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - lane LEF
+     - every signal pin lies on the bottom edge on M6 or below, every power and ground pin is on M6, and there are obstructions on each of M1 to M6 and on no layer above
+   * - lane Liberty
+     - each file holds the library of its own corner, and the largest clock-to-output delay at the smallest load rises from FF to TT to SS
+   * - flat GDS
+     - the file has one top cell, ``scan_slice``, with four ``scan_lane`` instances; no cell is empty but the kit's ``fakeram`` and ``fakeregfile`` macros, which have no layout in the kit and are listed; and the ``scan_lane`` cell has the outline of the lane's own GDS
+   * - top GDS
+     - the same top cell and instances, and ``scan_lane`` is referenced but not defined
+   * - lane Liberty against flat timing
+     - at every lane pin, in both modes, the slack of setup at SS and of hold at FF with the lane as its Liberty differs from the flat run's by at most 30 ps either way
+
+For the last check, ``scripts/flat_timing.tcl`` times the slice netlist of the sign-off run with the lane's Liberty of that corner in place of its netlist (the ``model`` level), with the slice's parasitics and constraints as in the flat run, and writes the worst slack through every pin of each lane instance into ``build/flat/model``. The pin of each lane instance is compared with the same pin in the flat run, and each port is listed with the instance where the two differ most, in ``liberty_vs_flat.txt``. Pins tied to a constant in every context and pins untimed on both sides are listed and not judged. A pin timed on one side only fails.
+
+``make handoff-bad`` writes the views again into ``build/handoff_bad`` and spoils them: one signal pin of the LEF is moved to the top edge, one supply shape put on M5 and an obstruction added on M7, the SS Liberty is copied over the FF one, and the flat GDS loses one lane instance and the layout of one standard cell and gains a shape in the lane and a stray top cell. The top's GDS is then a plain copy of the spoiled flat GDS. Every line of its ``check.txt`` must fail.
