@@ -131,7 +131,7 @@ def main():
     if missing:
         for path in dict.fromkeys(map(str, missing)):
             print(f"missing {path}")
-        print("hand-off not written: run make signoff (and make flat-timing, make budget) in this build folder first")
+        print("hand-off not written: run make signoff in this build folder first")
         return 1
     commit = commit_line()
 
