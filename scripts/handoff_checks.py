@@ -233,11 +233,12 @@ def compare_timing(report, flat_folder, model_folder, out):
                 continue
             for port in sorted({port for _, port in flat}):
                 pairs = [(model[key][check], flat[key][check], key[0]) for key in sorted(flat) if key[1] == port]
-                if all(pair[1] == "tied" for pair in pairs):
+                pairs = [pair for pair in pairs if pair[:2] != ("tied", "tied")]
+                if not pairs:
                     lines.append(f"{mode:5s} {check:5s} {port:16s} tied to a constant in every context, not judged")
                     continue
                 if all(pair[0] is None and pair[1] is None for pair in pairs):
-                    lines.append(f"{mode:5s} {check:5s} {port:16s} untimed in the model and flat")
+                    lines.append(f"{mode:5s} {check:5s} {port:16s} untimed with the Liberty and flat")
                     continue
                 if any(not isinstance(pair[0], float) or not isinstance(pair[1], float) for pair in pairs):
                     unmatched += 1
@@ -247,7 +248,7 @@ def compare_timing(report, flat_folder, model_folder, out):
                 difference = model_slack - flat_slack
                 verdict = "ok" if abs(difference) <= AGREEMENT_LIMIT_PS else "FAIL"
                 misses += verdict == "FAIL"
-                side = "optimistic" if difference > 0 else "pessimistic"
+                side = "optimistic" if difference > 0 else "pessimistic" if difference < 0 else "equal"
                 lines.append(f"{mode:5s} {check:5s} {port:16s} model {model_slack:8.1f} flat {flat_slack:8.1f} "
                              f"at {instance:18s} {side:11s} by {abs(difference):7.1f} {verdict}")
     with out.open("w") as file:
