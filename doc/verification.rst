@@ -250,6 +250,6 @@ Hand-off views
    * - lane Liberty against flat timing
      - at every lane pin, in both modes, the slack of setup at SS and of hold at FF with the lane as its Liberty differs from the flat run's by at most 30 ps either way
 
-For the last check, ``scripts/flat_timing.tcl`` times the slice netlist of the sign-off run with the lane's Liberty of that corner in place of its netlist (the ``model`` level), with the slice's parasitics and constraints as in the flat run, and writes the worst slack through every pin of each lane instance into ``build/flat/model``. The pin of each lane instance is compared with the same pin in the flat run, and each port is listed with the instance where the two differ most, in ``liberty_vs_flat.txt``. Pins tied to a constant in every context and pins untimed on both sides are listed and not judged. A pin timed on one side only fails. The slice's port delays count from the mean clock arrival of the registers in the session, which in the flat run takes in the lanes' registers and with the Liberty only the top's registers and the lanes' clock pins, so a lane pin that the slice drives from its own ports, or drives to them, also carries that difference.
+For the last check, ``scripts/flat_timing.tcl`` times the slice netlist of the sign-off run with the lane's Liberty of that corner in place of its netlist (the ``model`` level), with the slice's parasitics and constraints as in the flat run, and writes the worst slack through every pin of each lane instance into ``build/flat/model``. The pin of each lane instance is compared with the same pin in the flat run, and each port is listed with the instance where the two differ most, in ``liberty_vs_flat.txt``. A pin is left out in the contexts where the top ties it to a constant, and a pin tied in all four contexts or untimed on both sides is listed and not judged. A pin timed on one side only fails. The slice's port delays count from the mean clock arrival of the registers in the session, which in the flat run takes in the lanes' registers and with the Liberty only the top's registers and the lanes' clock pins, so a lane pin on a path from or to a slice port also carries that difference.
 
 ``make handoff-bad`` writes the views again into ``build/handoff_bad`` and spoils them: one signal pin of the LEF is moved to the top edge, one supply shape put on M5 and an obstruction added on M7, the SS Liberty is copied over the FF one, and the flat GDS loses one lane instance and the layout of one standard cell and gains a shape in the lane and a stray top cell. The top's GDS is then a plain copy of the spoiled flat GDS. Every line of its ``check.txt`` must fail.
