@@ -342,10 +342,14 @@ The ``clk`` tree enters at the south centre and drives a trunk of equal length t
 
 At the slice, a buffer at the ``clk`` pin feeds two branches. One is a root buffer of the tree that the tree builder makes for the top's registers and memories. The other is the lane trunk: a buffer at the centre under the lanes drives one buffer midway between each pair of lanes, and each of those drives a buffer under each of its two lanes' clock pins, so every lane pin is reached through the same lengths of wire. Delay buffers are added at the pin, ahead of whichever branch arrives earlier, until the top's mean register arrival and a lane pin's arrival plus the lane's own insertion delay (the mean register arrival in the lane's view at SS) agree within 15 ps at SS.
 
+The port registers of the hit, ingress and fetch streams get two more branches from the buffer at the pin, one for those by the south pins and one for the hit registers, which are placed with their output gates beside the east pins. Each branch has a trunk with a buffer every 60 um and leaves of at most 16 registers, and delay buffers at the pin until its registers arrive 10 ps ahead of the mean. The port budgets count from the mean arrival, so this keeps every port register within the 58.8 ps that the sign-off allows.
+
+In both levels, each memory's clock pin gets a buffer of its own beside the pin, fed from the level above the nearest register leaf. Leaves hold at most 16 registers within 40 um, and the tree is held to 75 ps of slew at SS, so that clock pins stay under the 60 ps limit at TT. Once the tree is built, each scan chain visits its flops one leaf at a time, which leaves most shift hops within one leaf and out of hold repair.
+
 Power grid
 ----------
 
-Lane: M1 and M2 follow-pins, M5 vertical and M6 horizontal straps, power pins on M6, and macro grids that join the fakerams' M4 supply pins. Slice: the same in the strip, 0.544 um M7 straps under the M9 straps, and M8 horizontal and M9 vertical straps over the whole die, fed from bumps on a 50 um pitch per rail, each given to sign-off as points along the straps under its 16 um pad. The M7 straps take about a tenth of the top's M7 tracks. They are there because a via stack from M6 straight to M9 leaves M7 pads as wide as an M9 strap, which the kit's M7 width rule (0.64 um) does not allow. The estimated power is about 60 mW a lane (33 mW of it in macros), 1.8 W/mm\ :sup:`2` over a lane, and about 300 mW a slice. Of the 3% static drop allowed per rail, 0.5% is given to a lane, whose M6 pins feed it directly, and 2.5% to the slice grid, since the two drops add.
+Lane: M1 and M2 follow-pins, M5 vertical straps every 2.7 um and M6 horizontal straps every 5.4 um, power pins on M6, and macro grids that join the fakerams' M4 supply pins. Slice: the same in the strip, 0.544 um M7 straps under the M9 straps, and M8 horizontal and M9 vertical straps over the whole die, fed from bumps on a 50 um pitch per rail, each given to sign-off as points along the straps under its 16 um pad. The M7 straps take about a tenth of the top's M7 tracks. They are there because a via stack from M6 straight to M9 leaves M7 pads as wide as an M9 strap, which the kit's M7 width rule (0.64 um) does not allow. The estimated power is about 60 mW a lane (33 mW of it in macros), 1.8 W/mm\ :sup:`2` over a lane, and about 300 mW a slice. Of the 3% static drop allowed per rail, 0.5% is given to a lane, whose M6 pins feed it directly, and 2.5% to the slice grid, since the two drops add.
 
 Targets
 -------
@@ -366,7 +370,7 @@ Targets
    * - utilization
      - 56% in each lane; channels between lanes at most 10 um
    * - SLVT
-     - at most 25% of cells
+     - at most 25% of cells; synthesis maps to LVT and RVT, and timing repair swaps SLVT onto the cells of failing paths (SLVT buffers are not used)
    * - layers
      - lanes M1 to M6, top M1 to M7, M8 and M9 for power
    * - static IR drop
