@@ -285,3 +285,66 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - not applicable
      - 186 ports over the budget limit before the rebudget
+   * - lane-place-5
+     - lane, RTL of f005092, flow of 8512437
+     - placement with timing repair, SLVT for repair
+     - -12.7
+     - -0.22
+     - -10.1
+     - not routed
+     - not routed
+     - 7,881 um2 of cells, 54.0%
+   * - lane-cts-5
+     - lane, on lane-place-5
+     - clock tree, chains ordered by leaf, memory clock buffers, setup and hold repair
+     - -1.6
+     - -0.005
+     - +4.8
+     - not routed
+     - not routed
+     - 8,197 um2, 54.8%
+   * - lane-route-4
+     - lane, on lane-cts-5
+     - global route with repair, fill, detailed route, extraction (``lane-closure.rst``)
+     - -30.7 (-9.2 at global route)
+     - -0.05
+     - -5.5
+     - 0
+     - 0 router markers
+     - 8,533 um2, 55.6%
+   * - lane-eco-4
+     - lane, on lane-route-4
+     - ECO repair on extracted parasitics (-30.7 to +0.3 ps, hold -5.5 to +4.7 ps estimated); the reroute stopped twice on DRT-1231, so the lane stands without it
+     - not finished
+     - not finished
+     - not finished
+     - 0
+     - DRT-1231
+     - 46 slew and 18 hold buffers
+   * - slice-cts-exp
+     - slice, on the clock-stage views of lane-cts-5
+     - port register branches (trial in a scratch build)
+     - -3.1
+     - -0.009
+     - +5.0
+     - not routed
+     - not routed
+     - port registers +3.4 and -13.5 ps from the mean
+   * - slice-route-3
+     - slice, on lane-route-4 without ECO
+     - global route; setup repair stopped twice with GRT-0228/0229 (an edge usage of 65535), and hold repair found -156.3 ps at the lane fill pins (the lane trunk's pair buffer took 300.7 ps at FF); stopped
+     - -426.7 at global route
+     - -24.4
+     - -156.3
+     - 0
+     - not routed
+     - not finished
+   * - lane-signoff-3
+     - lane, on lane-route-4 without ECO repair
+     - whole sign-off run, both modes, recorded (``lane-closure.rst``)
+     - -30.7
+     - -0.05 (5 endpoints)
+     - -5.5
+     - 0
+     - 0 markers beyond a stock block's
+     - core 41,025 um2, cell area 8,532.5 um2, 55.6%

@@ -1,17 +1,17 @@
 name,figure,value
 lane,bench_slice_bytes_per_cycle,3.458
-lane,cell_area_um2,8929.83
-lane,core_area_um2,39121.6
-lane,die_area_um2,40032.6
+lane,cell_area_um2,8532.52
+lane,core_area_um2,41024.8
+lane,die_area_um2,41957.6
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.002829
+lane,hold_slack_ns,-0.005478
 lane,period_ns,1.176
-lane,power_mw,82.7285
-lane,setup_slack_ns,-0.095491
-lane,synth_cells,55298
-lane,timed_endpoints,39422
-lane,wire_length_um,513587
+lane,power_mw,80.0088
+lane,setup_slack_ns,-0.030676
+lane,synth_cells,55512
+lane,timed_endpoints,39558
+lane,wire_length_um,504264
 slice,bench_slice_bytes_per_cycle,3.458
 slice,cell_area_um2,5306.89
 slice,core_area_um2,246431

@@ -2,34 +2,37 @@
 
 Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is built for flat sign-off at 850 MHz at every corner; the Status section says what the runs have shown so far. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
 
-![routed slice](runs/img/slice_route.png)
+![slice after its clock stage, cells coloured by unit](runs/img/slice_units_cts.png)
+
+The picture shows the slice of run slice-route-3 after its clock stage, with the standard cells of the top strip coloured by unit and the four lanes outlined; `runs/img/lane_units_route.png` shows the routed lane of run lane-route-4 the same way.
 
 ## Status
 
-The design is not signed off. Both levels are routed, written to GDS and have had a whole `signoff` run in both modes: the lane in run lane-signoff-2 (`runs/lane-signoff.rst`) and the slice, on the lane's views, in run slice-signoff-2 (`runs/slice-signoff.rst`). At the slice, DRC, LVS, routing, equivalence, IR drop and parasitics pass, and timing, clock skew and slew are still open. Flat timing of the slice with its four lanes (run flat-2) and the port budget report have run, and the one rebudget was made from that flat run. The RTL is frozen at commit 820e556 (see the specification). After the routed runs, the Huffman loop and the class select were changed with reasons from the lane's timing report, and the lane constraints carry the new budgets. The lane has not been rebuilt with either change, so the routed figures below come from the earlier RTL and budgets. The bench run `bad_descriptor` checks the refusal of descriptors whose data ends at or before their start, which the RTL does not do yet, so it fails and no mutant can be judged until it passes. Every miss is listed in `signoff/pending`.
+The design is not signed off. The lane was rebuilt on the reworked RTL and the new port budgets (run lane-route-4) and had a whole `signoff` run (lane-signoff-3, `runs/lane-closure.rst`). Equivalence, DRC, LVS, routing, gate-level simulation, clocks, power, utilization and the die area goal pass there. Setup (-30.7 ps at 5 endpoints), hold (-5.5 ps), signal slew, IR drop (0.57% of the lane's 0.5%) and the RTL comparison are still open. The ECO repair of the routed lane reached +0.3 ps and +4.7 ps, but its reroute stopped on a pin access error, so the lane stands without it. The slice has not been routed on the new lane: its clock stage meets timing with the port register branches, but global route showed a lane trunk whose delay the clock stage underestimates and a failure of the incremental router (`runs/slice-closure.rst`). Flat timing and the budget report have not been run on the rebuilt lane. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane -95.5 ps; slice -89.3 ps (-51.9 ps at registers); flat -95.5 ps; placed lane after the RTL changes -2.3 ps | runs lane-signoff-2, slice-signoff-2, flat-2; placement of commit f005092 |
-| hold at FF | >= 0 | lane +2.8 ps; slice -29.9 ps (-34.2 ps at SS, ingress inputs); flat -16.1 ps | runs lane-signoff-2, slice-signoff-2, flat-2 |
-| routing | no DRC marker | 0 router markers at both levels, no DRC marker beyond a stock block's | runs lane-signoff-2, slice-signoff-2 |
-| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane -30.7 ps (5 endpoints); slice not routed since slice-signoff-2 (-89.3 ps) | runs lane-signoff-3, slice-signoff-2 |
+| hold at FF | >= 0 | lane -5.5 ps; slice -29.9 ps in slice-signoff-2 | runs lane-signoff-3, slice-signoff-2 |
+| routing | no DRC marker | lane: 0 router markers, no DRC marker beyond a stock block's | run lane-signoff-3 |
+| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-3) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
-| lane utilization | 56% | 59.3% routed (57% placed) | `make targets` on lane-route-3 |
-| lane size | about 26,000 cells | 55,252 at synthesis | commit f005092 |
+| lane utilization | 56% +- 2% | 55.6% routed | `make targets` on lane-route-4 |
+| lane outline | at most 42,400 um2 | 41,958 um2 | run lane-signoff-3 (goals) |
+| lane size | about 26,000 cells | 55,512 at synthesis | run lane-signoff-3 |
 | top size | about 15,000 cells | 29,091 at synthesis | run slice-signoff-2 |
 | channels between lanes | at most 10 um | 9.936 um | `make targets` on slice-route-2 |
-| SLVT share | at most 25% | 0% at both levels | `make targets` |
+| SLVT share | at most 25% | lane 3.7% | `make targets` on lane-route-4 |
 | layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels | `make check-floorplan` |
-| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.88%, slice 1.60%, 2.48% in all | runs lane-signoff-2, slice-signoff-2 |
+| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.57%; slice 1.60% fed over every M9 strap, not yet measured from bumps | runs lane-signoff-3, slice-signoff-2 |
 | lane port budgets | 30 ps against flat contexts | 186 ports over before the rebudget; not yet measured after it | run flat-2, `make budget` |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` |
-| coverage | 90% of lines and of branches | 99.1% and 97.3% | `signoff run --only coverage` (CI) |
-| mutants | 85% of all, 70% in control logic | slice 27 of 30, 15 of 20; lane 28 of 30, 17 of 20 with its own bench, 26 of 30, 16 of 20 with the slice bench alone (what a release counts) | `signoff run --only mutants` on commit e39f6bb, `runs/mutant-check.rst` |
+| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-func (`--only bench,coverage,mutants`) |
+| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (what a release counts); slice 27 of 30, 15 of 20 | `runs/mutant-check.rst` |
 | four-state reset | no unknown control output | passes | `make four-state` |
-| scan shift | every chain | lane 8 chains of 1,131 flops; slice 36 chains | `make scan-shift` on the final netlists of lane-route-3 and slice-route-2 |
+| scan shift | every chain | lane 8 chains of 1,131 flops; slice 36 chains (both on the earlier netlists) | `make scan-shift` on lane-route-3 and slice-route-2 |
 
 ## Documents
 
