@@ -23,7 +23,9 @@ read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # the stock adder map and an early abc both slow the result, so abc maps once, for delay, at the end
-synth -flatten -top $top -noabc
+# State machines keep their RTL encoding: recoded, five of them (huff_build.state_q among them) left registers
+# without a partner in the RTL, and sign-off's comparison with the RTL failed (run lane-signoff-3).
+synth -flatten -top $top -noabc -nofsm
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
