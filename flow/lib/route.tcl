@@ -14,6 +14,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# the design repair's changes are routed before timing repair starts a session of its own; in one session, the
+# slice's setup repair stopped twice on an edge usage of 65535 (GRT-0228, GRT-0229)
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 # a trial route of a netlist far from timing may leave setup to the ECO stage (SETUP_REPAIR=0)
 if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin

@@ -71,6 +71,30 @@ foreach load $tree_loads {
 [$top_root findITerm Y] connect $top_net
 set tree_input [$top_root findITerm A]
 
+# The trunk's long nets get a buffer every 50 um. Unbuffered, the pair buffer took 300.7 ps at FF on the router's
+# wires against the clock stage's estimate, so the lanes arrived late and their inputs missed hold (slice-route-3).
+proc repeat_along {net name x0 y0 x1 y1} {
+  set step [[ord::get_db_block] micronsToDbu 50.0]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / $step)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($index) * $length / ($count + 1)}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$along <= $run_x} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
+    }
+    set repeater [place_clock_buffer ${name}_$index BUFx12_ASAP7_75t_L $x $y]
+    [$repeater findITerm A] connect $net
+    set net [clock_net ${name}_$index]
+    [$repeater findITerm Y] connect $net
+  }
+  return $net
+}
+
 # a centre buffer under the lanes drives one buffer between each pair of lanes, which drives a buffer under each of
 # its two lanes' clock pins, so every lane pin is reached through the same lengths of wire
 set pin_y [lindex [pin_centre [lindex $lane_pins 0]] 1]
@@ -86,7 +110,8 @@ foreach {west east} $lane_pins index {0 1} {
     regsub -all {[^a-z0-9]+} $lane_name _ suffix
     set leaf [place_clock_buffer clock_lane_leaf_$suffix BUFx12_ASAP7_75t_L [lindex [pin_centre $pin] 0] $trunk_y]
     set leaf_net [clock_net clock_lane_leaf_$suffix]
-    [$leaf findITerm A] connect $pair_net
+    [$leaf findITerm A] connect [repeat_along $pair_net clock_lane_repeat_$suffix $x $trunk_y \
+      [lindex [pin_centre $pin] 0] $trunk_y]
     [$leaf findITerm Y] connect $leaf_net
     $pin connect $leaf_net
   }
@@ -97,11 +122,14 @@ lassign [[lindex $pair_buffers 1] getLocation] east_x
 set centre [place_clock_buffer clock_lane_centre BUFx12_ASAP7_75t_L [expr {($west_x + $east_x) / 2}] $trunk_y]
 set centre_net [clock_net clock_lane_centre]
 [$centre findITerm Y] connect $centre_net
-foreach pair $pair_buffers {
-  [$pair findITerm A] connect $centre_net
+set centre_x [expr {($west_x + $east_x) / 2}]
+foreach pair $pair_buffers index {0 1} {
+  lassign [$pair getLocation] pair_x
+  [$pair findITerm A] connect [repeat_along $centre_net clock_lane_spread_$index $centre_x $trunk_y $pair_x $trunk_y]
 }
-[$centre findITerm A] connect $tree_net
-set trunk_input [$centre findITerm A]
+[$centre findITerm A] connect [repeat_along $tree_net clock_lane_feed $port_x $port_y $centre_x $trunk_y]
+set first_feed [$block findInst clock_lane_feed_1]
+set trunk_input [expr {$first_feed eq "NULL" ? [$centre findITerm A] : [$first_feed findITerm A]}]
 
 # the rising edge, which clocks every register; the worst arrival of either edge is the falling one
 proc pin_arrival {pin_name} {
