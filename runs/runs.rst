@@ -348,3 +348,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 markers beyond a stock block's
      - core 41,025 um2, cell area 8,532.5 um2, 55.6%
+   * - slice-route-3b
+     - slice, trial on lane-route-4's views with trunk repeaters and a separate incremental session
+     - global route, design and setup repair; stopped in hold repair at the end of the session
+     - -66.1 after setup repair (-478.1 before)
+     - -15.8
+     - -157.7 (scan hop into the south port branch)
+     - 0
+     - not routed
+     - not finished

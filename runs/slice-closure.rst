@@ -42,11 +42,26 @@ Setup repair stopped twice on such an edge count of 65535 (GRT-0229 in the scrat
 
 The lane trunk's pair buffer drives about 150 um of wire. With the router's wires it took 300.7 ps at FF, where the clock stage's estimate on M5 gave the lanes and the top the same arrival, so every lane arrives late and each lane input misses hold. On the setup side the staging read into the restore centre register (-426.7 ps) runs through mux gates whose long nets reached 271 ps of slew on the router's wires. The run was stopped in hold repair.
 
+Trial of the fixes
+------------------
+
+A third try of the slice's clock and route stages (six threads, a scratch build on the same views) put a buffer every 50 um on the trunk's long nets and ended the incremental route after the design repair, so that timing repair starts a session of its own (commit 88518f8). Setup repair then ran without the router failure:
+
+::
+
+   [INFO RSZ-0094] Found 575 endpoints with setup violations.
+          0* | ... | -478.115 | ... | u_restore.center_q\[89\]_reg/
+       final | ... |  -66.109 | ... | u_merge.port_q\[59\]_reg/D
+   [INFO RSZ-0046] Found 941 endpoints with hold violations.
+           0 | ... | -157.702 | -14334.391 | data_beat[88]_reg/SI
+
+Hold at the lane pins no longer leads. The worst hold miss is now a scan hop into the south port branch. The branch's delay buffers at the pin are tuned at SS; that they do not track the tree at FF is the likely cause, not yet confirmed. A branch delay that tracks the tree, or chains that keep the port registers to themselves, would answer it. The trial was stopped in hold repair at the end of the session.
+
 Open
 ----
 
-- The lane trunk needs repeaters along its long nets, like the port branches, so that its delay no longer rests on the wire estimate, and the balance must be checked again on the router's parasitics.
-- The incremental route failure needs a way round before setup repair can run at global route: ending the incremental session after the design repair and starting a new one for timing repair is the next attempt.
+- The trunk repeaters and the separate timing repair session are in the flow; the lane balance must be checked again on the router's parasitics in a whole run.
+- Hold at FF at a scan hop into the south port branch, -157.7 ps in the trial.
 - The staging read mux needs buffering or placement of its gates between the staging pairs.
 - The IR check of the slice is now fed from bumps (``signoff/slice.bumps.toml``, 816 points under 16 um pads at a 50 um pitch per rail); slice-signoff-2's 1.60% was fed over every M9 strap, and no slice run has measured the drop with bumps yet.
 
