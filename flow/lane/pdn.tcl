@@ -16,9 +16,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the fakerams' supply pins run along M4, under the M5 straps
-define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} \
-  -halo [list $halo $halo $halo $halo]
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64} -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The symbol list memory draws 5.7 mW, more than a window bank, through 18 M4 pins of 8.2 um, and the core grid
+# crossed them with three straps a net (54 vias against a bank's 654): it had the lane's worst drop, 0.57% against
+# the next worst 0.25% (run lane-route-4). Straps of its own at a third of the core pitch triple the vias.
+define_pdn_grid -name symbol_lists -macro -cells {fakeregfile_64x64} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid symbol_lists -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
+add_pdn_connect -grid symbol_lists -layers {M4 M5}
+add_pdn_connect -grid symbol_lists -layers {M5 M6}
 
 pdngen
 
