@@ -23,9 +23,11 @@ read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # the stock adder map and an early abc both slow the result, so abc maps once, for delay, at the end
-# State machines keep their RTL encoding: recoded, five of them (huff_build.state_q among them) left registers
-# without a partner in the RTL, and sign-off's comparison with the RTL failed (run lane-signoff-3).
-synth -flatten -top $top -noabc -nofsm
+# Registers stay where the RTL has them, so that sign-off's comparison with the RTL pairs every one: state
+# machines keep their encoding (-nofsm), and no register moves into a memory's read port (-nordff). Merged into
+# the code length order table, load_index_q became five registers after it, and recoded, huff_build.state_q and
+# four more state registers lost their partners (run lane-signoff-3, and a comparison of the placed -nofsm netlist).
+synth -flatten -top $top -noabc -nofsm -nordff
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 

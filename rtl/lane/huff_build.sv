@@ -140,7 +140,9 @@ module huff_build (
   logic final_q;
   logic fixed_q;
   logic fixed_loaded_q;
-  logic [8:0] hlit_q;
+  // HLIT is 257 to 288: only its part above 256 is stored, so that no register holds the constant top bit
+  logic [5:0] hlit_extra_q;
+  logic [8:0] hlit;
   logic [5:0] hdist_q;
   logic [4:0] hclen_q;
   logic [4:0] load_index_q;
@@ -399,9 +401,11 @@ module huff_build (
     end
   end
 
+  assign hlit = {3'b100, hlit_extra_q};
+
   always_comb begin
     if (word_q < 5'd18) begin
-      word_in_range = ({word_q, 4'd0} < hlit_q);
+      word_in_range = ({word_q, 4'd0} < hlit);
     end else begin
       word_in_range = ({2'd0, word_q[0], 4'd0} < {1'b0, hdist_q});
     end
@@ -413,7 +417,7 @@ module huff_build (
     for (int i = 0; i < 16; i++) begin
       nonzero_mask[i] = (captured[i * 4 +: 4] != 4'd0);
       if (word_q < 5'd18) begin
-        range_mask[i] = ({word_q, 4'(i)} < hlit_q);
+        range_mask[i] = ({word_q, 4'(i)} < hlit);
       end else begin
         range_mask[i] = ({2'd0, word_q[0], 4'(i)} < {1'b0, hdist_q});
       end
@@ -675,12 +679,12 @@ module huff_build (
     if (state_q == BUILD_HEADER && bits_ready) begin
       final_q <= peek[0];
       fixed_q <= (peek[2:1] == 2'd1);
-      hlit_q <= 9'd257 + {4'd0, peek[7:3]};
+      hlit_extra_q <= 6'd1 + {1'b0, peek[7:3]};
       hdist_q <= 6'd1 + {1'b0, peek[12:8]};
       hclen_q <= 5'd4 + {1'b0, peek[16:13]};
       load_index_q <= '0;
     end else if (state_q == BUILD_FIXED) begin
-      hlit_q <= 9'd288;
+      hlit_extra_q <= 6'd32;
       hdist_q <= 6'd32;
     end else if (code_table_load) begin
       load_index_q <= load_index_q + 5'd1;
