@@ -244,7 +244,26 @@ foreach side {south east} {
     set location [$inst getLocation]
     lappend keyed [list $inst [expr {[lindex $location [expr {1 - $axis}]] / $band}] [lindex $location $axis]]
   }
-  set insts [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+  set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set insts [lmap entry $keyed {lindex $entry 0}]
+  # A leaf takes at most 16 registers of one band within 20 um along the side. Sixteen in a row of the sorted list
+  # had spread over a band change and across the edge: one leaf's wire took 174.6 ps at FF (data_beat[88]_reg in
+  # trial slice-route-3b), which held that leaf late and the branch's mean with it.
+  set groups {}
+  set group {}
+  foreach entry $keyed {
+    lassign $entry inst band_index along
+    if {[llength $group] == 16 || ([llength $group] && ($band_index != $group_band || $along - $group_start > $band))} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set group_band $band_index
+      set group_start $along
+    }
+    lappend group $inst
+  }
+  lappend groups $group
   puts [format "%s port registers %d, %.1f ps from the mean" $side [llength $insts] \
     [expr {[group_arrival $insts] - $mean_before}]]
 
@@ -273,9 +292,9 @@ foreach side {south east} {
     incr index
   }
 
+  puts [format "%s port register leaves: %d" $side [llength $groups]]
   set index 0
-  for {set first 0} {$first < [llength $insts]} {incr first 16} {
-    set group [lrange $insts $first [expr {$first + 15}]]
+  foreach group $groups {
     set leaf [place_clock_buffer port_${side}_leaf_$index BUFx4_ASAP7_75t_L {*}[centre_of $group]]
     [$leaf findITerm A] connect $net
     set leaf_net [clock_net port_${side}_leaf_$index]
@@ -324,6 +343,19 @@ dict for {side insts} $sides {
     puts [format "%s port registers now %.1f ps from the mean" $side [expr {[group_arrival $insts] - $mean}]]
   }
 }
+
+# Each chain visits its flops one clock leaf at a time, as in the lane. Stitched by place alone, the chains hopped
+# between the port register branches and the top's tree, and hold repair at this stage met 1,593 endpoints (worst
+# -137.7 ps at data_beat[79]_reg/SI) with 2,277 buffers, some on functional paths that then missed setup by 62.2 ps
+# (trial slice-route-4).
+source flow/lib/scan_order.tcl
+set chains {}
+foreach chain {32 33 34} {
+  lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk]
+}
+lappend chains [list "scan_in\[35\]" "scan_out\[35\]" apb_pclk]
+log_step "scan order"
+puts "buffers removed from the old scan hops: [order_chains_by_leaf $chains $build/scan_order.rpt]"
 
 set setup_margin 0
 set hold_margin 8
