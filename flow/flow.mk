@@ -31,8 +31,9 @@ LANE_TIMING_REPAIR ?= 1
 LANE_PLACE := build/lane/stamps/place.$(call hash,$(LANE_FLOORPLAN) $(LANE_TIMING_REPAIR) $(THREADS),$(PLACE_FLOW) flow/lane/place.tcl)
 LANE_CTS := build/lane/stamps/cts.$(call hash,$(LANE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan_order.tcl flow/lane/cts.tcl)
 LANE_ROUTE := build/lane/stamps/route.$(call hash,$(LANE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/lane/route.tcl)
-LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lane/finish.tcl)
-LANE_ECO := build/lane/stamps/eco.$(call hash,$(LANE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/eco.tcl flow/lib/views.tcl flow/lane/eco.tcl)
+LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lane/finish.tcl)
+# the ECO repair runs in the finish stage's session, so that the router routes its changes incrementally
+LANE_ECO := $(LANE_FINISH)
 LANE_GDS := build/lane/stamps/gds.$(call hash,$(LANE_ECO),flow/lib/gds.sh)
 
 # the top reads the lane's views from the routed lane, or from its placement with LANE_VIEWS=place
@@ -46,12 +47,13 @@ SLICE_FLOORPLAN := build/slice/stamps/floorplan.$(call hash,$(SLICE_SYNTH) $(LAN
 SLICE_PLACE := build/slice/stamps/place.$(call hash,$(SLICE_FLOORPLAN) $(THREADS),$(PLACE_FLOW) flow/slice/ports.tcl flow/slice/place.tcl)
 SLICE_CTS := build/slice/stamps/cts.$(call hash,$(SLICE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/slice/ports.tcl flow/slice/cts.tcl)
 SLICE_ROUTE := build/slice/stamps/route.$(call hash,$(SLICE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/slice/route.tcl)
-SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/slice/finish.tcl)
-SLICE_ECO := build/slice/stamps/eco.$(call hash,$(SLICE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/eco.tcl flow/lib/views.tcl flow/slice/eco.tcl)
+SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/slice/finish.tcl)
+# the ECO repair runs in the finish stage's session, so that the router routes its changes incrementally
+SLICE_ECO := $(SLICE_FINISH)
 SLICE_GDS := build/slice/stamps/gds.$(call hash,$(SLICE_ECO) $(LANE_GDS),flow/lib/gds.sh)
 
-# the stamp is written only when the step succeeds; the ECO stage reads the finish stage's results under names of
-# their own, since it writes the final views again
+# the stamp is written only when the step succeeds; the finish stage keeps its views before the ECO repair under
+# names of their own (5_4_finish.*, route_timing_finish.rpt), since the repair writes the final views again
 define stage
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)$(1).*
@@ -126,16 +128,7 @@ $(LANE_ROUTE): | $(LANE_CTS)
 $(LANE_FINISH): | $(LANE_ROUTE)
 	$(call stage,finish)
 	$(OPENROAD) flow/lane/finish.tcl > build/lane/finish.log 2>&1 || (tail -20 build/lane/finish.log; false)
-	@grep -h "^worst slack\|^tns" build/lane/route_timing.rpt
-	cp build/lane/6_final.odb build/lane/5_4_finish.odb
-	cp build/lane/6_final.spef build/lane/5_4_finish.spef
-	cp build/lane/route_drc.rpt build/lane/route_drc_finish.rpt
-	@touch $@
-
-$(LANE_ECO): | $(LANE_FINISH)
-	$(call stage,eco)
-	$(OPENROAD) flow/lane/eco.tcl > build/lane/eco.log 2>&1 || (tail -20 build/lane/eco.log; false)
-	@grep -h "^worst slack\|^tns" build/lane/route_timing.rpt
+	@grep -h "^worst slack\|^tns" build/lane/route_timing_finish.rpt build/lane/route_timing.rpt
 	@touch $@
 
 $(LANE_GDS): | $(LANE_ECO)
@@ -174,16 +167,7 @@ $(SLICE_ROUTE): | $(SLICE_CTS)
 $(SLICE_FINISH): | $(SLICE_ROUTE)
 	$(call stage,finish)
 	$(OPENROAD) flow/slice/finish.tcl > build/slice/finish.log 2>&1 || (tail -20 build/slice/finish.log; false)
-	@grep -h "^worst slack\|^tns" build/slice/route_timing.rpt
-	cp build/slice/6_final.odb build/slice/5_4_finish.odb
-	cp build/slice/6_final.spef build/slice/5_4_finish.spef
-	cp build/slice/route_drc.rpt build/slice/route_drc_finish.rpt
-	@touch $@
-
-$(SLICE_ECO): | $(SLICE_FINISH)
-	$(call stage,eco)
-	$(OPENROAD) flow/slice/eco.tcl > build/slice/eco.log 2>&1 || (tail -20 build/slice/eco.log; false)
-	@grep -h "^worst slack\|^tns" build/slice/route_timing.rpt
+	@grep -h "^worst slack\|^tns" build/slice/route_timing_finish.rpt build/slice/route_timing.rpt
 	@touch $@
 
 $(SLICE_GDS): | $(SLICE_ECO) $(LANE_GDS)

@@ -1,7 +1,15 @@
-# the routed design is repaired on its extracted parasitics: slew and capacitance, setup, then hold
-foreach corner $corners {
-  read_spef -corner $corner $build/5_4_finish.spef
+# The routed design is repaired on its extracted parasitics: slew and capacitance, setup, then hold. The repair runs
+# in the session of the detailed route, after the views of the route, so that the router routes the changes
+# incrementally on the routing that it holds. Read again in a session of its own, a routed database is routed anew
+# from its guides: the routed lane of run lane-route-4 stopped the router on DRT-1231 (no access point at
+# u_dfa.byte_class[894]_reg/SI) in its second pass three times, twice after a repair and once with no repair at all,
+# while pin access alone found every pin.
+log_step "ECO"
+foreach {from to} {6_final.odb 5_4_finish.odb 6_final.spef 5_4_finish.spef route_drc.rpt route_drc_finish.rpt
+                   route_timing.rpt route_timing_finish.rpt} {
+  file copy -force $build/$from $build/$to
 }
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # each net's pins and their places, to find the nets that the repair touches
 set block [ord::get_db_block]
@@ -26,7 +34,6 @@ foreach inst [$block getInsts] {
 
 # a trial run may leave the repair out (ECO_REPAIR=0), which leaves only the router's markers to route again
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -43,7 +50,22 @@ if {$repair} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   set_case_analysis 0 [get_ports scan_en]
+
+  # only new and resized cells move: every other cell is held where it was routed while they are legalized
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] end] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "cells held in place: [llength $held]"
 }
 
 # nets whose pins changed or moved lose their wires, and so do the nets that the router's markers name
@@ -57,46 +79,6 @@ foreach net [$block getNets] {
 }
 set repaired [llength $nets]
 
-# A cell that moves can land under the wires of nets that it does not touch, and the router then finds no access
-# to its pins (DRT-1231 at u_dfa.byte_class[894]_reg/SI in the lane's first ECO run). Nets with a pin within 3 um
-# of a moved or new cell lose their wires too.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
-    if {![string match FILL* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
-      lappend moved $inst
-    }
-  }
-}
-set reach [$block micronsToDbu 3.0]
-set grid [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid "[expr {[$box xMin] / $reach}] [expr {[$box yMin] / $reach}]" $inst
-}
-set near 0
-foreach inst $moved {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $reach}]
-  set row [expr {[$box yMin] / $reach}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-      if {![dict exists $grid $key]} continue
-      foreach neighbour [dict get $grid $key] {
-        foreach iterm [$neighbour getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && $net ni $nets} {
-            lappend nets $net
-            incr near
-          }
-        }
-      }
-    }
-  }
-}
-puts "moved or new cells: [llength $moved], nets beside them: $near"
 set file [open $build/route_drc_finish.rpt]
 while {[gets $file line] >= 0} {
   if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
@@ -110,7 +92,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-puts "nets touched by the repair: $repaired, beside moved cells: $near, named by the router's markers: [expr {[llength $nets] - $repaired - $near}]"
+puts "nets touched by the repair: $repaired, named by the router's markers: [expr {[llength $nets] - $repaired}]"
 
 if {[llength $nets]} {
   log_step "reroute"
@@ -139,7 +121,14 @@ if {[llength $nets]} {
   }
 
   log_step "detailed route"
-  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 12 -verbose 1
+  # if the route of the changes fails, the build folder keeps the views of the route before the repair
+  if {[catch {detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 12 -verbose 1} message]} {
+    foreach {to from} {6_final.odb 5_4_finish.odb 6_final.spef 5_4_finish.spef route_drc.rpt route_drc_finish.rpt
+                       route_timing.rpt route_timing_finish.rpt} {
+      file copy -force $build/$from $build/$to
+    }
+    error "the route of the ECO repair failed, and the views before the repair are restored: $message"
+  }
 } else {
   file copy -force $build/route_drc_finish.rpt $build/route_drc.rpt
 }

@@ -7,18 +7,20 @@ log_step "global route"
 global_route -guide_file $build/route.guide -congestion_iterations 50 \
   -congestion_report_file $build/congestion.rpt -verbose
 
-# repair on global-route parasitics; the repaired nets are routed again incrementally
+# Repair on global-route parasitics. The resizer routes the nets that it changes itself, incrementally, while it
+# works on global-route parasitics, so only the legalization after each repair is wrapped in an incremental route of
+# its own. Wrapped around the repairs as well, the router stopped setup repair on an edge usage of 65535
+# (GRT-0228) in the lane's and the slice's route stages (runs lane-route-5 and slice-route-4).
 log_step "repair after global route"
 estimate_parasitics -global_routing
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-# the design repair's changes are routed before timing repair starts a session of its own; in one session, the
-# slice's setup repair stopped twice on an edge usage of 65535 (GRT-0228, GRT-0229)
-global_route -end_incremental
-estimate_parasitics -global_routing
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
 # a trial route of a netlist far from timing may leave setup to the ECO stage (SETUP_REPAIR=0)
 if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
@@ -26,6 +28,7 @@ if {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)} {
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 

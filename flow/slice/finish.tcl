@@ -10,3 +10,10 @@ set_dont_use $dont_use
 
 set min_clock_layer M4
 source flow/lib/finish.tcl
+
+# the ECO repair on the extracted parasitics, in the same session
+set setup_margin 0
+set hold_margin 8
+set setup_repair_tns 50
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+source flow/lib/eco.tcl
