@@ -231,6 +231,31 @@ proc centre_of {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# The leaves of a branch hang from a balanced tree: the leaves in order along the side are halved again and again,
+# each half gets a buffer at its centre, and every wire gets a repeater each 50 um. With every leaf on the trunk's
+# last net, that net spanned the south edge at 159 fF on the router's wires, and its farthest leaf took 481.8 ps at
+# FF (trial slice-route-4 at global route: hold -315.3 ps at data_beat[88]_reg/SI before repair, setup -547.1 ps).
+proc spread_to_leaves {net leaves x y name axis} {
+  if {[llength $leaves] == 1} {
+    set leaf [lindex $leaves 0]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    [$leaf findITerm A] connect [repeat_along $net ${name} $x $y $leaf_x $leaf_y]
+    return
+  }
+  set leaves [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $leaves]
+  set half [expr {[llength $leaves] / 2}]
+  foreach part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] suffix {a b} {
+    lassign [centre_of $part] part_x part_y
+    set buffer [place_clock_buffer ${name}_$suffix BUFx12_ASAP7_75t_L $part_x $part_y]
+    [$buffer findITerm A] connect [repeat_along $net ${name}_${suffix}_wire $x $y $part_x $part_y]
+    set part_net [clock_net ${name}_$suffix]
+    [$buffer findITerm Y] connect $part_net
+    spread_to_leaves $part_net $part $part_x $part_y ${name}_$suffix $axis
+  }
+}
+
 set mean_before [mean_clock_arrival clk ss]
 set branch_inputs {}
 foreach side {south east} {
@@ -294,9 +319,10 @@ foreach side {south east} {
 
   puts [format "%s port register leaves: %d" $side [llength $groups]]
   set index 0
+  set leaves {}
   foreach group $groups {
     set leaf [place_clock_buffer port_${side}_leaf_$index BUFx4_ASAP7_75t_L {*}[centre_of $group]]
-    [$leaf findITerm A] connect $net
+    lappend leaves $leaf
     set leaf_net [clock_net port_${side}_leaf_$index]
     [$leaf findITerm Y] connect $leaf_net
     foreach inst $group {
@@ -315,6 +341,9 @@ foreach side {south east} {
     }
     incr index
   }
+  # the tree starts where the trunk ends
+  lassign [expr {[llength $points] ? [lindex $points end] : [list $port_x $port_y]}] start_x start_y
+  spread_to_leaves $net $leaves $start_x $start_y port_${side}_fan $axis
 }
 detailed_placement
 estimate_parasitics -placement
