@@ -112,3 +112,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - Such a descriptor is refused. Nothing is fetched for it, no lane takes it, and it ends with code 8 (bad descriptor) in descriptor order, counted in ``SEG_DONE`` and ``SEG_ERROR`` between the segments of the descriptors before and after it.
      - bench run ``bad_descriptor``
+   * - D8
+     - ``huff_build`` held HLIT (257 to 288) in nine bits, whose top bit is 1 after every load. Synthesis replaced that register with a constant, so the netlist had no partner for it, and sign-off's comparison of the netlist with the RTL failed on the registers that it feeds.
+     - minor
+     - Only HLIT's part above 256 is stored, and the comparison with 256 plus that part is written out in the RTL. The function is unchanged.
+     - sign-off's ``rtl`` check of the lane, lane extra bench and slice bench

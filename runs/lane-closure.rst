@@ -149,3 +149,92 @@ Equivalence of the final and the synthesized netlists, DRC, LVS, routing, gate-l
    :width: 320
 
 The picture shows the routed lane before the ECO stage, cells coloured by top-level unit (``make pictures``).
+
+Lane rebuild with the ECO repair in the finish stage (lane-route-5)
+===================================================================
+
+The lane was built again from synthesis at eight threads on commits 638d80f to e0df5a6. Four changes came from the misses of lane-route-4 and lane-signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+   * - the symbol list memory gets M5 straps of its own at 0.9 um pitch (162 vias a net on its M4 supply pins, 54 before)
+     - IR drop 0.57% at that memory, against 0.25% at the next worst point
+   * - synthesis keeps state machine encodings (``-nofsm``) and keeps registers out of memory read ports (``-nordff``); ``huff_build`` stores only HLIT's part above 256 (design review D8)
+     - the ``rtl`` check failed on 330 registers; with ``-nofsm`` alone it still failed on 86, through five registers that synthesis had moved after the code length order table and the constant top bit of ``hlit_q`` (a ``signoff run --only rtl`` on the placed ``-nofsm`` netlist)
+   * - the repairs after global route are not wrapped in an incremental route, only the legalization after each is
+     - setup repair stopped at once on GRT-0228 (edge usage 65535) in this run's first route stage and in the slice trial of the same hour
+   * - the ECO repair runs in the finish stage's session, after the detailed route and its views, and its changes are routed incrementally there
+     - a detailed route of lane-route-4's routed database in a session of its own, with no repair at all, routed every net anew (340 markers after the first pass) and stopped on DRT-1231 at ``u_dfa.byte_class[894]_reg/SI`` in its second pass, as both ECO runs of lane-route-4 had; pin access alone found every pin
+
+With ``-nofsm`` alone the lane placed at -395.0 ps (TNS -266.3 ns): the inflate logic spread over the pin channel between the west banks, and the loop through ``distance_mode_next`` into the 475 table registers of ``huff_decode`` crossed it four times. The netlist of the three changes above places as lane-route-4 did.
+
+Stage figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - synthesis
+     -
+     -
+     -
+     - 55,351 cells with the memories, 7,014 um\ :sup:`2` of cells
+   * - placement
+     - -35.2
+     - -1,540.1
+     - -13.9
+     - 54% utilization; 1,933 SLVT cells
+   * - clock tree
+     - -1.9
+     - -5.2
+     - -3.6
+     - 66 hold buffers; leaf hops 78 to 172 a chain
+   * - global route
+     - -33.6
+     - -35.3
+     - +8.9
+     - 0 overflow; setup repair reached +0.2 ps, then 4,125 hold buffers at the 16 ps margin put one on ``segment_length[1]_reg`` ahead of the ``marker_data`` adder
+   * - detailed route, extracted
+     - -12.5
+     - -94.0
+     - -3.2
+     - 17,795 markers after the first pass, 0 after the seventh (42 minutes), 505,349 um
+   * - ECO repair, extracted
+     - +2.6
+     - 0.0
+     - +3.3
+     - 40 slew nets (36 buffers), 13 setup endpoints from -12.5 ps (6 cells resized), 12 hold endpoints from -30.8 ps at ``fill_data_q[103]_reg/D`` with the scan enable free (13 buffers); 132 nets changed, 57,505 cells held in place; the incremental route went 1,202, 69, 38, 0 markers in four passes (25 minutes)
+
+Sign-off run lane-signoff-4
+---------------------------
+
+``signoff run signoff/lane.toml --record`` on this lane:
+
+::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst _069756_/B 0.3465 ns (at most 0.32), _069755_/Y 0.3321 ns (at most 0.32)
+   FAIL  slack        48 of 49 items passed
+         fail pending/*: nothing fails under the pending row lane:slack: remove the row
+   FAIL  ir           2 of 3 items passed
+         drop/VDD: 0.26929 % (at most 0.5), 1.88 mV at u_inflate.u_symbol_lists.u_macro (5.26, 59.52)
+         fail pending/*: nothing fails under the pending row lane:ir: remove the row
+   FAIL  rtl          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row lane:rtl: remove the row
+         note: not a full proof: 39 of 28706 compare points rest on 20000 random cycles (u_inflate.u_huff_build.u_code_length_decoder.lengths_q[19][0]_reg, ...)
+   SIGNOFF FAIL lane (not signed off): 24 passed; failed: rtl, ir, slack; open: electrical
+
+Setup (+2.6 ps at SS), hold (+1.0 ps at FF, at the ``scan_in[5]`` input), IR drop (0.27%), clocks (port registers within 20.3 ps of the mean, clock slew 37.2 ps at TT) and the RTL comparison pass; their checks fail only on their pending rows, which go. The one miss is two pins of one net, a 41 um wire from an ``AO21x1``, at 346.5 and 332.1 ps. The ECO repair's design repair now keeps a 20% slew margin.
+
+A slew margin in the ECO repair (lane-route-6)
+-----------------------------------------------
+
+The finish stage ran again on lane-route-5's global route with a 20% slew margin in the ECO repair's design repair, as an uncommitted trial of the flow. The design repair then buffered 300 nets (553 buffers) for 342 pins, the repair changed 1,095 nets, and its estimate ended at +6.0 ps and +3.2 ps. The incremental route went 9,381, 838, 482, 10, 0 markers in five passes, and on extracted parasitics the lane ended at -36.1 ps (TNS -215.2 ps) and +3.4 ps, its worst path through a ``BUFx2`` that the design repair had put on an 8-load net (162.5 ps of slew). ``signoff run signoff/lane.toml --only slack,electrical,ir`` on it: the electrical check passes (no pin over the slew limit) and setup fails at -36.1 ps (8 of 19,647 endpoints, u_byte_fifo.read_q[0]_reg to byte_value[0]_reg). The margin was left out of the flow; the build folder of this session holds this lane, and the flow as committed rebuilds lane-route-5. The two slew pins of lane-signoff-4 need a repair aimed at them alone.

@@ -357,3 +357,57 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - not routed
      - not finished
+   * - lane-place-nofsm
+     - lane, synthesis with ``-nofsm`` alone
+     - placement with timing repair (``lane-closure.rst``); stopped
+     - -395.0
+     - -266.3
+     - -22.9
+     - not routed
+     - not routed
+     - inflate logic spread over the west pin channel
+   * - lane-route-5
+     - lane, synthesis with ``-nofsm -nordff`` and the new symbol list straps
+     - placement, clock tree, global route, detailed route, ECO repair in the same session (``lane-closure.rst``)
+     - +2.6 (-12.5 before the ECO repair, -33.6 at global route)
+     - 0.0
+     - +3.3
+     - 0
+     - 0 router markers after the route and after the ECO route
+     - 8,493 um2
+   * - lane-signoff-4
+     - lane, on lane-route-5
+     - whole sign-off run, both modes, recorded (``lane-closure.rst``)
+     - +2.6
+     - 0.0
+     - +1.0
+     - 0
+     - 0 markers beyond a stock block's
+     - IR 0.27%; 2 pins over the slew limit
+   * - slice-route-4
+     - slice, trial on lane-route-4's views, chains ordered by leaf
+     - clock tree and global route with repair (``slice-closure.rst``)
+     - -547.1 (-19.9 at the clock stage)
+     - -49.5
+     - -251.5
+     - 0
+     - not routed
+     - south branch leaf at 481.8 ps at FF on the router's wires
+   * - slice-route-4b
+     - slice, trial on lane-route-4's views, balanced port register branches
+     - clock tree and global route with repair (``slice-closure.rst``)
+     - -385.8 (-16.0 at the clock stage)
+     - -10.1
+     - +4.0
+     - 0
+     - not routed
+     - long nets to the east hit registers after hold repair
+   * - slice-route-4c
+     - slice, trial on the clock stage of slice-route-4b
+     - global route with a second design repair after hold repair (not taken into the flow)
+     - -353.0
+     - -8.9
+     - -32.9
+     - 0
+     - not routed
+     - more than 30 hold buffers on an OR reduction from ``data_beat[112]_reg``

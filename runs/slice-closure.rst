@@ -57,11 +57,37 @@ A third try of the slice's clock and route stages (six threads, a scratch build 
 
 Hold at the lane pins no longer leads. The worst hold miss is now a scan hop into the south port branch. The branch's delay buffers at the pin are tuned at SS; that they do not track the tree at FF is the likely cause, not yet confirmed. A branch delay that tracks the tree, or chains that keep the port registers to themselves, would answer it. The trial was stopped in hold repair at the end of the session.
 
+Trials slice-route-4 and slice-route-4b
+---------------------------------------
+
+Two more trials of the clock and route stages ran at four threads in a scratch build on lane-route-4's views, to find what the hold miss at the south port branch was (the lane had been rebuilt meanwhile, so no whole slice run was made on these views).
+
+The clock stage of slice-route-4 at first grouped the south port registers into leaves of 16 along the edge, and its hold repair met 1,593 endpoints (worst -137.7 ps at ``data_beat[79]_reg/SI``) with 2,277 buffers, some on functional paths, which then missed setup by 62.2 ps. The chains of the top were not ordered by clock leaf, as the lane's are. With leaves of one 20 um band and the chains ordered by leaf (commit 528e94c), hold repair at the clock stage met 814 endpoints with 1,298 buffers, and the stage ended at -19.9 ps and +6.9 ps. Its first route stage then stopped on GRT-0228 in setup repair, as the lane's did; with the repairs outside an incremental route (commit e0df5a6) the stage ran:
+
+::
+
+   global route, after setup repair:   -44.5 ps, 11 endpoints
+   hold repair:                         -315.3 ps at data_beat[88]_reg/SI before repair, 1,042 endpoints
+   end of stage:                        setup -547.1 ps, hold -251.5 ps
+
+On the router's wires the south branch's last trunk net carried all 25 leaves along the south edge, 159.3 fF, and its farthest leaf took 481.8 ps at FF and 601.0 ps at SS: that, not the delay buffers at the pin, made the port registers late, so that the hops into them missed hold and the paths out of them missed setup. In slice-route-4b the leaves hang from a balanced tree of buffers, halved along the edge with a repeater every 50 um (commit 0dd538f):
+
+::
+
+   clock stage:                         setup -16.0 ps, hold +7.0 ps
+   global route, after setup repair:    -80.4 ps, 1 endpoint
+   hold repair:                         -161.8 ps at u_ingress.end_middle_below_q_reg/D before repair; 166 buffers, +8.0 ps
+   end of stage:                        setup -385.8 ps (TNS -10.1 ns), hold +4.0 ps
+
+The branch paths now stay within 23 to 45 ps a stage at SS. The worst setup path at the end of the stage runs from ``u_merge.egress_read_q[0]_reg`` to ``u_merge.port_q[123]_reg``, a hit register beside its east pin: its last net, 65.1 fF behind one ``BUFx16f``, took 385.6 ps with a slew of 1,158.9 ps. That net runs 245 um from ``wire758`` at (360.2, 66.7) to the register at (604.6, 75.6), and the router's guides put 238 um of it on M2, the most resistive routing layer. After setup repair the worst endpoint stood at -80.4 ps, so the path grew in the hold repair and the legalization and incremental route after it; the stage ends with no design repair after them. A limit on the wire length that the design repair leaves unbuffered, or a layer assignment that keeps long nets off M2, are the next attempts.
+
+A third trial (slice-route-4c, from the clock stage of 4b) ran a design repair again after the hold repair, with its own legalization and incremental route. It repaired 55 nets, and the stage ended at setup -353.0 ps (TNS -8.9 ns) and hold -32.9 ps, so that change was not taken into the flow. Its worst path runs from ``data_beat[112]_reg`` through an OR reduction that carries more than 30 hold buffers of the clock and route stages: hold repair delays a path that a setup-critical endpoint shares. Which hold endpoints ask for those buffers, and whether the branch balance made at the clock stage still holds on the router's wires, is the next question.
+
 Open
 ----
 
-- The trunk repeaters and the separate timing repair session are in the flow; the lane balance must be checked again on the router's parasitics in a whole run.
-- Hold at FF at a scan hop into the south port branch, -157.7 ps in the trial.
+- The trunk repeaters are in the flow; the lane balance must be checked again on the router's parasitics in a whole run.
+- Setup at the end of the route stage, -385.8 ps in trial slice-route-4b, on the long nets to the hit registers at the east pins after hold repair and legalization.
 - The staging read mux needs buffering or placement of its gates between the staging pairs.
 - The IR check of the slice is now fed from bumps (``signoff/slice.bumps.toml``, 816 points under 16 um pads at a 50 um pitch per rail); slice-signoff-2's 1.60% was fed over every M9 strap, and no slice run has measured the drop with bumps yet.
 

@@ -44,6 +44,8 @@ if {$repair} {
 
   log_step "repair"
   unset_case_analysis [get_ports scan_en]
+  # No slew margin: with 20%, the repair buffered 300 nets, and the route of 1,095 changed nets ended at -36.1 ps
+  # (lane-route-6), where none gave +2.6 ps with two pins of one net at 346.5 and 332.1 ps (lane-route-5).
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
