@@ -305,7 +305,7 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - slice
      - not written by the flow
 
-The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane views come from the RTL before the Huffman loop and class select changes and from the budgets before the rebudget, and the next lane build replaces them.
+The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. No slice has yet been routed on the views of the rebuilt lane (run lane-route-5, RTL of commit d601763); the slice figures below come from runs on earlier lane views.
 
 Open items
 ----------
@@ -318,30 +318,20 @@ The slice is not signed off. These are the pending rows of the sign-off configur
    * - row
      - as it stands
    * - ``slice:slack``
-     - run slice-signoff-2: setup -51.9 ps at SS at registers (staging read into the restore centre register, 20 endpoints) and -89.3 ps at the ``hit_tdata`` outputs (16 endpoints), hold -34.2 ps at SS and -29.9 ps at FF from ``in_tdata`` into the ingress registers, with no ECO repair
+     - run slice-signoff-2: setup -89.3 ps and hold -34.2 ps. In trial slice-route-4b on the earlier lane's views the route stage ends at setup -385.8 ps, on a long net to a hit register at the east pins, and hold +4.0 ps; trial slice-route-4c found hold buffers in setup-critical paths.
    * - ``slice:clocks``
-     - run slice-signoff-2: port registers 154.4 ps from the mean at SS (58.8 ps allowed, 32 of 555), clock pin slew 142.2 ps at TT (60 ps allowed, 4 pins)
+     - run slice-signoff-2: port registers 154.4 ps from the mean at SS (58.8 ps allowed) and clock pin slew 142.2 ps at TT. The port register branches now have a balanced tree; they stood -11.8 and -13.6 ps from the mean at the clock stage of trial slice-route-4b, and no routed run has checked them.
    * - ``slice:electrical``
-     - run slice-signoff-2: 307 pins over the 320 ps slew limit at SS, worst 489.4 ps, and the scan enable pins in ``u_merge`` at up to 434 ps at FF, since the slice was routed before ``scan_en`` was freed for the repair after global route
+     - run slice-signoff-2: 307 pins over the 320 ps slew limit at SS, worst 489.4 ps; no routed slice since.
    * - ``slice:levels``
-     - the lane has no passing whole run
-   * - ``lane:slack``
-     - run lane-signoff-2: setup -95.5 ps at SS (130 of 19,627 endpoints, TNS -4.1 ns) in the Huffman loop and the class lookup, with no ECO repair. The placed lane after the RTL changes is at -2.3 ps, not yet routed.
-   * - ``lane:ir``, ``ir-split``
-     - run lane-signoff-2: 0.88% on VDD and 0.82% on VSS against the lane's 0.5%. The slice's 1.60% meets its 2.5% and the sum of 2.48% meets 3%.
-   * - ``lane:clocks``
-     - run lane-signoff-2: 32 of 9,050 clock pins over the 60 ps slew limit at TT, worst 87.9 ps
+     - no slice has been routed on the views of the rebuilt lane.
    * - ``lane:electrical``
-     - run lane-signoff-2: 612 pins over the 320 ps slew limit at SS, worst 384.7 ps, since the ECO stage ran without its repair
-   * - ``lane-utilization``
-     - run lane-route-3: 59.3% of the core (59.8% with taps) against 56% within 2%
+     - run lane-signoff-4: 2 pins of one net over the 320 ps slew limit at SS, worst 346.5 ps. Every other check of the lane passes there: setup +2.6 ps, hold +1.0 ps, IR drop 0.27%, clocks, the RTL comparison.
+   * - ``ir-split``
+     - the lane's 0.27% (run lane-signoff-4) is inside its 0.5% share; the slice's 1.60% (slice-signoff-2) was fed over every M9 strap and has not been measured from bumps.
    * - ``flat-timing``
-     - run flat-2: setup -95.5 ps at SS in ``func`` (the lane's Huffman loop), hold -16.1 ps at FF and -32.6 ps at SS
+     - run flat-2: setup -95.5 ps at SS, hold -16.1 ps at FF and -32.6 ps at SS; not run on the rebuilt lane.
    * - ``budget``
-     - run flat-2: 186 lane ports over the 30 ps limit. The one rebudget was made from it, and the lane has not been built and timed with the new budgets.
-   * - ``lane-release-mutants``
-     - the slice bench alone catches 25 of 30 of the lane's mutants (83.3%, 85% needed), which is what a release counts
-   * - ``lane-size``, ``cells-limits``, ``num-classes``
-     - the lane is about twice the estimate of 26,000 cells (56,234 at synthesis on RTL 900b37f), the locked sizes of 52,000 a lane and 30,000 at the top are twice the estimates, and the RTL keeps 32 byte classes, since 16 would save only 954 cells
+     - run flat-2: 186 lane ports over the 30 ps limit before the one rebudget; the new budgets have not been measured in a flat run.
 
 Two further points are open outside that list: the IR drop with bumps at a 50 um pitch, and the slice's own LEF and Liberty views, which the chip needs to place and time the slice as a block.
