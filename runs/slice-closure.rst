@@ -81,7 +81,7 @@ On the router's wires the south branch's last trunk net carried all 25 leaves al
 
 The branch paths now stay within 23 to 45 ps a stage at SS. The worst setup path at the end of the stage runs from ``u_merge.egress_read_q[0]_reg`` to ``u_merge.port_q[123]_reg``, a hit register beside its east pin: its last net, 65.1 fF behind one ``BUFx16f``, took 385.6 ps with a slew of 1,158.9 ps. That net runs 245 um from ``wire758`` at (360.2, 66.7) to the register at (604.6, 75.6), and the router's guides put 238 um of it on M2, the most resistive routing layer. After setup repair the worst endpoint stood at -80.4 ps, so the path grew in the hold repair and the legalization and incremental route after it; the stage ends with no design repair after them. A limit on the wire length that the design repair leaves unbuffered, or a layer assignment that keeps long nets off M2, are the next attempts.
 
-A third trial (slice-route-4c, from the clock stage of 4b) ran a design repair again after the hold repair, with its own legalization and incremental route. It repaired 55 nets, and the stage ended at setup -353.0 ps (TNS -8.9 ns) and hold -32.9 ps, so that change was not taken into the flow. Its worst path runs from ``data_beat[112]_reg`` through an OR reduction that carries more than 30 hold buffers of the clock and route stages: hold repair delays a path that a setup-critical endpoint shares. Which hold endpoints ask for those buffers, and whether the branch balance made at the clock stage still holds on the router's wires, is the next question.
+A third trial (slice-route-4c, from the clock stage of 4b) ran a design repair again after the hold repair, with its own legalization and incremental route. It repaired 55 nets, and the stage ended at setup -353.0 ps (TNS -8.9 ns) and hold -32.9 ps, so that change was not taken into the flow. Its worst path runs from ``data_beat[112]_reg`` through an OR reduction that carries more than 30 hold buffers of the clock and route stages: hold repair delays a path that a setup-critical endpoint shares. The first of them, on the output of ``data_beat[112]_reg`` before the OR reduction branches off, holds the staging memory's write data ``u_staging.g_macro[3].u_sram.u_macro/wd_in[112]`` (hold slack +12.4 ps with it, with the scan enable free, on the router's parasitics of 4c); the ones further on hold ``u_ingress.page_low_q`` registers by 34.0 and 62.4 ps. Hold repair puts the delay where the nets are shared rather than on the branch to the memory, so the memory's clock arrival against the south port branch, and hold repair on the memory's own input nets, are the next things to look at.
 
 Open
 ----
