@@ -305,12 +305,12 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - slice
      - not written by the flow
 
-The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. No slice has yet been routed on the views of the rebuilt lane (run lane-route-5, RTL of commit d601763); the slice figures below come from runs on earlier lane views.
+The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-5 (routed lane lane-route-7, RTL of commit d601763). No slice has yet been routed on its views; the slice figures below come from runs on earlier lane views and from route-stage trials.
 
 Open items
 ----------
 
-The slice is not signed off. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
+The lane passes every check of its sign-off run. The slice is not signed off. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +325,8 @@ The slice is not signed off. These are the pending rows of the sign-off configur
      - run slice-signoff-2: 307 pins over the 320 ps slew limit at SS, worst 489.4 ps; no routed slice since.
    * - ``slice:levels``
      - no slice has been routed on the views of the rebuilt lane.
-   * - ``lane:electrical``
-     - run lane-signoff-4: 2 pins of one net over the 320 ps slew limit at SS, worst 346.5 ps. Every other check of the lane passes there: setup +2.6 ps, hold +1.0 ps, IR drop 0.27%, clocks, the RTL comparison.
    * - ``ir-split``
-     - the lane's 0.27% (run lane-signoff-4) is inside its 0.5% share; the slice's 1.60% (slice-signoff-2) was fed over every M9 strap and has not been measured from bumps.
+     - the lane's 0.27% (run lane-signoff-5) is inside its 0.5% share; the slice's 1.60% (slice-signoff-2) was fed over every M9 strap and has not been measured from bumps.
    * - ``flat-timing``
      - run flat-2: setup -95.5 ps at SS, hold -16.1 ps at FF and -32.6 ps at SS; not run on the rebuilt lane.
    * - ``budget``

@@ -291,7 +291,7 @@ The IR figures are taken from every ``ir_drop_pct`` in a report that is not a li
 Record
 ------
 
-Each verification rule of the requirements is listed with the bench runs and checks that cover it and the latest recorded result. The bench results are those of the ``bench`` check of the ``signoff`` command, which runs every bench run of ``tb/runs.json`` and, for the lane, the runs of its extra bench. That check passed in runs lane-signoff-2 (RTL 820e556, bench of commit 254877c) and slice-signoff-2, the benches were run again and passed with the Huffman loop change (commit f005092), and the lane's check passed again in run lane-signoff-4 (RTL of commit d601763, 15 of 15 runs, 24 of 24 gate-level runs).
+Each verification rule of the requirements is listed with the bench runs and checks that cover it and the latest recorded result. The bench results are those of the ``bench`` check of the ``signoff`` command, which runs every bench run of ``tb/runs.json`` and, for the lane, the runs of its extra bench. That check passed in runs lane-signoff-2 (RTL 820e556, bench of commit 254877c) and slice-signoff-2, the benches were run again and passed with the Huffman loop change (commit f005092), and the lane's check passed again in run lane-signoff-5 (RTL of commit d601763, 15 of 15 runs, 24 of 24 gate-level runs).
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ Each verification rule of the requirements is listed with the bench runs and che
      - lane: 8 chains of 1,131 flops pass on the final netlist of run lane-route-3. Slice: 36 chains pass in 741 s on the final netlist of run slice-route-2 with its lanes. Neither netlist has the RTL changes after commit 820e556.
    * - mutants
      - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
-     - slice: 27 of 30 and 15 of 20 in control logic, pass (run slice-signoff-2). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-4). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars; it has not been run alone on the RTL of d601763.
+     - slice: 27 of 30 and 15 of 20 in control logic, pass (run slice-signoff-2). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars; it has not been run alone on the RTL of d601763.
    * - coverage
      - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
      - 99.1% of lines and 97.3% of branches with the bench of commit 1170282 (Mutant check on the Yosys reading of the RTL, Lane draw)

@@ -429,3 +429,57 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 markers beyond a stock block's
      - every check passes; electrical failed only on its pending row, removed
+   * - slice-route-5
+     - slice, trial on lane-route-6's views (four threads)
+     - placement to global route with repair (``slice-closure.rst``)
+     - -104.4 (-54.7 at the clock stage)
+     - -1.2
+     - -1.9
+     - 0
+     - not routed
+     - hit registers 300 um from the merge; a ten-buffer select chain
+   * - slice-route-5b
+     - slice, trial from slice-route-5's placement
+     - clock stage with scan and memory inputs on nets of their own (not taken into the flow)
+     - -63.8 at the clock stage
+     - -2.8
+     - -1.1
+     - not routed
+     - not routed
+     - hold buffers still ahead of functional loads
+   * - slice-route-5c
+     - slice, trial from slice-route-5's placement
+     - clock stage with branches tapped on the top's delay buffers, east aim +30 ps, and global route (not taken into the flow)
+     - -119.4 (-29.9 at the clock stage)
+     - -2.0
+     - -13.4
+     - 0
+     - not routed
+     - east branch 21.6 ps ahead of the mean on the router's wires
+   * - slice-route-5d
+     - slice, trial from slice-route-5's placement
+     - as 5c with ``rsz::fully_rebuffer`` at the clock stage (not taken into the flow)
+     - -392.3 (+3.4 at the clock stage)
+     - -7.0
+     - -56.6
+     - 0
+     - not routed
+     - hold repair stopped after 3 buffers (RSZ-0064)
+   * - slice-route-6
+     - slice, on lane-route-7's views (eight threads), committed flow
+     - route stage failed (GRT-0116, congestion in the incremental route after hold repair)
+     - -20.9 after setup repair (-20.6 at the clock stage)
+     - -0.27 at the clock stage
+     - -18.8 after hold repair
+     - congested
+     - not routed
+     - hold repair stopped after 16 buffers (RSZ-0064)
+   * - slice-route-6b
+     - slice, trial from slice-route-6's clock stage
+     - clocks balanced again on a first global route (not taken into the flow)
+     - -168.8 after setup repair
+     - -15.9 after setup repair
+     - -158.0 before hold repair
+     - 0 on the first route
+     - not routed
+     - hold TNS -44.4 ns before repair at the staging memories' write data

@@ -83,11 +83,70 @@ The branch paths now stay within 23 to 45 ps a stage at SS. The worst setup path
 
 A third trial (slice-route-4c, from the clock stage of 4b) ran a design repair again after the hold repair, with its own legalization and incremental route. It repaired 55 nets, and the stage ended at setup -353.0 ps (TNS -8.9 ns) and hold -32.9 ps, so that change was not taken into the flow. Its worst path runs from ``data_beat[112]_reg`` through an OR reduction that carries more than 30 hold buffers of the clock and route stages: hold repair delays a path that a setup-critical endpoint shares. The first of them, on the output of ``data_beat[112]_reg`` before the OR reduction branches off, holds the staging memory's write data ``u_staging.g_macro[3].u_sram.u_macro/wd_in[112]`` (hold slack +12.4 ps with it, with the scan enable free, on the router's parasitics of 4c); the ones further on hold ``u_ingress.page_low_q`` registers by 34.0 and 62.4 ps. Hold repair puts the delay where the nets are shared rather than on the branch to the memory, so the memory's clock arrival against the south port branch, and hold repair on the memory's own input nets, are the next things to look at.
 
+Route stage on the rebuilt lane (slice-route-5, 5b, 5c, 5d, slice-route-6)
+-------------------------------------------------------------------------
+
+Trial slice-route-5 built the slice at four threads from floorplan to global route with the committed flow, on the views of the lane of trial lane-route-6 (the same netlist, outline and pins as lane-route-7, and its clock insertion within 0.2 ps). The balance step delayed the top's tree from 415.9 to 661.9 ps to meet the lanes' 672.7 ps.
+
+::
+
+   placement:                           setup -4.5 ps, hold -6.5 ps
+   clock stage:                         setup -54.7 ps (TNS -2.5 ns), hold +0.4 ps, 1,736 hold buffers
+   global route, after setup repair:    +0.1 ps
+   hold repair:                         -53.9 ps at table_word[20]_reg/SI before repair, 420 endpoints, 320 buffers
+   end of stage:                        setup -104.4 ps (TNS -1.2 ns), hold -1.9 ps
+
+Two kinds of path fail at the end of the stage. From ``u_merge.egress_read_q[0]_reg`` to the hit register ``u_merge.port_q[59]_reg`` beside its east pin the data runs 300 um from the merge at the strip's centre, on M5 to M7, and the east port register branch, 5.8 ps behind the mean at the clock stage, is 17.9 ps ahead of it on the router's wires. The launch clock is 735.9 ps late and the capture clock 612.3 ps early, and only 5.6 ps of that is credited back as common path, since the top's delay buffers and the branch part at the clock pin. From ``u_ingress.window_write_slot_reg`` to ``u_restore.station_q[350]_reg`` (-53.5 ps) a select of about 256 loads along the strip runs through a chain of ten buffers that the placement's design repair built, 550 ps.
+
+Three changes were tried on it and none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change at the clock stage
+     - clock stage
+     - end of the route stage
+   * - slice-route-5b
+     - scan and memory inputs that miss hold, on a net shared with other loads, get a net of their own first (914 buffers)
+     - -63.8 ps, hold -1.1 ps
+     - not run: hold repair still put four buffers on ``window_write_slot_reg``'s net ahead of its functional loads
+   * - slice-route-5c
+     - each port register branch taps the top's delay buffers as far down as its aim allows, and the east branch aims 30 ps behind the mean
+     - -29.9 ps, hold +4.5 ps
+     - -119.4 ps, hold -13.4 ps: the mean rose to 743.0 ps on the router's wires and the east branch came out 21.6 ps ahead of it, where the clock stage had it 33.7 ps behind
+   * - slice-route-5d
+     - as 5c, and the resizer's timing-driven rebuffering of every net (``rsz::fully_rebuffer``) ahead of the repairs
+     - +3.4 ps, hold +6.7 ps
+     - -392.3 ps, hold -56.6 ps: hold repair at global route stopped after 3 buffers (RSZ-0064)
+
+Run slice-route-6 is ``make gds-slice THREADS=8`` with the committed flow on lane-route-7's views. It placed at -0.4 ps and -5.5 ps and ended the clock stage at -20.6 ps (TNS -0.27 ns) and +6.3 ps. At global route the setup repair ended at -20.9 ps, and the hold repair found 922 endpoints from -85.1 ps (``u_staging.g_macro[1].u_sram.u_macro/wd_in[25]``) and stopped at -18.8 ps with 16 buffers (RSZ-0064). The incremental route after it then failed:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+so the route stage left no database. Its placement differs from the four-thread trials', since runs repeat only at one thread count.
+
+In each of these runs the clocks that the clock stage balanced on estimated wires moved apart on the router's wires, and the east branch, the top's tree and the lanes each by a different amount. Trial slice-route-6b, at eight threads from slice-route-6's clock stage, balanced them again on a first global route, in a session of its own ahead of the route stage (a second global route in one session stopped the estimator with EST-0104). On the first route the top's registers stood at 724.0 ps and the lanes' at 708.9 ps, and the east branch 82.6 ps ahead of its aim (30 ps behind the mean):
+
+::
+
+   balance round 0: top registers 724.0 ps, lane registers 708.9 ps
+   balance round 1: top registers 716.8 ps, lane registers 747.6 ps
+   balance round 2: top registers 739.3 ps, lane registers 747.7 ps
+   port branch round 0: south 1.6 ps from its aim
+   port branch round 0: east -82.6 ps from its aim
+   port branch round 1: east -8.5 ps from its aim
+
+One delay buffer on the lane trunk moved the lanes by 38.7 ps, not the 24 ps that the clock stage had measured at the pin. On the second global route the setup repair ended at -168.8 ps (``data_beat[33]_reg/SI``, RSZ-0062), and the hold repair started from -158.0 ps (TNS -44.4 ns, ``u_staging.g_macro[3].u_sram.u_macro/wd_in[214]``), against -53.9 ps and -3.2 ns in slice-route-5. The balance was therefore not taken into the flow; the scripts of the trial are not committed. The staging memories' clocks hang from the top's tree beside their pins, while their write data come from the south port registers, so every move of the south branch or of the tree against each other shifts hold at about 8 x 256 memory inputs. That pair, and not only the branches against the mean, has to be balanced on the router's wires.
+
+
 Open
 ----
 
-- The trunk repeaters are in the flow; the lane balance must be checked again on the router's parasitics in a whole run.
-- Setup at the end of the route stage, -385.8 ps in trial slice-route-4b, on the long nets to the hit registers at the east pins after hold repair and legalization.
+- Setup at the end of the route stage: -104.4 ps in trial slice-route-5 on the rebuilt lane's views, at the hit registers 300 um from the merge and on a ten-buffer chain of a 256-load select; hold at global route moves with every clock branch against the staging memories' clocks.
+- Run slice-route-6 (eight threads) stopped in its route stage on congestion after hold repair.
 - The staging read mux needs buffering or placement of its gates between the staging pairs.
 - The IR check of the slice is now fed from bumps (``signoff/slice.bumps.toml``, 816 points under 16 um pads at a 50 um pitch per rail); slice-signoff-2's 1.60% was fed over every M9 strap, and no slice run has measured the drop with bumps yet.
 

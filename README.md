@@ -8,7 +8,7 @@ The picture shows the slice of run slice-route-3 after its clock stage, with the
 
 ## Status
 
-The design is not signed off. The lane was rebuilt with synthesis that keeps every register where the RTL has it, a denser grid over the symbol list memory, and the ECO repair in the session of the detailed route (run lane-route-5, `runs/lane-closure.rst`). Its whole `signoff` run lane-signoff-4 passes setup (+2.6 ps), hold (+1.0 ps), IR drop (0.27% of the lane's 0.5%), clocks, the RTL comparison, equivalence, DRC, LVS, routing, gate-level simulation, bench, coverage, mutants, power and the die area goal; the one miss left is two pins of one net over the slew limit (346.5 ps against 320 ps). The slice has not been routed on the rebuilt lane. Trials on the earlier lane's views (`runs/slice-closure.rst`) found the port register clock branches late on the router's wires and gave them a balanced tree; the slice's route stage still ends at -385.8 ps of setup, on a long net to a hit register, and a further trial found hold buffers in setup-critical paths. Flat timing and the budget report have not been run on the rebuilt lane. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The lane passes: its whole `signoff` run lane-signoff-5, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), passes setup (+3.4 ps), hold (+1.0 ps), slew, IR drop (0.27% of the lane's 0.5%), clocks, the RTL comparison, equivalence, DRC, LVS, routing, gate-level simulation, bench, coverage, mutants, power and the die area goal, once its last pending row is removed (the electrical check then passes alone; a whole run after that removal has not been made). The slice has not been routed on that lane. Its route stage on those views (`runs/slice-closure.rst`) ends at -104.4 ps of setup and -1.9 ps of hold in a four-thread trial, on the hops to the hit registers at the east edge and on a long buffer chain, and the eight-thread run slice-route-6 stopped in its route stage on congestion after hold repair. Flat timing and the budget report have not been run on the rebuilt lane. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
