@@ -317,19 +317,19 @@ Each verification rule of the requirements is listed with the bench runs and che
      - ``rst_n`` sweep pass, as above. No run asserts ``apb_presetn``, or both resets together, in each cycle of a transfer.
    * - sustained workload and its throughput
      - ``workload``: twelve 16 KB segments of one stream over the four lanes, restores included, at least 3.0 bytes per cycle from the end of the fourth segment to the end of the twelfth.
-     - 3.458 bytes per cycle, runs lane-signoff-2 and slice-signoff-2
+     - 3.458 bytes per cycle, runs lane-signoff-2 and slice-signoff-2, and on the RTL of d601763 run slice-mutants-2
    * - four-state run
      - ``make four-state``, outside CI, with ``FORCE_X`` as its failing input
      - pass on the RTL of commit d601763 (5,840 samples); the runs table has no row for it
    * - scan shift through every chain
      - ``make scan-shift LEVEL=lane`` and ``LEVEL=slice``, outside CI, with ``make scan-shift-bad`` as the failing input
-     - lane: 8 chains of 1,131 flops pass on the final netlist of run lane-route-3. Slice: 36 chains pass in 741 s on the final netlist of run slice-route-2 with its lanes. Neither netlist has the RTL changes after commit 820e556.
+     - lane: 8 chains of 1,132 and 1,133 flops pass in 69 s on the final netlist of run lane-route-7 (RTL of commit d601763). Slice: 36 chains pass in 741 s on the final netlist of run slice-route-2 with its lanes, which has none of the RTL changes after commit 820e556.
    * - mutants
      - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
-     - slice: 27 of 30 and 15 of 20 in control logic, pass (run slice-signoff-2). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
+     - slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
    * - coverage
      - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
-     - 99.1% of lines and 97.3% of branches with the bench of commit 1170282 (Mutant check on the Yosys reading of the RTL, Lane draw)
+     - 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
 
 Hand-off views
 --------------

@@ -142,6 +142,48 @@ In each of these runs the clocks that the clock stage balanced on estimated wire
 One delay buffer on the lane trunk moved the lanes by 38.7 ps, not the 24 ps that the clock stage had measured at the pin. On the second global route the setup repair ended at -168.8 ps (``data_beat[33]_reg/SI``, RSZ-0062), and the hold repair started from -158.0 ps (TNS -44.4 ns, ``u_staging.g_macro[3].u_sram.u_macro/wd_in[214]``), against -53.9 ps and -3.2 ns in slice-route-5. The balance was therefore not taken into the flow; the scripts of the trial are not committed. The staging memories' clocks hang from the top's tree beside their pins, while their write data come from the south port registers, so every move of the south branch or of the tree against each other shifts hold at about 8 x 256 memory inputs. That pair, and not only the branches against the mean, has to be balanced on the router's wires.
 
 
+Route stage that ends with overflow (slice-route-7)
+--------------------------------------------------
+
+Run slice-route-7 took slice-route-6's clock stage (the same database, eight threads) through the route stage again, by hand, with one change: the incremental route after hold repair may end with overflow (``global_route -end_incremental -allow_congestion``), so that the stage leaves a database to look at rather than stopping. The option is in the route script that both levels share. The lane's incremental routes in lane-route-5, whose route stage lane-route-7 took over, ended without congestion, so the option does not act there, but the lane has not been run again with it. Every step before that repeated slice-route-6 exactly: 974 setup endpoints from -319.5 ps repaired to -20.9 ps (203 buffers inserted, 181 removed, 863 cells resized), then 922 hold endpoints from -85.1 ps at ``u_staging.g_macro[1].u_sram.u_macro/wd_in[25]`` repaired to -18.8 ps with 16 buffers. The incremental route then ended with a warning in place of the error:
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   worst slack max -221.9
+   tns max -5891.6
+   worst slack min -17.8
+
+The setup repair's -20.9 ps became -221.9 ps with the 16 hold buffers and the legalization after them. The worst path runs from the south port register ``data_beat[23]_reg`` to the station register ``fill_data[407]_reg`` and to the write data of staging memory 7. It starts with eleven hold buffers in series on the register's output, from the clock stage and from this stage, ahead of the inverter that drives both loads. The hold repair of this stage added one more ``BUFx2`` after that inverter, and it drives the whole 34.4 fF net with a slew of 276.6 ps (141.5 ps of delay), under the 320 ps slew limit, so no design repair looks at it.
+
+The hold that these buffers serve is between clock branches, not along the path. A timing session on the stage's database gave these clock arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - SS (ps)
+     - FF (ps)
+     - SS over FF
+   * - ``data_beat[23]_reg``, south port branch
+     - 722.8
+     - 388.3
+     - 1.86
+   * - ``u_ingress.end_middle_below_q_reg``
+     - 789.0
+     - 586.1
+     - 1.35
+   * - ``fill_data[407]_reg``, station
+     - 642.9
+     - 439.3
+     - 1.46
+   * - staging memory 7
+     - 647.5
+     - 441.4
+     - 1.47
+
+At FF the hop from the south port register ``data_beat[29]_reg`` (400.5 ps) into the ingress register needs 185.6 ps of delay, and hold repair puts it on the register's output, which the setup paths to the stations and the staging memories share. At SS the same south branch is 80 ps later than the stations and the staging memories, so those paths lose 80 ps before any buffer. The south branch's delay grows by a factor of 1.86 from FF to SS, and the rest of the top's tree by 1.35 to 1.47, so no single balance holds at both corners. The south port registers need a branch that scales like the top's tree, or the ingress registers that they feed need the same branch.
+
 Open
 ----
 

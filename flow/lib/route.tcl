@@ -30,7 +30,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+# The incremental route may end with overflow and report it, rather than stop the stage: in run slice-route-6 it
+# stopped on GRT-0116 after 16 hold buffers and a legalization that moved no cell more than 10.7 um, and left no
+# database to find the congested places on. The report is read before detailed routing starts.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 set report $build/grt_timing.rpt
