@@ -6,9 +6,9 @@ The slice is a hard macro of the object-store search chip, which places 16 of th
 Outline and pins
 ----------------
 
-The four lanes stand in a row along the north edge of the slice, above the top strip. The routed slice of run slice-route-2 is 600.264 x 414.180 um (248,617 um\ :sup:`2` in run slice-signoff-2), with lanes of 142.020 x 281.880 um from run lane-route-3, channels of 9.936 um between them and their bottom edge 131.184 um above the south edge. The core is inset 1.08 um on every side. The next build takes the lane outline that the flow now derives (145.368 x 288.630 um) and comes out at 613.656 x 420.930 um (258,306 um\ :sup:`2`), within the goal of 261,100 um\ :sup:`2`. Both outlines are derived in the floorplan section of the specification. That build has not been run.
+The four lanes stand in a row along the north edge of the slice, above the top strip. The routed slice of run slice-route-7 has a die of 257,959 um\ :sup:`2` (run slice-signoff-3), within the goal of 261,100 um\ :sup:`2`, with the lanes of run lane-route-7 (41,887 um\ :sup:`2` each), channels of 9.936 um between them and their bottom edge above the top strip. The core is inset 1.08 um on every side. Both outlines are derived in the floorplan section of the specification.
 
-Every pin is on the south edge on M3 except the hit stream, which is on the east edge on M4. Pins are on a 0.324 um pitch. The positions below are those of the routed slice. In the next build the rows follow the wider lane pitch and the new die centre.
+Every pin is on the south edge on M3 except the hit stream, which is on the east edge on M4. Pins are on a 0.324 um pitch. The positions below are those of run slice-route-2. They have not been read again from run slice-route-7, whose lanes stand at a wider pitch.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The slice is timed with these external delays, counted from the mean clock arriv
      - ``clk``, ``apb_pclk``
      - bounded at 1176 ps, no hold check
 
-Every minimum delay is 0. In ``shift`` mode every ``clk`` port takes 4 ns against the 10 ns clock. The slice does not yet meet these budgets: in run slice-signoff-2 setup at SS misses by 89.3 ps at the ``hit_tdata`` outputs, and hold misses by 34.2 ps at SS and 29.9 ps at FF from ``in_tdata`` into the ingress registers.
+Every minimum delay is 0. In ``shift`` mode every ``clk`` port takes 4 ns against the 10 ns clock. The slice does not yet meet these budgets: in run slice-signoff-3 setup at SS misses by 53.9 ps into the ``hit_tdata`` registers at the east edge, and hold misses by 0.5 ps at SS from ``in_tdata[17]`` into its ingress register.
 
 Fetch source
 ------------
@@ -163,18 +163,18 @@ Of the 3% static drop allowed per rail from the bumps to the cells, a lane takes
      - run
    * - lane, from its M6 pins
      - 0.5%
-     - 0.88% on VDD, 0.82% on VSS
-     - lane-signoff-2
+     - 0.27%
+     - lane-signoff-5
    * - slice grid, from M9 to the lane pins
      - 2.5%
-     - 1.60% on VSS, 1.44% on VDD
-     - slice-signoff-2
+     - 2.56% on VSS, 2.41% on VDD
+     - slice-signoff-3
    * - both, per rail
      - 3%
-     - 2.48%
-     - ``make targets`` on those runs
+     - 2.83% on VSS, 2.68% on VDD
+     - the sum of the two rows
 
-The slice's sign-off configuration names no bump positions, so run slice-signoff-2 fed the grid over every M9 strap, and its 1.60% leaves out the spreading from bumps 50 um apart. The drop with bumps at that pitch has not been measured. The drop was taken at 416.6 mW for the slice at TT (run slice-signoff-2), of which 403.9 mW are the memories and the lanes at their stated figures, and 82.7 mW for a lane (run lane-signoff-2).
+The slice's sign-off configuration feeds the grid from bumps on a 50 um pitch per rail, each given as the points along the straps under its 16 um pad. The slice's own share is exceeded on VSS, under lane 2, while the sum stays inside the 3%. The drop was taken at 405.3 mW for the slice at TT (run slice-signoff-3), with the memories and the lanes at their stated figures, and 80.1 mW for a lane (run lane-signoff-5).
 
 Sixteen slices
 --------------
@@ -189,17 +189,13 @@ No logic, memory or table is shared between slices. Each has its own streams, AP
      - sixteen slices
      - source
    * - die area, routed
-     - 248,617 um\ :sup:`2`
-     - 3.98 mm\ :sup:`2`
-     - run slice-signoff-2
-   * - die area, next build
-     - 258,306 um\ :sup:`2`
+     - 257,959 um\ :sup:`2`
      - 4.13 mm\ :sup:`2`
-     - specification, floorplan
+     - run slice-signoff-3
    * - power at TT, an estimate
-     - 416.6 mW
-     - 6.67 W
-     - run slice-signoff-2
+     - 405.3 mW
+     - 6.48 W
+     - run slice-signoff-3
    * - uncompressed bytes scanned at 850 MHz
      - 3.458 a cycle, 2.94 GB/s
      - 47.0 GB/s
@@ -231,18 +227,18 @@ The slice has 36 scan chains behind ``scan_en``. Chains 0 to 31 are the lanes' (
      - inverts
    * - 0 to 31, lanes
      - ``clk``
-     - 1,131
-     - yes
+     - 1,132 (j = 0, 1, 2, 4, 5, 6) or 1,133 (j = 3, 7)
+     - the chains of 1,133
    * - 32 to 34, top
      - ``clk``
-     - 1,658
-     - no
+     - 1,660 (32) or 1,661 (33, 34)
+     - 33 and 34
    * - 35, top
      - ``apb_pclk``
      - 86
      - no
 
-These lengths are those of the final netlists of runs slice-route-2 and lane-route-3, through which ``make scan-shift`` shifted every chain. The longest chain takes 16.6 us to load at 100 MHz. The flow writes each level's lengths and polarities to ``scan_chains.rpt``, and they change with every build. The lane of the RTL of commit f005092 has 9,082 scan flops at its floorplan step against 9,048 in run lane-route-3, so its chains will hold 1,135 or 1,136 flops.
+These lengths are those of the final netlists of runs slice-route-7 and lane-route-7, through which ``make scan-shift`` shifted every chain. The longest chain takes 16.6 us to load at 100 MHz. The flow writes each level's lengths and polarities to ``scan_chains.rpt``, and they change with every build.
 
 Hand-off views
 --------------
@@ -281,7 +277,7 @@ The hand-off views are the lane abstract (LEF) and its timing models (Liberty at
 
 The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the mean clock arrival that their port delays count from, so a tool that reads them needs that file too.
 
-``MANIFEST`` lists every file of ``build/handoff`` with its size, its SHA-256 and the run that made it (the stage stamp in the build folder, the sign-off run or the flat run), and gives the build folder and the commit, with a note when the tree differs from the commit or when a stamp is no longer the one that the current tree gives. The checks of the views are described in the verification document, and their results are written to ``check.txt`` and ``liberty_vs_flat.txt`` beside the views.
+``MANIFEST`` lists every file of ``build/handoff`` with its size, its SHA-256 and the run that made it (the stage stamp in the build folder, the sign-off run or the flat run), and gives the build folder and the commit, with a note when the tree differs from the commit or when a stamp is no longer the one that the current tree gives. The checks of the views are described in the verification document, and their results are written to ``check.txt`` and ``liberty_vs_flat.txt`` beside the views. The build folder holds the databases of the runs below, but ``make handoff`` has not yet been run on them: the slice's route and finish stages of slice-route-7 were run by hand and left no stage stamps.
 
 .. list-table::
    :header-rows: 1
@@ -291,13 +287,13 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - rests on
    * - LEF abstract, Liberty at SS, FF and TT
      - lane
-     - the routed lane of run lane-route-3 (RTL 820e556) after an ECO stage without repair, and its extracted parasitics
+     - the routed lane of run lane-route-7 (RTL d601763) after its ECO repair, and its extracted parasitics
    * - netlist, SPEF, SDC of ``func`` and ``shift``, GDS
      - lane
-     - run lane-route-3
+     - run lane-route-7
    * - netlist, SPEF of the top, GDS with the lanes
      - slice
-     - run slice-route-2, on the lane views of run lane-route-3
+     - run slice-route-7, on the lane views of run lane-route-7
    * - SDC of ``func`` and ``shift``
      - slice
      - the constraints of the slice, with the budgets above
@@ -305,7 +301,7 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - slice
      - not written by the flow
 
-The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-5 (routed lane lane-route-7, RTL of commit d601763). No slice has yet been routed on its views; the slice figures below come from runs on earlier lane views and from route-stage trials.
+The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-5 (routed lane lane-route-7, RTL of commit d601763). The slice of run slice-route-7 is routed on its views and was run through sign-off as slice-signoff-3.
 
 Open items
 ----------
@@ -318,18 +314,20 @@ The lane passes every check of its sign-off run. The slice is not signed off. Th
    * - row
      - as it stands
    * - ``slice:slack``
-     - run slice-signoff-2: setup -89.3 ps and hold -34.2 ps. In trial slice-route-4b on the earlier lane's views the route stage ends at setup -385.8 ps, on a long net to a hit register at the east pins, and hold +4.0 ps; trial slice-route-4c found hold buffers in setup-critical paths.
+     - run slice-signoff-3: setup -53.9 ps at SS into the hit registers at the east edge (88 endpoints), hold -14.6 ps at FF into the restore stations and -0.5 ps at SS at ``in_tdata[17]``.
    * - ``slice:clocks``
-     - run slice-signoff-2: port registers 154.4 ps from the mean at SS (58.8 ps allowed) and clock pin slew 142.2 ps at TT. The port register branches now have a balanced tree; they stood -11.8 and -13.6 ps from the mean at the clock stage of trial slice-route-4b, and no routed run has checked them.
+     - run slice-signoff-3: port registers up to 114.6 ps from the mean at SS (58.8 ps allowed) and clock pin slew 78.8 ps at TT (60 ps allowed).
    * - ``slice:electrical``
-     - run slice-signoff-2: 307 pins over the 320 ps slew limit at SS, worst 489.4 ps; no routed slice since.
+     - run slice-signoff-3: 37 pins over the 320 ps slew limit at SS, worst 986.3 ps on the one tie cell's net that reaches both edges of the strip.
+   * - ``slice:ir``
+     - run slice-signoff-3: 2.56% on VSS against the slice's 2.5% share; VDD 2.41%.
    * - ``slice:levels``
-     - no slice has been routed on the views of the rebuilt lane.
+     - run slice-signoff-3 read the lane's run lane-signoff-5, whose verdict was taken before its last pending row was removed.
    * - ``ir-split``
-     - the lane's 0.27% (run lane-signoff-5) is inside its 0.5% share; the slice's 1.60% (slice-signoff-2) was fed over every M9 strap and has not been measured from bumps.
+     - the lane's 0.27% (lane-signoff-5) and the slice's 2.56% on VSS (slice-signoff-3) add to 2.83%, inside the 3%, with the slice over its share.
    * - ``flat-timing``
-     - run flat-2: setup -95.5 ps at SS, hold -16.1 ps at FF and -32.6 ps at SS; not run on the rebuilt lane.
+     - run flat-3: setup -53.9 ps at SS, hold -14.6 ps at FF and -16.4 ps at SS, on the slice's own paths.
    * - ``budget``
-     - run flat-2: 186 lane ports over the 30 ps limit before the one rebudget; the new budgets have not been measured in a flat run.
+     - run flat-3: 32 lane port contexts over the 30 ps rule, worst 152.6 ps at ``hit_ready`` of lane 0 in func setup.
 
-Two further points are open outside that list: the IR drop with bumps at a 50 um pitch, and the slice's own LEF and Liberty views, which the chip needs to place and time the slice as a block.
+One further point is open outside that list: the slice's own LEF and Liberty views, which the chip needs to place and time the slice as a block.

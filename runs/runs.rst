@@ -483,3 +483,21 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0 on the first route
      - not routed
      - hold TNS -44.4 ns before repair at the staging memories' write data
+   * - slice-route-7
+     - slice, on lane-route-7's views (eight threads), from slice-route-6's clock stage
+     - final views after detailed route and ECO repair (route and finish stages by hand)
+     - -53.9 (-194.6 before the ECO repair)
+     - -1.9
+     - -14.6
+     - congestion left by the incremental route after hold repair (GRT-0115)
+     - 0 router markers; DRC passes in slice-signoff-3
+     - top cells 5,490.4 um2, die 257,959 um2
+   * - slice-route-7b
+     - slice, trial from slice-route-7's placement (four threads)
+     - clock stage with repeaters on the top's tree, and global route; stopped in hold repair (not taken into the flow)
+     - -94.8 after setup repair (-150.9 at the clock stage)
+     - -0.31 after setup repair (endpoints)
+     - -168.5 before hold repair
+     - not reached
+     - not routed
+     - hold TNS -45.6 ns before repair

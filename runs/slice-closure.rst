@@ -182,17 +182,108 @@ The hold that these buffers serve is between clock branches, not along the path.
      - 441.4
      - 1.47
 
-At FF the hop from the south port register ``data_beat[29]_reg`` (400.5 ps) into the ingress register needs 185.6 ps of delay, and hold repair puts it on the register's output, which the setup paths to the stations and the staging memories share. At SS the same south branch is 80 ps later than the stations and the staging memories, so those paths lose 80 ps before any buffer. The south branch's delay grows by a factor of 1.86 from FF to SS, and the rest of the top's tree by 1.35 to 1.47, so no single balance holds at both corners. The south port registers need a branch that scales like the top's tree, or the ingress registers that they feed need the same branch.
+At FF the hop from the south port register ``data_beat[29]_reg`` (400.5 ps) into the ingress register needs 185.6 ps of delay, and hold repair puts it on the register's output, which the setup paths to the stations and the staging memories share. At SS the same south branch is 80 ps later than the stations and the staging memories, so those paths lose 80 ps before any buffer. The south branch's delay grows by a factor of 1.86 from FF to SS, and the rest of the top's tree by 1.35 to 1.47, so no single balance holds at both corners.
+
+The ingress register's lateness is not a branch delay but one wire of the top's tree. With clock paths expanded, its clock runs through the ten delay buffers of the balance step and the tree's five levels to ``clkbuf_5_6_0_clk`` (416.1 ps at FF), whose net has 25 loads and 80.5 fF, and then takes 166.0 ps at FF and 177.7 ps at SS to the output of its leaf buffer ``clkbuf_leaf_36_clk``, which drives six registers with 18.2 fF. A delay that barely changes with the corner is wire delay, so the leaf hangs at the end of a long wire of the tree's last level, which the clock stage measured on estimated M5 wires. ``data_beat[79]_reg``, for its part, is not on the south port branch but on the top's tree (``clkbuf_leaf_239_clk``, 770.4 ps at SS), so the data beat registers are split between the two. Repeaters on the long wires of the tree itself (as on the port branches, one each 50 um) and the whole data beat register on one branch are the next attempts.
+
+Its finish stage ran at eight threads by hand (``flow/slice/finish.tcl``) and is the first slice routed on the signed-off lane's views. Detailed routing went from 13,735 markers after the first pass to none after the eighth, in 48 minutes (925,713 um, 452,208 vias), whatever congestion the incremental route had left. On the extracted parasitics the routed slice stood at -194.6 ps (TNS -7.5 ns) and hold -22.3 ps before the ECO repair. The repair then ran in the same session:
+
+::
+
+   drivers of nets over the slew limit: 95, taken one size up: 53
+   [INFO RSZ-0038] Inserted 43 buffers in 53 nets.
+   setup:  218 endpoints, -194.599 -> 0.086 ps, 238 cells resized (55 up, 182 threshold voltage), 3 cloned
+   hold:   226 endpoints, -22.299 -> 8.029 ps, 379 buffers
+   cells held in place: 35229
+   nets touched by the repair: 1372, named by the router's markers: 0
+
+The incremental route of the 1,372 changed nets went 7,187, 342, 182, 2 and 0 markers in 34 minutes (922,556 um, 456,702 vias), and the final views were written 86 minutes after the stage began. On the extracted parasitics of the final route the slice ends at:
+
+::
+
+   worst slack max -53.9
+   tns max -1929.4
+   worst slack min -14.6
+
+The repair's estimate did not hold once the changed nets were routed. The worst setup paths run from ``u_merge.egress_read_q[1]_reg`` to the hit registers ``u_merge.port_q[*]_reg`` at the east pins (-53.9 ps at ``port_q[5]``), through a four-buffer chain that carries the data to the east edge. Their capture clock arrives at 541.6 ps against 712.3 ps at the launch, so the east port branch is 170.7 ps ahead of the merge on the routed wires, where the clock stage had the branch 5.4 ps behind the mean. The worst hold paths run from ``data_beat[219]_reg`` to the restore stations (-14.6 ps at ``u_restore.station_q[91]_reg``) and to the staging memories' write data.
+
+.. image:: img/slice_units_route.png
+   :width: 480
+
+The picture shows the routed slice of slice-route-7, with the top's cells coloured by unit (``make pictures``).
+
+Sign-off of the routed slice (slice-signoff-3) and flat run flat-3
+-----------------------------------------------------------------
+
+``signoff run signoff/slice.toml --record`` ran whole on slice-route-7, with the lane's views of lane-route-7 (run slice-signoff-3). The checks that fail are those of the pending rows, and the IR drop on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-signoff-3
+   * - slack
+     - setup -53.9 ps at SS, 88 of 13,395 endpoints (TNS -1.93 ns), ``u_merge.egress_read_q[1]`` to ``u_merge.port_q[5]``; hold -14.6 ps at FF, 6 endpoints (``data_beat[219]`` to ``u_restore.station_q[91]``), and -0.5 ps at SS (``in_tdata[17]`` to ``data_beat[17]``)
+   * - clocks
+     - port registers up to 114.6 ps from the mean at SS (58.8 ps allowed, ``u_merge.port_q[93]``, 146 of 552 over); clock pin slew 78.8 ps at TT (60 ps allowed, 44 pins)
+   * - electrical
+     - 37 pins over 320 ps at SS, worst 986.3 ps at ``u_apb_reset_sync.stage1_reg/D``
+   * - ir
+     - VDD 2.41%, VSS 2.56% (17.9 mV, under lane 2) against the slice's 2.5%, fed from the bumps
+   * - placement, structure, equiv, design, parasitics, corners, grid, bench, crossings, constrained, exceptions, sdc, power, macros, rtl, gatesim (24 of 24), coverage, lvs, routing, mutants (27 of 30, 15 of 20)
+     - pass
+
+The slew of 986.3 ps is on one net. Synthesis maps every constant to one tie cell (``hilomap -singleton``), and the constant-one net drives the hit output ``hit_tlast`` at the east edge and the set and data pins of the APB reset synchronizer at the west, across the strip. The ECO's upsizing found no larger tie cell. One tie cell for each load, placed beside it, is the fix, and it needs a new placement.
+
+``make flat-timing`` (flat-3) then timed the flat netlist of slice-signoff-3 with the four lanes of lane-signoff-5, every net extracted, four sessions at a time:
+
+::
+
+   func  ss: hold_tns_ps -93.9 hold_wns_ps -16.2 setup_tns_ps -1957.7 setup_wns_ps -53.9
+   func  ff: hold_tns_ps -63.9 hold_wns_ps -14.6 setup_tns_ps 0.0 setup_wns_ps 171.3
+   shift ss: hold_tns_ps -98.5 hold_wns_ps -16.4 setup_tns_ps 0.0 setup_wns_ps 119.2
+   shift ff: hold_tns_ps -68.1 hold_wns_ps -14.6 setup_tns_ps 0.0 setup_wns_ps 634.0
+
+The flat figures are those of the slice's own paths, so the hierarchy adds nothing that the slice does not already show. The lane alone, timed on its budgets in the same run, holds setup at +3.4 ps and hold at +0.9 ps in func mode at FF, but shift mode at FF misses hold by 0.8 ps. ``make budget`` finds 32 port contexts over the 30 ps rule, against 186 in flat-2 before the rebudget:
+
+::
+
+   func  setup hits             152.6 (hit_ready at g_lane[0].u_lane)
+   func  hold  command           96.6 (cmd_ready at g_lane[2].u_lane)
+   func  setup fill              89.5 (fill_window at g_lane[3].u_lane)
+   func  hold  status            86.9 (stat_code[0] at g_lane[2].u_lane)
+   shift hold  command           98.3 (cmd_ready at g_lane[2].u_lane)
+   ports over the limit: 32, not timed on both sides: 0
+
+The one rebudget is spent, so these are for the top to meet, at the lanes' hit, command, fill, status and scan ports.
+
+Trial slice-route-7b tried the first of these on slice-route-7's placement, at four threads: after the tree was built, every load of the top's tree more than 60 um from its driver was fed through repeaters every 50 um (35 loads). It did not help, and it was stopped in hold repair at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-7 (eight threads)
+     - slice-route-7b (four threads)
+   * - clock stage, setup
+     - -20.6 ps (TNS -0.27 ns)
+     - -150.9 ps (TNS -1.77 ns), ``data_beat[45]_reg`` to ``fill_data[429]_reg`` through 16 hold buffers
+   * - global route, after setup repair
+     - -20.9 ps
+     - -94.8 ps at ``u_merge.port_q[33]_reg``
+   * - global route, hold before repair
+     - -85.1 ps (TNS -11.1 ns)
+     - -168.5 ps (TNS -45.6 ns) at ``u_staging.g_macro[4].u_sram.u_macro/wd_in[214]``
+
+The two runs differ in thread count as well, so the comparison is not exact, but the hold buffers on the data beat registers' outputs came back at the clock stage, which is where the setup paths to the stations and the staging memories lose their time. The change is not in the flow.
 
 Open
 ----
 
-- Setup at the end of the route stage: -104.4 ps in trial slice-route-5 on the rebuilt lane's views, at the hit registers 300 um from the merge and on a ten-buffer chain of a 256-load select; hold at global route moves with every clock branch against the staging memories' clocks.
-- Run slice-route-6 (eight threads) stopped in its route stage on congestion after hold repair.
-- The staging read mux needs buffering or placement of its gates between the staging pairs.
-- The IR check of the slice is now fed from bumps (``signoff/slice.bumps.toml``, 816 points under 16 um pads at a 50 um pitch per rail); slice-signoff-2's 1.60% was fed over every M9 strap, and no slice run has measured the drop with bumps yet.
+- Setup at the hit registers (-53.9 ps in slice-signoff-3): the east port branch is early on the routed wires, 170.7 ps ahead of the merge register that launches the data.
+- Hold across clock branches: the south port registers and the ingress registers are 185.6 ps apart at FF, and the hold buffers for it sit on the data beat registers' outputs, which the paths to the stations and staging memories share. The data beat registers are split between the south branch and the top's tree.
+- One tie cell for every constant (``hilomap -singleton``) gives a 986.3 ps slew across the strip; one tie cell for each load is the fix, at placement.
+- The slice's IR share on VSS (2.56% against 2.5%, under lane 2).
+- A second ECO pass on the routed slice has not been tried; a routed database read in a new session is routed anew from its guides (see the lane's record), so it needs care.
 
-.. image:: img/slice_units_cts.png
-   :width: 480
 
-The picture shows the slice of slice-route-3 after its clock stage, cells coloured by top-level unit and the lanes outlined (``make pictures``).

@@ -2,37 +2,38 @@
 
 Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is built for flat sign-off at 850 MHz at every corner; the Status section says what the runs have shown so far. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
 
-![slice after its clock stage, cells coloured by unit](runs/img/slice_units_cts.png)
+![routed slice, cells coloured by unit](runs/img/slice_units_route.png)
 
-The picture shows the slice of run slice-route-3 after its clock stage, with the standard cells of the top strip coloured by unit and the four lanes outlined; `runs/img/lane_units_route.png` shows the routed lane of run lane-route-7 the same way.
+The picture shows the routed slice of run slice-route-7, with the standard cells of the top strip coloured by unit and the four lanes outlined; `runs/img/lane_units_route.png` shows the routed lane of run lane-route-7 the same way.
 
 ## Status
 
-The design is not signed off. The lane passes: its whole `signoff` run lane-signoff-5, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), passes setup (+3.4 ps), hold (+1.0 ps), slew, IR drop (0.27% of the lane's 0.5%), clocks, the RTL comparison, equivalence, DRC, LVS, routing, gate-level simulation, bench, coverage, mutants, power and the die area goal, once its last pending row is removed (the electrical check then passes alone; a whole run after that removal has not been made). The slice has not been routed on that lane. Its route stage on those views (`runs/slice-closure.rst`) ends at -104.4 ps of setup and -1.9 ps of hold in a four-thread trial, on the hops to the hit registers at the east edge and on a long buffer chain, and the eight-thread run slice-route-6 stopped in its route stage on congestion after hold repair. Flat timing and the budget report have not been run on the rebuilt lane. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The lane passes: its whole `signoff` run lane-signoff-5, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), passes setup (+3.4 ps), hold (+1.0 ps), slew, IR drop (0.27% of the lane's 0.5%), clocks, the RTL comparison, equivalence, DRC, LVS, routing, gate-level simulation, bench, coverage, mutants, power and the die area goal, once its last pending row is removed (the electrical check then passes alone; a whole run after that removal has not been made). The slice is routed on that lane's views (run slice-route-7, `runs/slice-closure.rst`), and its whole run slice-signoff-3 misses setup by 53.9 ps at the hit registers of the east edge, hold by 14.6 ps at FF, the port register skew (114.6 ps against 58.8 ps), clock pin slew at TT (78.8 ps against 60 ps), signal slew on one constant net (986.3 ps), and the slice's IR share on VSS (2.56% against 2.5%). Flat timing on both runs (flat-3) shows the slice's own misses and no more, and the budget report has 32 port contexts over the 30 ps rule. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +3.4 ps; slice not routed since slice-signoff-2 (-89.3 ps) | runs lane-signoff-5, slice-signoff-2 |
-| hold at FF | >= 0 | lane +1.0 ps; slice -29.9 ps in slice-signoff-2 | runs lane-signoff-5, slice-signoff-2 |
-| routing | no DRC marker | lane: 0 router markers, no DRC marker beyond a stock block's | run lane-signoff-5 |
-| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-5) |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +3.4 ps; slice -53.9 ps; flat -53.9 ps | runs lane-signoff-5, slice-signoff-3, flat-3 |
+| hold at FF | >= 0 | lane +1.0 ps; slice -14.6 ps; flat -14.6 ps (-16.4 ps at SS) | runs lane-signoff-5, slice-signoff-3, flat-3 |
+| routing | no DRC marker | 0 router markers and no DRC marker beyond a stock block's, at both levels | runs lane-signoff-5, slice-signoff-3 |
+| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-5, slice-signoff-3) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
-| lane utilization | 56% +- 2% | 55.6% routed on lane-route-4; 55.6% on lane-route-7 from its cell area (8,490.3 um2) and the memories' 14,279 um2 over its core (40,955 um2) | `make targets` on lane-route-4; run lane-signoff-5 |
+| lane utilization | 56% +- 2% | 55.6% | `make targets` on lane-route-7 |
 | lane outline | at most 42,400 um2 | 41,887 um2 | run lane-signoff-5 (goals) |
+| slice outline | at most 261,100 um2 | 257,959 um2 | run slice-signoff-3 (goals) |
 | lane size | about 26,000 cells | 55,338 at synthesis | run lane-signoff-5 |
-| top size | about 15,000 cells | 29,091 at synthesis | run slice-signoff-2 |
-| channels between lanes | at most 10 um | 9.936 um | `make targets` on slice-route-2 |
-| SLVT share | at most 25% | lane 3.7% on lane-route-4; 1,933 of the placed lane-route-5's cells | `make targets` on lane-route-4; placement report of lane-route-5 |
+| top size | about 15,000 cells | 29,482 at synthesis | run slice-signoff-3 |
+| channels between lanes | at most 10 um | 9.936 um | `make targets` on slice-route-7 |
+| SLVT share | at most 25% | lane 4.6%, slice 2.5% | `make targets` on lane-route-7 and slice-route-7 |
 | layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels | `make check-floorplan` |
-| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.60% fed over every M9 strap, not yet measured from bumps | runs lane-signoff-5, slice-signoff-2 |
-| lane port budgets | 30 ps against flat contexts | 186 ports over before the rebudget; not yet measured after it | run flat-2, `make budget` |
+| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 2.41% on VDD and 2.56% on VSS, fed from bumps | runs lane-signoff-5, slice-signoff-3 |
+| lane port budgets | 30 ps against flat contexts | 32 port contexts over (worst 152.6 ps optimistic, `hit_ready` in func setup) | `make budget` on flat-3 |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` |
-| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-func (`--only bench,coverage,mutants`) |
-| mutants | 85% of all, 70% in control logic | lane 28 of 30 and 17 of 20 with its extra bench (run lane-signoff-5), 26 of 30 and 16 of 20 with the slice bench alone (what a release counts); slice 27 of 30, 15 of 20 | run lane-signoff-5, `runs/mutant-check.rst` |
+| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-signoff-3 |
+| mutants | 85% of all, 70% in control logic | lane 28 of 30 and 17 of 20 with its extra bench (run lane-signoff-5), 26 of 30 and 16 of 20 with the slice bench alone (what a release counts); slice 27 of 30, 15 of 20 | runs lane-signoff-5, slice-signoff-3 |
 | four-state reset | no unknown control output | passes on the RTL of commit d601763 | `make four-state` |
-| scan shift | every chain | lane 8 chains of 1,131 flops; slice 36 chains (both on the earlier netlists) | `make scan-shift` on lane-route-3 and slice-route-2 |
+| scan shift | every chain | lane 8 chains of 1,132 and 1,133 flops; slice 36 chains | `make scan-shift` on lane-route-7 and slice-route-7 |
 
 ## Documents
 
