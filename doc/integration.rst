@@ -301,12 +301,12 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - slice
      - not written by the flow
 
-The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-5 (routed lane lane-route-7, RTL of commit d601763). The slice of run slice-route-7 is routed on its views and was run through sign-off as slice-signoff-3.
+The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-6 (routed lane lane-route-7, RTL of commit d601763). The slice of run slice-route-7 is routed on its views and was run through sign-off as slice-signoff-3.
 
 Open items
 ----------
 
-The lane passes every check of its sign-off run. The slice is not signed off. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
+The lane is signed off (run lane-signoff-6, SIGNOFF PASS). The slice is not. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +321,6 @@ The lane passes every check of its sign-off run. The slice is not signed off. Th
      - run slice-signoff-3: 37 pins over the 320 ps slew limit at SS, worst 986.3 ps on the one tie cell's net that reaches both edges of the strip.
    * - ``slice:ir``
      - run slice-signoff-3: 2.56% on VSS against the slice's 2.5% share; VDD 2.41%.
-   * - ``slice:levels``
-     - run slice-signoff-3 read the lane's run lane-signoff-5, whose verdict was taken before its last pending row was removed.
    * - ``ir-split``
      - the lane's 0.27% (lane-signoff-5) and the slice's 2.56% on VSS (slice-signoff-3) add to 2.83%, inside the 3%, with the slice over its share.
    * - ``flat-timing``

@@ -292,7 +292,15 @@ The one driver without a larger size is a scan flop (the flow excludes ``SDF*`` 
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF FAIL lane (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every check passes on the design. The electrical check fails only on its pending row, which is removed. ``signoff run signoff/lane.toml --only electrical`` then passes (13 of 13). The recorded figures: setup +3.4 ps, hold +1.0 ps, 39,462 timed endpoints, 505,247 um of wire, 8,490.3 um\ :sup:`2` of cells, 80.1 mW, 41,887 um\ :sup:`2` of die. A whole run after the row's removal has not been made; the release build makes it.
+Every check passes on the design. The electrical check fails only on its pending row, which is removed. ``signoff run signoff/lane.toml --only electrical`` then passes (13 of 13). The recorded figures: setup +3.4 ps, hold +1.0 ps, 39,462 timed endpoints, 505,247 um of wire, 8,490.3 um\ :sup:`2` of cells, 80.1 mW, 41,887 um\ :sup:`2` of die. The whole run was then made again on the same lane with no pending row (lane-signoff-6, ``--record``), and every check passes:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1706 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its recorded figures are those of lane-signoff-5. The slice's ``levels`` check, which reads this verdict, then passed (``--only levels``, after the slice's row ``slice:levels`` was removed).
 
 .. image:: img/lane_units_route.png
    :width: 300

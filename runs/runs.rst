@@ -429,6 +429,15 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 markers beyond a stock block's
      - every check passes; electrical failed only on its pending row, removed
+   * - lane-signoff-6
+     - lane, on lane-route-7
+     - whole sign-off run with no pending row, recorded (``lane-closure.rst``)
+     - +3.4
+     - 0.0
+     - +1.0
+     - 0
+     - 0 markers beyond a stock block's
+     - SIGNOFF PASS
    * - slice-route-5
      - slice, trial on lane-route-6's views (four threads)
      - placement to global route with repair (``slice-closure.rst``)

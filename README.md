@@ -8,14 +8,14 @@ The picture shows the routed slice of run slice-route-7, with the standard cells
 
 ## Status
 
-The design is not signed off. The lane passes: its whole `signoff` run lane-signoff-5, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), passes setup (+3.4 ps), hold (+1.0 ps), slew, IR drop (0.27% of the lane's 0.5%), clocks, the RTL comparison, equivalence, DRC, LVS, routing, gate-level simulation, bench, coverage, mutants, power and the die area goal, once its last pending row is removed (the electrical check then passes alone; a whole run after that removal has not been made). The slice is routed on that lane's views (run slice-route-7, `runs/slice-closure.rst`), and its whole run slice-signoff-3 misses setup by 53.9 ps at the hit registers of the east edge, hold by 14.6 ps at FF, the port register skew (114.6 ps against 58.8 ps), clock pin slew at TT (78.8 ps against 60 ps), signal slew on one constant net (986.3 ps), and the slice's IR share on VSS (2.56% against 2.5%). Flat timing on both runs (flat-3) shows the slice's own misses and no more, and the budget report has 32 port contexts over the 30 ps rule. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off as a whole. The lane is signed off: its whole `signoff` run lane-signoff-6, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), gives SIGNOFF PASS, with setup +3.4 ps, hold +1.0 ps, IR drop 0.27% of the lane's 0.5%, and every other check passing. The slice is routed on that lane's views (run slice-route-7, `runs/slice-closure.rst`), and its whole run slice-signoff-3 misses setup by 53.9 ps at the hit registers of the east edge, hold by 14.6 ps at FF, the port register skew (114.6 ps against 58.8 ps), clock pin slew at TT (78.8 ps against 60 ps), signal slew on one constant net (986.3 ps), and the slice's IR share on VSS (2.56% against 2.5%); its check of the lane level passes since lane-signoff-6. Flat timing on both runs (flat-3) shows the slice's own misses and no more, and the budget report has 32 port contexts over the 30 ps rule. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +3.4 ps; slice -53.9 ps; flat -53.9 ps | runs lane-signoff-5, slice-signoff-3, flat-3 |
-| hold at FF | >= 0 | lane +1.0 ps; slice -14.6 ps; flat -14.6 ps (-16.4 ps at SS) | runs lane-signoff-5, slice-signoff-3, flat-3 |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +3.4 ps; slice -53.9 ps; flat -53.9 ps | runs lane-signoff-6, slice-signoff-3, flat-3 |
+| hold at FF | >= 0 | lane +1.0 ps; slice -14.6 ps; flat -14.6 ps (-16.4 ps at SS) | runs lane-signoff-6, slice-signoff-3, flat-3 |
 | routing | no DRC marker | 0 router markers and no DRC marker beyond a stock block's, at both levels | runs lane-signoff-5, slice-signoff-3 |
 | throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-5, slice-signoff-3) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
