@@ -1,5 +1,5 @@
 Slice port registers and the trunk at global route (slice-cts-exp, slice-route-3)
-================================================================================
+=================================================================================
 
 Run slice-signoff-2 failed its port register skew (154.4 ps from the mean, 58.8 ps allowed) and its hit outputs (-89.3 ps), and held the ingress inputs at -34.2 ps of hold. Port budgets count from the mean clock arrival, so a port register that arrives late loses that time on an output and gains a hold miss on an input. The slice was built in a scratch folder on the views of the lane's clock stage (lane-cts-5) to find the cause, then on the routed lane of lane-route-4.
 
@@ -84,7 +84,7 @@ The branch paths now stay within 23 to 45 ps a stage at SS. The worst setup path
 A third trial (slice-route-4c, from the clock stage of 4b) ran a design repair again after the hold repair, with its own legalization and incremental route. It repaired 55 nets, and the stage ended at setup -353.0 ps (TNS -8.9 ns) and hold -32.9 ps, so that change was not taken into the flow. Its worst path runs from ``data_beat[112]_reg`` through an OR reduction that carries more than 30 hold buffers of the clock and route stages: hold repair delays a path that a setup-critical endpoint shares. The first of them, on the output of ``data_beat[112]_reg`` before the OR reduction branches off, holds the staging memory's write data ``u_staging.g_macro[3].u_sram.u_macro/wd_in[112]`` (hold slack +12.4 ps with it, with the scan enable free, on the router's parasitics of 4c); the ones further on hold ``u_ingress.page_low_q`` registers by 34.0 and 62.4 ps. Hold repair puts the delay where the nets are shared rather than on the branch to the memory, so the memory's clock arrival against the south port branch, and hold repair on the memory's own input nets, are the next things to look at.
 
 Route stage on the rebuilt lane (slice-route-5, 5b, 5c, 5d, slice-route-6)
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 Trial slice-route-5 built the slice at four threads from floorplan to global route with the committed flow, on the views of the lane of trial lane-route-6 (the same netlist, outline and pins as lane-route-7, and its clock insertion within 0.2 ps). The balance step delayed the top's tree from 415.9 to 661.9 ps to meet the lanes' 672.7 ps.
 
@@ -143,7 +143,7 @@ One delay buffer on the lane trunk moved the lanes by 38.7 ps, not the 24 ps tha
 
 
 Route stage that ends with overflow (slice-route-7)
---------------------------------------------------
+---------------------------------------------------
 
 Run slice-route-7 took slice-route-6's clock stage (the same database, eight threads) through the route stage again, by hand, with one change: the incremental route after hold repair may end with overflow (``global_route -end_incremental -allow_congestion``), so that the stage leaves a database to look at rather than stopping. The option is in the route script that both levels share. The lane's incremental routes in lane-route-5, whose route stage lane-route-7 took over, ended without congestion, so the option does not act there, but the lane has not been run again with it. Every step before that repeated slice-route-6 exactly: 974 setup endpoints from -319.5 ps repaired to -20.9 ps (203 buffers inserted, 181 removed, 863 cells resized), then 922 hold endpoints from -85.1 ps at ``u_staging.g_macro[1].u_sram.u_macro/wd_in[25]`` repaired to -18.8 ps with 16 buffers. The incremental route then ended with a warning in place of the error:
 
@@ -213,7 +213,7 @@ The repair's estimate did not hold once the changed nets were routed. The worst 
 The picture shows the routed slice of slice-route-7, with the top's cells coloured by unit (``make pictures``).
 
 Sign-off of the routed slice (slice-signoff-3) and flat run flat-3
------------------------------------------------------------------
+------------------------------------------------------------------
 
 ``signoff run signoff/slice.toml --record`` ran whole on slice-route-7, with the lane's views of lane-route-7 (run slice-signoff-3). The checks that fail are those of the pending rows, and the IR drop on VSS:
 
