@@ -564,6 +564,24 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0 after the incremental route
      - 0 router markers (982 nets routed again)
      - 54 pins over the slew limit
+   * - slice-route-9a
+     - slice, trial from slice-route-8's placement (eight threads): port register branches behind the top's delay buffers, south branch 40 ps ahead of the mean
+     - clock stage and route stage (not taken into the flow)
+     - -409.7 at the end of the route stage (-7.9 after setup repair)
+     - -33.19
+     - -79.1 (-144.4 before hold repair)
+     - 0
+     - not routed
+     - 373 hold buffers at the clock stage, 14 at global route
+   * - slice-route-9b
+     - slice, trial from slice-route-8's placement (six threads): port register branches behind the top's delay buffers
+     - clock stage and route stage
+     - -106.9 at the end of the route stage (-59.9 after setup repair)
+     - -3.10
+     - -22.0 (-172.6 before hold repair)
+     - 0
+     - not routed
+     - 1,705 hold buffers at the clock stage, 5 at global route
    * - handoff-trial-1
      - hand-off views of lane-route-7 and slice-route-7 (``handoff.rst``)
      - ``make handoff HANDOFF_FLAGS=--unstamped``

@@ -400,11 +400,46 @@ Trial slice-route-8b ran slice-route-8's finish stage again from its route stage
 
 The second full route was therefore not what made the signal slew. Both routes leave about 50 to 70 pins over the limit that the ECO repair did not see on the estimated wires of its changes. The slower setup of 8b is the same register, whose hop the repair had estimated at -9.4 ps. Trial 8b was not run through the whole sign-off, and its database is not the one recorded as slice-route-8.
 
+Trials slice-route-9a and 9b: port register branches behind the top's delay buffers
+------------------------------------------------------------------------------------
+
+In slice-route-8b the worst setup path ran from ``u_ingress.window_write_slot_reg``, a register on the south port branch, to ``desc_offset[34]_reg`` on the top's tree. The two clock paths shared only the buffer at the clock pin, so the 5% derates applied to about 0.75 ns of separate tree on each side, and the path got 5.2 ps of reconvergence credit. The clock stage now starts both port register branches behind the top's chain of delay buffers (ten BUFx4 in slice-route-8), and a branch that would arrive late there starts as many buffers further up as it is late. Both trials ran the clock stage and the route stage from slice-route-8's placement on lane-route-7's views.
+
+Trial 9a also led the south branch by 40 ps instead of 10, to keep its late leaves inside the 58.8 ps window after routing. It failed on hold: the earlier port registers made the hold repair at the route stage start at -144.4 ps over 1,359 endpoints (``u_staging.g_macro[1].u_sram.u_macro/wd_in[239]``), and the hold buffers that the clock stage had put on the ``data_beat`` outputs for the staging macros sat on the path to the lane fill registers as well. The route stage ended at -409.7 ps (``data_beat[27]_reg`` to ``fill_data[411]_reg`` through 13 hold buffers in a row). The 40 ps lead is not in the flow.
+
+Trial 9b (six threads) kept the 10 ps lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slice-route-8 (eight threads)
+     - trial 9b (six threads)
+   * - south and east branches at the clock stage
+     - 2.0 ps ahead and 5.4 ps behind the mean
+     - 1.2 ps ahead and 7.9 ps behind, two delay buffers above the top's root
+   * - hold repair at the clock stage
+     - 1,383 endpoints, 2,039 buffers
+     - 998 endpoints, 1,705 buffers
+   * - setup repair at global route
+     - -342.4 ps to -16.2 ps, 850 endpoints
+     - -434.9 ps to -59.9 ps, 872 endpoints
+   * - hold repair at global route
+     - -80.5 ps, 500 endpoints, 307 buffers
+     - -172.6 ps at ``data_beat[18]_reg/D``, 383 endpoints, 5 buffers (RSZ-0064)
+   * - end of the route stage
+     - -146.6 ps, TNS -6.72 ns, hold +2.1 ps
+     - -106.9 ps, TNS -3.10 ns, hold -22.0 ps
+
+The worst path of 9b at the end of the route stage has 29.2 ps of reconvergence credit, against 5.2 ps before. It also shows why the south registers come out late on the router's wires. A timing session on 9b's database (``report_checks -format full_clock_expanded``) puts the clock of ``data_beat[12]_reg`` at 669.9 ps with placement parasitics and at 784.4 ps after a global route. Of the 114.5 ps between the two, 95.9 ps is at one net of the branch's fan tree: ``port_south_fan_a_b`` drives 18.5 fF when placed and 53.3 fF when routed, and the buffer after it takes 125.3 ps instead of 38.0 ps. The same net carried 49.3 fF in slice-route-8b. The balance of the south branch is therefore lost at the clock stage's wire estimate of that net, not at the leaves.
+
+The branches behind the delay buffers go into the flow, and the ECO stage's hold margin rises from 8 to 20 ps, since its hold estimate was 18 ps better than the routed result in slice-route-8b. Neither has been taken through a detailed route on its own.
+
 Open
 ----
 
 - Setup on the top's own tree (-31.3 ps in slice-signoff-4): ``u_ingress.window_write_slot_reg`` hangs on a leaf 154 ps later than the descriptor registers that it feeds.
 - Hold across clock branches at FF, and at the ingress inputs (-9.7 ps): the south port registers, the ingress registers and the stations are balanced at SS, and the south branch's cell delays scale more from FF to SS than the tree's wires do.
-- Late south port register leaves (up to 90.7 ps from the mean at SS), which the clock step cannot move earlier.
+- Late south port register leaves (up to 90.7 ps from the mean at SS), which the clock step cannot move earlier. The routed fan tree net ``port_south_fan_a_b`` carries about three times the capacitance that the clock stage estimates for it (trial 9b).
 - Signal slew on 54 to 71 pins that the ECO repair misses on estimated wires, and clock pin slew at TT on one leaf of the top's tree (slice-signoff-4, slice-route-8b).
 - The lane's Liberty is optimistic at setup against flat timing (``handoff.rst``).

@@ -142,13 +142,14 @@ proc pin_arrival {pin_name} {
 # 15 ps of each other at the slow corner
 proc add_delay {input_name name} {
   upvar $input_name input
-  global tree_net port_x port_y
+  global port_x port_y
   set buffer [place_clock_buffer $name BUFx4_ASAP7_75t_L $port_x $port_y]
   set net [clock_net $name]
+  set source [$input getNet]
   $input disconnect
   $input connect $net
   [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm A] connect $source
   set input [$buffer findITerm A]
 }
 
@@ -199,9 +200,14 @@ while 1 {
 }
 
 # Port budgets count from the mean arrival, and port registers must arrive within 58.8 ps of it. The port
-# registers beside the south pins and those inside the east edge get a branch of their own each, from the root
-# buffer at the clock pin through delay buffers, a trunk and leaves of at most 16 registers; each branch gets delay
-# buffers until it arrives 10 ps ahead of the mean.
+# registers beside the south pins and those inside the east edge get a branch of their own each, through delay
+# buffers, a trunk and leaves of at most 16 registers; each branch gets delay buffers until it arrives 10 ps ahead
+# of the mean.
+# The branches start behind the top's delay buffers, not at the clock pin, so that paths between port registers
+# and the top's registers share that part of the tree and its derate. Started at the pin, the two shared only the
+# pin buffer, and u_ingress.window_write_slot_reg to desc_offset[34]_reg missed setup by 65.0 ps at SS with 5.2 ps
+# of reconvergence credit (trial slice-route-8b).
+set branch_source [[$top_root findITerm A] getNet]
 source flow/lib/scan.tcl
 source flow/slice/ports.tcl
 log_step "port register clocks"
@@ -294,7 +300,7 @@ foreach side {south east} {
 
   # trunk from the clock pin to the registers' centre, a buffer every 60 um along the south edge and then up
   set head [place_clock_buffer port_${side}_head BUFx12_ASAP7_75t_L $port_x $port_y]
-  [$head findITerm A] connect $tree_net
+  [$head findITerm A] connect $branch_source
   dict set branch_inputs $side [$head findITerm A]
   set net [clock_net port_${side}_head]
   [$head findITerm Y] connect $net
@@ -344,6 +350,25 @@ foreach side {south east} {
   # the tree starts where the trunk ends
   lassign [expr {[llength $points] ? [lindex $points end] : [list $port_x $port_y]}] start_x start_y
   spread_to_leaves $net $leaves $start_x $start_y port_${side}_fan $axis
+}
+detailed_placement
+estimate_parasitics -placement
+
+# a branch that arrives late behind all of the top's delay buffers starts as many of them further up as it is late
+set mean [mean_clock_arrival clk ss]
+dict for {side input} $branch_inputs {
+  set late [expr {[group_arrival [dict get $sides $side]] - $mean + 10.0}]
+  set source [$input getNet]
+  for {set index 0} {$index < ceil($late / $buffer_delay)} {incr index} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_tree_delay_* [[$driver getInst] getName]]} break
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  puts [format "%s branch %.1f ps late behind the top's delay buffers, starts %d of them further up" $side $late $index]
+  if {$index} {
+    $input disconnect
+    $input connect $source
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -12,8 +12,10 @@ set min_clock_layer M4
 source flow/lib/finish.tcl
 
 # the ECO repair on the extracted parasitics, in the same session
+# The repair's hold figures were 18 ps optimistic on the routed wires: +8.0 ps estimated, -10.3 ps at FF after the
+# route of the changes (trial slice-route-8b), at port registers behind the clock step's new delay buffers.
 set setup_margin 0
-set hold_margin 8
+set hold_margin 20
 set setup_repair_tns 50
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set clock_eco flow/slice/port_clocks.tcl
