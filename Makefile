@@ -151,14 +151,14 @@ model:
 # every level from its sources to GDS, then the sign-off command and the project's own checks of the results. The
 # slice's synthesis runs beside the lane's stages, the lane's sign-off beside the slice's stages, and the slice's
 # sign-off beside the simulations. Every check runs, its log and exit status go to build/signoff/status, and the
-# target fails at the end if any of them failed. SIGNOFF_FLAGS is passed to both sign-off runs (--record, --release).
+# target fails at the end if any of them failed. SIGNOFF_FLAGS is passed to both sign-off runs (--record).
 SIGNOFF_FLAGS ?=
 STATUS := build/signoff/status
 SIGNOFF_CHECKS := signoff-lane signoff-slice four-state scan-shift-lane scan-shift-slice flat-timing budget targets
 # runs one check of make signoff and keeps its exit status
 keep_status = mkdir -p $(STATUS); ($(1)) > $(STATUS)/$(2).log 2>&1; echo $$? > $(STATUS)/$(2)
 
-.PHONY: signoff-lane signoff-slice signoff-simulations
+.PHONY: signoff-lane signoff-slice signoff-simulations release
 
 signoff:
 	rm -rf $(STATUS)
@@ -172,6 +172,12 @@ signoff:
 	  code=$$(cat $(STATUS)/$$check 2>/dev/null || echo missing); \
 	  if [ "$$code" = 0 ]; then echo "pass  $$check"; else echo "FAIL  $$check ($$code, $(STATUS)/$$check.log)"; failed=1; fi; \
 	done; exit $$failed
+
+# the release bars, on the build that make signoff left; the command compares a release's figures with the record
+# (runs/signoff.csv) and refuses to write that record in a release, so make signoff SIGNOFF_FLAGS=--record comes first
+release:
+	signoff run signoff/lane.toml --out build/signoff/lane_release --release
+	signoff run signoff/slice.toml --out build/signoff/slice_release --release
 
 signoff-lane:
 	$(call keep_status,signoff run signoff/lane.toml --out build/signoff/lane $(SIGNOFF_FLAGS),signoff-lane)
