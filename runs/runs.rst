@@ -582,6 +582,15 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - not routed
      - 1,705 hold buffers at the clock stage, 5 at global route
+   * - slice-route-10
+     - slice, trial from slice-route-8's placement (six threads): 9b with the south fan tree held above the macro row
+     - clock stage and route stage (not taken into the flow)
+     - -192.7 at the end of the route stage (-42.7 after setup repair)
+     - -13.07
+     - -69.1 (-76.4 before hold repair)
+     - 0
+     - not routed
+     - 1,661 hold buffers at the clock stage, 13 at global route
    * - handoff-trial-1
      - hand-off views of lane-route-7 and slice-route-7 (``handoff.rst``)
      - ``make handoff HANDOFF_FLAGS=--unstamped``

@@ -435,6 +435,13 @@ The worst path of 9b at the end of the route stage has 29.2 ps of reconvergence 
 
 The branches behind the delay buffers go into the flow, and the ECO stage's hold margin rises from 8 to 20 ps, since its hold estimate was 18 ps better than the routed result in slice-route-8b. Neither has been taken through a detailed route on its own.
 
+Trial slice-route-10: the south fan tree above the macro row
+------------------------------------------------------------
+
+Trial 10 (six threads, from slice-route-8's placement, with the clock stage of trial 9b) ran the south branch's trunk up the channel to 2 um above the top edge of the top's macros and held every fan buffer of the branch at that height, so that no fan wire crosses a staging or reorder macro. The leaves stayed at the centres of their registers. The repair steps of the route stage came out better than 9b's: setup -295.1 ps before repair and -42.7 ps after it (9b: -434.9 and -59.9 ps), and hold -76.4 ps before repair and -11.9 ps after it (9b: -172.6 and -22.8 ps). The end of the stage, after the incremental route of the repairs, was worse: -192.7 ps, TNS -13.07 ns and hold -69.1 ps (9b: -106.9 ps, -3.10 ns, -22.0 ps). The worst path runs from ``u_ingress.route_kind_q[0]_reg`` on the south branch (761.6 ps) to ``fill_data[50]_reg`` on the top's tree (623.2 ps), through three repeaters of a long wire at 76 to 195 ps each.
+
+Across slice-route-8, 9b and 10 the figure at the end of the route stage moved by 50 to 150 ps from the figure after setup repair, more than any of these changes moved it, so the route stage alone does not decide between them. The fan tree change is not in the flow. The release build runs the clock stage of trial 9b.
+
 Open
 ----
 
