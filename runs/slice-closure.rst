@@ -369,7 +369,7 @@ The tie cells and the denser M8 and M9 did what they were for: no tie net is ove
    func  setup fill             119.2 (fill_data[36] at g_lane[1].u_lane)
    ports over the limit: 34, not timed on both sides: 0
 
-Flat setup is the slice's own. The flat hold at SS (-17.3 ps at ``in_tdata[137]`` into ``data_beat[137]_reg``) is worse than the slice's own -4.6 ps on the same path, and the cause of that difference was not examined. The lane alone holds func setup at +3.4 ps and hold at +0.9 ps at FF, and misses hold in shift mode at FF by 0.8 ps, as in flat-3. The budget report has 34 port contexts over the 30 ps rule against 32 in flat-3, with the worst now 119.2 ps at the fill link instead of 152.6 ps at ``hit_ready``.
+Flat setup is the slice's own. The flat hold at SS (-17.3 ps at ``in_tdata[137]`` into ``data_beat[137]_reg``) is worse than the slice's own -4.6 ps on the same path. The capture clock is the same in both (750.6 ps). The input budget counts from the mean register arrival, which is 658.2 ps at SS in the slice's own run, over the top's registers, and 645.5 ps in the flat run, over every register with the lanes' (read from both hold reports after the run). The lane alone holds func setup at +3.4 ps and hold at +0.9 ps at FF, and misses hold in shift mode at FF by 0.8 ps, as in flat-3. The budget report has 34 port contexts over the 30 ps rule against 32 in flat-3, with the worst now 119.2 ps at the fill link instead of 152.6 ps at ``hit_ready``.
 
 Trial slice-route-8b: the ECO stage with only the changed nets routed again
 ---------------------------------------------------------------------------
