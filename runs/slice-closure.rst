@@ -448,6 +448,6 @@ Open
 - Setup on the top's own tree (-31.3 ps in slice-signoff-4): ``u_ingress.window_write_slot_reg`` hangs on a leaf 154 ps later than the descriptor registers that it feeds.
 - Hold across clock branches at FF, and at the ingress inputs (-9.7 ps): the south port registers, the ingress registers and the stations are balanced at SS, and the south branch's cell delays scale more from FF to SS than the tree's wires do.
 - Late south port register leaves (up to 90.7 ps from the mean at SS), which the clock step cannot move earlier. The routed fan tree net ``port_south_fan_a_b`` carries about three times the capacitance that the clock stage estimates for it (trial 9b).
-- Signal slew on 54 to 71 pins (slice-signoff-4, slice-route-8b). The ECO session has no wire estimate for the nets that it changes (EST-0027 in the finish log), so the 58 buffers that ``repair_design`` inserts there are sized for no wire: ``wire10845``, a BUFx2, drives ``fill_data[11]_reg/D`` at 418.4 ps. Of the 100 drivers over the limit on the extraction, 44 have no larger size in the allowed cells (SDFHx1 flops, OA211x2, BUFx24). A session on slice-route-8b's final database with placement estimates sees 7 of the 68 violators that the extraction shows, and ``repair_design`` there leaves 67 of them, so placement estimates cannot stand in for the extraction. A session that set the resizer to the detailed route's parasitics stopped on RSZ-0074, since the global routes of the read database no longer reach every pin.
+- Signal slew on 54 to 71 pins (slice-signoff-4, slice-route-8b). The ECO session has no wire estimate for the nets that it changes (EST-0027 in the finish log), so the 58 buffers that ``repair_design`` inserts there are sized for no wire: ``wire10845``, a BUFx2, drives ``fill_data[11]_reg/D`` at 418.4 ps. Of the 100 drivers over the limit on the extraction, 44 have no larger size in the allowed cells (SDFHx1 flops, OA211x2, BUFx24). A session on slice-route-8b's final database with placement estimates sees 7 of the 68 violators that the extraction shows, and ``repair_design`` there leaves 67 of them, so placement estimates cannot stand in for the extraction. A session that set the resizer to the detailed route's parasitics stopped on RSZ-0074 (a global route that reached 1 of a net's 4 pins).
 - Clock pin slew at TT on one leaf of the top's tree: ``clkbuf_leaf_295_clk``, a BUFx8, drives 16 registers spread over 53 um by 12 um (slice-route-8b).
 - The lane's Liberty is optimistic at setup against flat timing (``handoff.rst``).
