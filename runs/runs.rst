@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst``, ``second-route.rst``, ``slice-signoff.rst``, ``lane-closure.rst``, ``slice-closure.rst`` and ``handoff.rst``.
+One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst``, ``second-route.rst``, ``slice-signoff.rst``, ``lane-closure.rst``, ``slice-closure.rst``, ``handoff.rst`` and ``release-build.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +600,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - not applicable
      - not applicable
      - LEF and GDS checks pass; the lane's Liberty optimistic at setup by up to 122.3 ps against flat
+   * - lane-signoff-7
+     - lane of the release build (``make signoff`` from a clean checkout, eight threads)
+     - whole sign-off run, recorded (``release-build.rst``)
+     - +4.2
+     - 0.0
+     - +0.3
+     - 0
+     - DRC and LVS pass
+     - die 41,887 um2, 56.0%; IR 0.27%
