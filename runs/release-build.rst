@@ -44,4 +44,33 @@ Its whole sign-off run lane-signoff-7 (``--record``):
 Slice
 -----
 
-The slice's stages were running when this record was written: floorplan, placement and clock stage were done, and the route stage ended setup repair at -15.1 ps with hold at -69.4 ps over 476 endpoints before hold repair. The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs are still to come.
+The slice's stages ran at commit 19d1db0 (the clock stage of a5e0384, with an ECO hold margin of 20 ps) on this build's lane views. The build stopped in the slice's finish stage, and ``make signoff`` ended with exit status 2 at 05:43, after 1 h 21 min of the second start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - clock stage
+     - south branch 1.2 ps ahead of the mean and east 7.9 ps behind; setup +0.035 ps after repair; hold repair at 998 endpoints with 1,705 buffers
+   * - route stage
+     - setup -15.1 ps after repair; hold -69.4 ps at 476 endpoints, +7.4 ps after 3 buffers; end of stage -170.7 ps, TNS -0.83 ns, hold -2.6 ps
+   * - detailed route
+     - -182.2 ps, TNS -1.93 ns, hold -11.3 ps
+   * - ECO clock step
+     - 37 delay buffers (each east leaf about 100 ps early at SS took 4, one south leaf 3)
+   * - ECO repair
+     - 45 of 92 drivers over the slew limit one size up, 56 slew buffers; setup at 62 endpoints to +0.3 ps (estimated); hold at 3,808 endpoints within the 20 ps margin, 3,897 hold buffers, +20.0 ps (estimated)
+   * - ECO route
+     - 8,044 nets routed again; stopped
+
+The detailed route of the ECO's changes stopped when it read the guides:
+
+::
+
+   [ERROR DRT-0218] Guide is not connected to design for net _05856_
+   Error: finish.tcl, 22 the route of the ECO repair failed, and the views before the repair are restored: DRT-0218
+
+Net ``_05856_`` runs from ``u_ingress.page_high_q[16]_reg/QN`` to an XOR2 and to the scan input of the next flop. Trial slice-route-9b's finish stage, at six threads with the same clock stage (``slice-closure.rst``), stopped on the same net. slice-route-8b, with the earlier clock stage and an 8 ps margin, routed its 982 changed nets. Two things differ from 8b in both failed runs and have not been examined further: the ECO's legalization moved 4,087 and 4,450 cells (514 in 8b) and left 8,044 and 8,625 nets to route again (982 in 8b), and every net without a wire is routed from the guides that the finish stage's detailed route saved (``-save_guide_updates``), which the global route of the ECO replaces only for the nets that it sees change.
+
+The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.

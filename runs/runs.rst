@@ -574,14 +574,14 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - not routed
      - 373 hold buffers at the clock stage, 14 at global route
    * - slice-route-9b
-     - slice, trial from slice-route-8's placement (six threads): port register branches behind the top's delay buffers
-     - clock stage and route stage
-     - -106.9 at the end of the route stage (-59.9 after setup repair)
-     - -3.10
-     - -22.0 (-172.6 before hold repair)
+     - slice, trial from slice-route-8's placement (six threads): port register branches behind the top's delay buffers, ECO hold margin 20 ps
+     - finish stage; the route of the ECO's changes stopped on DRT-0218, views before the ECO restored
+     - -67.2 after the detailed route (-106.9 at the end of the route stage)
+     - -3.19
+     - -30.1 after the detailed route
      - 0
-     - not routed
-     - 1,705 hold buffers at the clock stage, 5 at global route
+     - 0 router markers before the ECO
+     - 1,705 hold buffers at the clock stage, 5 at global route, 151 in the ECO
    * - slice-route-10
      - slice, trial from slice-route-8's placement (six threads): 9b with the south fan tree held above the macro row
      - clock stage and route stage (not taken into the flow)
@@ -609,3 +609,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - DRC and LVS pass
      - die 41,887 um2, 56.0%; IR 0.27%
+   * - release build, slice
+     - slice of the release build on its own lane (eight threads), commit 19d1db0
+     - finish stage; the route of the ECO's changes stopped on DRT-0218 (``release-build.rst``)
+     - -182.2 after the detailed route (-170.7 at the end of the route stage)
+     - -1.93
+     - -11.3 after the detailed route
+     - 0
+     - 0 router markers before the ECO
+     - 3,897 hold buffers in the ECO at a 20 ps margin

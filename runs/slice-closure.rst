@@ -433,7 +433,9 @@ Trial 9b (six threads) kept the 10 ps lead:
 
 The worst path of 9b at the end of the route stage has 29.2 ps of reconvergence credit, against 5.2 ps before. It also shows why the south registers come out late on the router's wires. A timing session on 9b's database (``report_checks -format full_clock_expanded``) puts the clock of ``data_beat[12]_reg`` at 669.9 ps with placement parasitics and at 784.4 ps after a global route. Of the 114.5 ps between the two, 95.9 ps is at one net of the branch's fan tree: ``port_south_fan_a_b`` drives 18.5 fF when placed and 53.3 fF when routed, and the buffer after it takes 125.3 ps instead of 38.0 ps. The same net carried 49.3 fF in slice-route-8b. The balance of the south branch is therefore lost at the clock stage's wire estimate of that net, not at the leaves.
 
-The branches behind the delay buffers go into the flow, and the ECO stage's hold margin rises from 8 to 20 ps, since its hold estimate was 18 ps better than the routed result in slice-route-8b. Neither has been taken through a detailed route on its own.
+The branches behind the delay buffers go into the flow, and the ECO stage's hold margin rises from 8 to 20 ps, since its hold estimate was 18 ps better than the routed result in slice-route-8b. Both then ran through trial 9b's finish stage and the release build's, where the route of the ECO's changes stopped (below, and ``release-build.rst``).
+
+Trial 9b's finish stage (six threads, ECO hold margin 20 ps) ran from its route stage's database. The detailed route gave -67.2 ps, TNS -3.19 ns and hold -30.1 ps. The ECO's clock step added 61 delay buffers, its repair took 53 of 97 drivers one size up, inserted 48 slew buffers, repaired setup at 105 endpoints to +0.1 ps (estimated) and met hold at 3,857 endpoints with 151 buffers and 2 resized cells, to +13.4 ps (RSZ-0064: not all within the margin). The route of the 8,625 changed nets stopped on DRT-0218 at net ``_05856_``, as the release build did (``release-build.rst``), and the views before the ECO were restored.
 
 Trial slice-route-10: the south fan tree above the macro row
 ------------------------------------------------------------

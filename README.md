@@ -8,14 +8,14 @@ The picture shows the routed slice of run slice-route-8, with the standard cells
 
 ## Status
 
-The design is not signed off as a whole. The lane is signed off: its whole `signoff` run lane-signoff-6, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), gives SIGNOFF PASS, with setup +3.4 ps, hold +1.0 ps, IR drop 0.27% of the lane's 0.5%, and every other check passing. The slice is routed on that lane's views (run slice-route-8, `runs/slice-closure.rst`), with a tie cell for each constant load, M8 and M9 straps twice as dense, and its early port register leaves delayed on the routed wires. Its whole run slice-signoff-4 passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps on the top's own clock tree, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps, on late south leaves), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Flat timing on both runs (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on the build before (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. No release has been made: `make signoff` has not yet run from a clean checkout. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off as a whole. The lane is signed off: its whole `signoff` run lane-signoff-6, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), gives SIGNOFF PASS, and so does lane-signoff-7, on the lane of the release build that `make signoff` made from a clean checkout (setup +4.2 ps, hold +0.3 ps, IR drop 0.27% of the lane's 0.5%). That build stopped in the slice's finish stage, where the detailed route of the ECO's changes ended on DRT-0218 (`runs/release-build.rst`), so the slice's sign-off, flat timing and the hand-off views have not come from a clean build, and no release has been made. The slice figures below are those of its whole run slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps, on late south leaves), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, which gave paths between port registers and the top's registers 29.2 ps of reconvergence credit instead of 5.2 ps in trial slice-route-9b; no slice has been routed to the end with it. Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +3.4 ps; slice -31.3 ps; flat -31.3 ps | runs lane-signoff-6, slice-signoff-4, flat-4 |
-| hold at FF | >= 0 | lane +1.0 ps; slice -9.7 ps; flat -11.2 ps (-17.3 ps at SS) | runs lane-signoff-6, slice-signoff-4, flat-4 |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +4.2 ps (+3.4 ps in lane-signoff-6); slice -31.3 ps; flat -31.3 ps | runs lane-signoff-7, slice-signoff-4, flat-4 |
+| hold at FF | >= 0 | lane +0.3 ps (+1.0 ps in lane-signoff-6); slice -9.7 ps; flat -11.2 ps (-17.3 ps at SS) | runs lane-signoff-7, slice-signoff-4, flat-4 |
 | routing | no DRC marker | 0 router markers and no DRC marker beyond a stock block's, at both levels | runs lane-signoff-5, slice-signoff-4 |
 | throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-5, slice-signoff-4) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
@@ -66,7 +66,8 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (`eco-lane` names the same stage), GDS |
 | `make handoff-lane` | the lane's views for the slice and for integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
 | `make handoff` | the hand-off views of both levels from a whole sign-off build, checked and listed in a manifest, into `build/handoff` (outside CI); `HANDOFF_FLAGS=--unstamped` tries it on a build whose stages were run by hand |
-| `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks of the results, side by side where they can, with each check's status in `build/signoff/status`; `SIGNOFF_FLAGS` goes to both `signoff run` calls |
+| `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks of the results, side by side where they can, with each check's status in `build/signoff/status`; `SIGNOFF_FLAGS` goes to both `signoff run` calls (`--record` writes the figures to `runs/signoff.csv`) |
+| `make release` | both levels' `signoff run --release` on the build that `make signoff SIGNOFF_FLAGS=--record` left, into `build/signoff/lane_release` and `build/signoff/slice_release` |
 | `make ci` | what CI runs |
 
 ## Test
