@@ -71,6 +71,8 @@ The detailed route of the ECO's changes stopped when it read the guides:
    [ERROR DRT-0218] Guide is not connected to design for net _05856_
    Error: finish.tcl, 22 the route of the ECO repair failed, and the views before the repair are restored: DRT-0218
 
-Net ``_05856_`` runs from ``u_ingress.page_high_q[16]_reg/QN`` to an XOR2 and to the scan input of the next flop. Trial slice-route-9b's finish stage, at six threads with the same clock stage (``slice-closure.rst``), stopped on the same net. slice-route-8b, with the earlier clock stage and an 8 ps margin, routed its 982 changed nets. Two things differ from 8b in both failed runs and have not been examined further: the ECO's legalization moved 4,087 and 4,450 cells (514 in 8b) and left 8,044 and 8,625 nets to route again (982 in 8b), and every net without a wire is routed from the guides that the finish stage's detailed route saved (``-save_guide_updates``), which the global route of the ECO replaces only for the nets that it sees change.
+Net ``_05856_`` runs from ``u_ingress.page_high_q[16]_reg/QN`` to an XOR2 and to the scan input of the next flop. Trial slice-route-9b's finish stage, at six threads with the same clock stage (``slice-closure.rst``), stopped on the same net. slice-route-8b, with the earlier clock stage and an 8 ps margin, routed its 982 changed nets. The ECO's legalization moved 4,087 and 4,450 cells in the two failed runs (514 in 8b) and left 8,044 and 8,625 nets to route again (982 in 8b). Why so many cells moved was not examined.
+
+A session on the build's database before the ECO (``5_4_finish.odb`` with its parasitics, eight threads) repeated the ECO's repair exactly, to the same 8,044 changed nets, and stopped before the detailed route to read the guides. The hold repair had put buffer ``hold11472`` beside the driver of ``_05856_``, so the net now joins three pins within about 1 um: ``u_ingress.page_high_q[16]_reg/QN`` and ``hold11472/A`` in one routing cell and ``_28627_/A`` in the next. The incremental global route gave it an M1 guide over the first cell (x 258.21 to 258.78 um) and M2 and M3 guides from x 258.78 um on, so the M1 guide and the M2 guide only touch at an edge and share no area for a via. That is the break that DRT-0218 names. Every one of the 8,044 nets had guides.
 
 The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.
