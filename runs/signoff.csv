@@ -1,17 +1,17 @@
 name,figure,value
 lane,bench_slice_bytes_per_cycle,3.458
-lane,cell_area_um2,8490.28
+lane,cell_area_um2,8490.62
 lane,core_area_um2,40955.2
 lane,die_area_um2,41887.2
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.000977
+lane,hold_slack_ns,0.00032
 lane,period_ns,1.176
-lane,power_mw,80.0819
-lane,setup_slack_ns,0.003369
+lane,power_mw,80.0843
+lane,setup_slack_ns,0.004176
 lane,synth_cells,55338
 lane,timed_endpoints,39462
-lane,wire_length_um,505247
+lane,wire_length_um,505199
 slice,bench_slice_bytes_per_cycle,3.458
 slice,cell_area_um2,5433.25
 slice,core_area_um2,255730
