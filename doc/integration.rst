@@ -306,7 +306,7 @@ The memories have Liberty views at the typical corner only, which serve every co
 Open items
 ----------
 
-The lane is signed off (run lane-signoff-6, SIGNOFF PASS). The slice is not. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
+The lane is signed off (runs lane-signoff-6 and lane-signoff-7, SIGNOFF PASS, the second on the lane of a build from a clean checkout). The slice is not. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +322,8 @@ The lane is signed off (run lane-signoff-6, SIGNOFF PASS). The slice is not. The
    * - ``handoff``
      - the lane's Liberty is optimistic at setup against flat timing by up to 122.3 ps (trial on lane-route-7 and slice-route-7, ``runs/handoff.rst``).
    * - ``flat-timing``
-     - run flat-3: setup -53.9 ps at SS, hold -14.6 ps at FF and -16.4 ps at SS, on the slice's own paths.
+     - run flat-4: setup -31.3 ps at SS, hold -11.2 ps at FF and -17.3 ps at SS, on the slice's own paths. The flat run counts the input budgets from the mean arrival of every register with the lanes', 12.7 ps earlier at SS than the top's own mean.
    * - ``budget``
-     - run flat-3: 32 lane port contexts over the 30 ps rule, worst 152.6 ps at ``hit_ready`` of lane 0 in func setup.
+     - run flat-4: 34 lane port contexts over the 30 ps rule, worst 119.2 ps at ``fill_data[36]`` of lane 1 in func setup.
 
 One further point is open outside that list: the slice's own LEF and Liberty views, which the chip needs to place and time the slice as a block.
