@@ -16,6 +16,11 @@ Lane
 
 The lane was built from synthesis (55,338 cells) to GDS. It is not the same layout as lane-route-7: the routed netlists differ, and the finish stage's own report gives +4.2 ps of setup against +3.4 ps. Its ECO repair took 38 of 43 drivers over the slew limit one size up, inserted 10 slew buffers and 3 hold buffers, and routed 199 changed nets again.
 
+.. image:: img/lane_units_release_build.png
+   :width: 285
+
+The routed lane of the release build, with its standard cells coloured by unit (``make pictures LEVEL=lane``).
+
 Its whole sign-off run lane-signoff-7 (``--record``):
 
 ::
