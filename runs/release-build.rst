@@ -80,4 +80,32 @@ Net ``_05856_`` runs from ``u_ingress.page_high_q[16]_reg/QN`` to an XOR2 and to
 
 A session on the build's database before the ECO (``5_4_finish.odb`` with its parasitics, eight threads) repeated the ECO's repair exactly, to the same 8,044 changed nets, and stopped before the detailed route to read the guides. The hold repair had put buffer ``hold11472`` beside the driver of ``_05856_``, so the net now joins three pins within about 1 um: ``u_ingress.page_high_q[16]_reg/QN`` and ``hold11472/A`` in one routing cell and ``_28627_/A`` in the next. The incremental global route gave it an M1 guide over the first cell (x 258.21 to 258.78 um) and M2 and M3 guides from x 258.78 um on, so the M1 guide and the M2 guide only touch at an edge and share no area for a via. That is the break that DRT-0218 names. Every one of the 8,044 nets had guides.
 
+The same repeat of the repair at other hold margins shows where the 8,044 nets came from. The clock stage and the route stage repair hold to 8 ps, so thousands of endpoints sit between 8 and 20 ps after the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO hold margin
+     - endpoints repaired
+     - hold buffers
+     - nets routed again
+     - nets with an M1 guide that no M2 guide overlaps
+   * - 8 ps
+     - 146
+     - 139
+     - 671
+     - 1 (``net3170``)
+   * - 12 ps
+     - 263
+     - 274
+     - 927
+     - 1 (``net3170``)
+   * - 20 ps
+     - 3,808
+     - 3,897
+     - 8,044
+     - 2 (``_05856_``, ``net3170``)
+
+The slice's ECO hold margin is now 12 ps. The guide break can occur at any margin (``net3170``), so the route of the ECO's changes needs its own fix before the release build can pass this stage.
+
 The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.

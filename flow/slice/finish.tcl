@@ -13,9 +13,11 @@ source flow/lib/finish.tcl
 
 # the ECO repair on the extracted parasitics, in the same session
 # The repair's hold figures were 18 ps optimistic on the routed wires: +8.0 ps estimated, -10.3 ps at FF after the
-# route of the changes (trial slice-route-8b), at port registers behind the clock step's new delay buffers.
+# route of the changes (trial slice-route-8b), at port registers behind the clock step's new delay buffers. The
+# earlier stages leave thousands of endpoints between 8 and 20 ps, so a 20 ps margin took 3,897 hold buffers and
+# 8,044 nets to route again in the release build, where 12 ps takes 274 buffers and 927 nets.
 set setup_margin 0
-set hold_margin 20
+set hold_margin 12
 set setup_repair_tns 50
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set clock_eco flow/slice/port_clocks.tcl
