@@ -106,6 +106,6 @@ The same repeat of the repair at other hold margins shows where the 8,044 nets c
      - 8,044
      - 2 (``_05856_``, ``net3170``)
 
-The slice's ECO hold margin is now 12 ps. The guide break can occur at any margin (``net3170``), so the route of the ECO's changes needs its own fix before the release build can pass this stage.
+The slice's ECO hold margin is now 12 ps. ``net3170`` has the same guide pattern at every margin, and whether the router stops on it was not tried, so the route of the ECO's changes still needs a fix of its own for that pattern.
 
 The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.
