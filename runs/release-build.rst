@@ -106,6 +106,32 @@ The same repeat of the repair at other hold margins shows where the 8,044 nets c
      - 8,044
      - 2 (``_05856_``, ``net3170``)
 
-The slice's ECO hold margin is now 12 ps. ``net3170`` has the same guide pattern at every margin, and whether the router stops on it was not tried, so the route of the ECO's changes still needs a fix of its own for that pattern.
+The slice's ECO hold margin is now 12 ps. ``net3170`` has the same guide pattern at every margin, and whether the router stops on it was not tried, so the route of the ECO's changes needs a fix of its own for that pattern (below).
+
+Trial slice-route-11 ran the release build's finish stage again on a copy of its route stage's database, at eight threads with the 20 ps margin, and with one change to the ECO: after the incremental global route, every M1 guide of a net to be routed again gets an M2 guide over it (19,916 guides). Up to the route, every figure repeated the release build. The route of the 8,044 nets then ran, from 18,231 markers to 0 in eight passes, with 908,534 um of wire. ``signoff run signoff/slice.toml --only slack,clocks,electrical`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice-signoff-4 (slice-route-8)
+     - trial slice-route-11
+   * - setup at SS
+     - -31.3 ps, 38 endpoints, TNS -0.45 ns
+     - -97.5 ps, 34 endpoints, TNS -0.58 ns (``data_beat[28]_reg`` to ``fill_data[412]_reg``)
+   * - hold, every mode and corner
+     - -9.7 ps at FF, -4.6 ps at SS
+     - pass
+   * - port registers
+     - 90.7 ps at SS, 20 of 552 over
+     - pass at every corner
+   * - clock pin slew at TT
+     - 177.2 ps, 15 pins
+     - 128.8 ps, 23 pins (``u_ingress.final_low_late_q[7]_reg``)
+   * - signal slew at SS
+     - 71 pins, worst 392.8 ps
+     - 62 pins, worst 408.8 ps (``wire3424/A``)
+
+The guide change goes into the ECO stage. The trial ran with the 20 ps margin, and the flow now has 12 ps. This was not run again before this record.
 
 The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.

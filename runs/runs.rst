@@ -618,3 +618,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 router markers before the ECO
      - 3,897 hold buffers in the ECO at a 20 ps margin
+   * - slice-route-11
+     - slice, trial of the release build's finish stage (eight threads, 20 ps ECO hold margin) with M2 guides over the M1 pin guides of the nets routed again
+     - final views; ``signoff run --only slack,clocks,electrical``
+     - -97.5 (-182.2 before the ECO)
+     - -0.58
+     - pass at every corner (+0.3 in the stage's own report)
+     - 0 after the incremental route
+     - 0 router markers (8,044 nets routed again)
+     - port registers pass; 62 pins over the slew limit; clock pin slew 128.8 ps at TT

@@ -162,6 +162,22 @@ if {[llength $nets]} {
   }
   global_route -end_incremental
 
+  # The incremental global route can leave a net's M1 pin guide edge to edge with its M2 guide, with no area for a
+  # via, which stops the detailed route (DRT-0218 at _05856_ in the release build, after a hold buffer beside its
+  # driver). Each M1 guide of a net routed again gets an M2 guide over it.
+  set m1 [[ord::get_db_tech] findLayer M1]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set patched 0
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq $m1} {
+        odb::dbGuide_create $net $m2 $m1 [$guide getBox] 0
+        incr patched
+      }
+    }
+  }
+  puts "M2 guides added over M1 pin guides: $patched"
+
   if {$repair} {
     log_step "fill"
     set fill_cells {}
