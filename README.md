@@ -8,7 +8,7 @@ The picture shows the routed slice of run slice-route-8, with the standard cells
 
 ## Status
 
-The design is not signed off as a whole. The lane is signed off: its whole `signoff` run lane-signoff-6, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), gives SIGNOFF PASS, and so does lane-signoff-7, on the lane of the release build that `make signoff` made from a clean checkout (setup +4.2 ps, hold +0.3 ps, IR drop 0.27% of the lane's 0.5%). That build stopped in the slice's finish stage, where the detailed route of the ECO's changes ended on DRT-0218 (`runs/release-build.rst`), so the slice's sign-off, flat timing and the hand-off views have not come from a clean build, and no release has been made. The slice figures below are those of its whole run slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps, on late south leaves), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, which gave paths between port registers and the top's registers 29.2 ps of reconvergence credit instead of 5.2 ps in trial slice-route-9b; no slice has been routed to the end with it. Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off as a whole. The lane is signed off: its whole `signoff` run lane-signoff-6, on the routed lane of run lane-route-7 (`runs/lane-closure.rst`), gives SIGNOFF PASS, and so does lane-signoff-7, on the lane of the release build that `make signoff` made from a clean checkout (setup +4.2 ps, hold +0.3 ps, IR drop 0.27% of the lane's 0.5%). That build stopped in the slice's finish stage, where the detailed route of the ECO's changes ended on DRT-0218 (`runs/release-build.rst`), so the slice's sign-off, flat timing and the hand-off views have not come from a clean build, and no release has been made. The slice figures below are those of its whole run slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps, on late south leaves), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, which gave paths between port registers and the top's registers 29.2 ps of reconvergence credit instead of 5.2 ps in trial slice-route-9b, and the ECO's route adds M2 guides over the M1 pin guides, which fixes the DRT-0218 stop. Trial slice-route-11, the release build's finish stage again with that fix, passes hold and the port register skew at every corner and misses setup by 97.5 ps, clock pin slew at TT at 23 pins and signal slew at 62 pins (`runs/release-build.rst`). Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
