@@ -22,3 +22,12 @@ set setup_repair_tns 50
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set clock_eco flow/slice/port_clocks.tcl
 source flow/lib/eco.tcl
+
+# The first round sizes its own buffers with no wire on their nets (EST-0027, wire load models), so in trial
+# slice-route-11 a BUFx2 that it inserted drove 39 fF of routed wire at 263 ps and cost the next stage 173 ps on the
+# worst path (data_beat[28] to fill_data[412], -97.5 ps). A second round repairs the first on its own extracted
+# wires: in trial slice-route-12 it started at -131.9 ps over 22 endpoints on the first round's extraction. The port
+# register clocks were moved in the first round and stay as they are.
+log_step "ECO second round"
+unset clock_eco
+source flow/lib/eco.tcl

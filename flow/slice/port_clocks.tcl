@@ -100,3 +100,6 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "port register leaves: [llength $leaves], delay buffers added: $added"
+
+# leaf nets that reach far registers
+source flow/slice/leaf_clocks.tcl
