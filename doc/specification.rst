@@ -344,7 +344,7 @@ At the slice, a buffer at the ``clk`` pin feeds two branches. One is a root buff
 
 The port registers of the hit, ingress and fetch streams get two more branches, one for those by the south pins and one for the hit registers, which are placed with their output gates beside the east pins. Both start behind the delay buffers of the top's tree, so that a path between a port register and a top register shares that part of the tree and is not derated on it twice. A branch that would arrive late there starts further up the chain of delay buffers. Each branch has a trunk with a buffer every 60 um and leaves of at most 16 registers, and delay buffers of its own until its registers arrive 10 ps ahead of the mean. The port budgets count from the mean arrival, so this keeps every port register within the 58.8 ps that the sign-off allows.
 
-In both levels, each memory's clock pin gets a buffer of its own beside the pin, fed from the level above the nearest register leaf. Leaves hold at most 16 registers within 40 um, and the tree is held to 75 ps of slew at SS, so that clock pins stay under the 60 ps limit at TT. Once the tree is built, each scan chain visits its flops one leaf at a time, which leaves most shift hops within one leaf and out of hold repair.
+In both levels, each memory's clock pin gets a buffer of its own beside the pin, fed from the level above the nearest register leaf. Leaves hold at most 16 registers within 40 um, and the tree is held to 75 ps of slew at SS, so that clock pins stay under the 60 ps limit at TT. Once the tree is built, each scan chain visits its flops one leaf at a time, which leaves most shift hops within one leaf and out of hold repair. On the routed slice, the ECO stage gives the registers of a leaf net whose extracted clock slew at SS is over 60 ps a buffer of the leaf's size of their own, placed among them and fed from the leaf buffer's input. Some routed leaves reach registers 40 um or more from their buffer.
 
 Power grid
 ----------
