@@ -30,4 +30,10 @@ source flow/lib/eco.tcl
 # register clocks were moved in the first round and stay as they are.
 log_step "ECO second round"
 unset clock_eco
+
+# The second round's own buffers have no wire estimate either. In trial slice-route-12 it inserted a BUFx2 (wire10891)
+# that drove 26 fF of routed wire at 174 ps of slew on the worst path (-44.5 ps, data_beat[28] to fill_data[412]).
+# Its buffers are therefore taken from BUFx4 up.
+lappend dont_use BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
+set_dont_use $dont_use
 source flow/lib/eco.tcl
