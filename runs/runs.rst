@@ -627,3 +627,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0 after the incremental route
      - 0 router markers (8,044 nets routed again)
      - port registers pass; 62 pins over the slew limit; clock pin slew 128.8 ps at TT
+   * - slice-route-12
+     - slice, trial of the first release build's finish stage (six threads, 12 ps ECO hold margin) with a second ECO round and buffers for far registers on six clock leaves (``slice-closure.rst``)
+     - final views; ``signoff run --only slack,clocks,electrical``
+     - -44.5 (-131.9 after the first round)
+     - -0.11
+     - pass at every corner (+6.4 in the stage's own report)
+     - 0 after both incremental routes
+     - 0 router markers (992 and 175 nets routed again)
+     - port registers pass; 13 pins over the slew limit; clock pin slew 64.7 ps at TT at 4 pins

@@ -453,3 +453,60 @@ Open
 - Signal slew on 54 to 71 pins (slice-signoff-4, slice-route-8b). The ECO session has no wire estimate for the nets that it changes (EST-0027 in the finish log), so the 58 buffers that ``repair_design`` inserts there are sized for no wire: ``wire10845``, a BUFx2, drives ``fill_data[11]_reg/D`` at 418.4 ps. Of the 100 drivers over the limit on the extraction, 44 have no larger size in the allowed cells (SDFHx1 flops, OA211x2, BUFx24). A session on slice-route-8b's final database with placement estimates sees 7 of the 68 violators that the extraction shows, and ``repair_design`` there leaves 67 of them, so placement estimates cannot stand in for the extraction. A session that set the resizer to the detailed route's parasitics stopped on RSZ-0074 (a global route that reached 1 of a net's 4 pins).
 - Clock pin slew at TT on one leaf of the top's tree: ``clkbuf_leaf_295_clk``, a BUFx8, drives 16 registers spread over 53 um by 12 um (slice-route-8b).
 - The lane's Liberty is optimistic at setup against flat timing (``handoff.rst``).
+
+Trial slice-route-12: a second ECO round and buffers for far registers on a clock leaf
+--------------------------------------------------------------------------------------
+
+In trial slice-route-11 (``release-build.rst``) the worst setup path ran from ``data_beat[28]_reg`` through a BUFx2 that the ECO's ``repair_design`` had inserted (``wire10528``). It drove 39 fF of routed wire at 263 ps of slew, and the next stage took 173 ps. The ECO session has no wire estimate for a net that it changes (EST-0027), so it sizes its own buffers for no wire, and its setup repair cannot see what they cost. The TT clock pin slew of 128.8 ps was on six leaf nets, each of which reached a few registers 40 um or more from its buffer (``clknet_leaf_295_clk``: a BUFx8 at x = 253 um, and four of its 16 registers at x = 210 to 213 um, with 19.7 fF of wire).
+
+Two changes went into the finish stage:
+
+- a second ECO round, the same script again, which repairs the first round on the extraction of its own route, without moving the port register clocks again;
+- in the first round, after the port register clocks, every leaf net with registers over 60 ps of clock slew at SS on the extracted wires gives those registers a buffer of the leaf's size, placed at their centroid and fed from the leaf buffer's input (``flow/slice/leaf_clocks.tcl``). Slew at SS is never below slew at TT, so this takes in every register over the TT limit.
+
+Trial 12 ran the finish stage from the route stage of the first release build (commit 19d1db0) at six threads, with the 12 ps ECO hold margin, the M2 guides of commit ad0e0e9 and both changes. From the log:
+
+::
+
+   leaf clknet_leaf_295_clk: 4 of 16 registers to clkbuf_leaf_295_clk_far
+   leaf nets split: 6
+   drivers of nets over the slew limit: 92, taken one size up: 45
+   [INFO RSZ-0038] Inserted 56 buffers in 56 nets.
+   [INFO RSZ-0032] Inserted 308 hold buffers.
+   nets touched by the repair: 992, named by the router's markers: 0
+   ...
+   == 6755.0 s  ECO second round
+   drivers of nets over the slew limit: 13, taken one size up: 2
+   [INFO RSZ-0038] Inserted 4 buffers in 12 nets.
+          0* |  ... |  -131.928 |   -15713.6 |     -439.5 |     22 | u_ingress.end_middle_below_q_reg/D
+       final |  ... |     0.725 |   -15422.6 |        0.0 |      0 | fill_data\[430\]_reg/D
+   [INFO RSZ-0032] Inserted 64 hold buffers.
+   nets touched by the repair: 175, named by the router's markers: 0
+
+Both routes of the changes finished with no marker (992 nets from 6,498 markers, 175 nets from 1,717). The first round's setup repair started at -92.0 ps on the extraction of the first detailed route. After the route of its changes, the first round stood at -131.9 ps (TNS -0.60 ns) and -2.6 ps of hold in the stage's own report, the second at -44.5 ps (TNS -0.11 ns) and +6.4 ps. ``signoff run signoff/slice.toml --only slack,clocks,electrical`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial slice-route-11 (one round)
+     - trial slice-route-12 (two rounds, leaf buffers)
+   * - setup at SS
+     - -97.5 ps, 34 endpoints, TNS -0.58 ns
+     - -44.5 ps, 3 endpoints, TNS -0.11 ns
+   * - hold, every mode and corner
+     - pass
+     - pass (+6.4 ps)
+   * - port registers
+     - pass at every corner
+     - pass at every corner
+   * - clock pin slew at TT
+     - 128.8 ps, 23 pins
+     - 64.7 ps, 4 pins (``data_beat[79]_reg``)
+   * - signal slew at SS
+     - 62 pins, worst 408.8 ps
+     - 13 pins, worst 402.9 ps (``_44702_/A1``)
+
+The three endpoints left are the same path, ``data_beat[28]_reg`` to ``fill_data[412]_reg`` and to staging macros 6 and 7. The second round upsized ``wire10528`` to BUFx3 and inserted a BUFx2 of its own behind it (``wire10891``), which drives 26 fF of routed wire at 174 ps of slew and takes 105 ps. The second round therefore now takes its buffers from BUFx4 up (commit 4c984a1). A repeat of the second round's repair on the first round's database of trial 12, with that bar, took BUFx4f for its four slew buffers (``wire10891`` to ``wire10894``) and BUFx4 for its hold buffers, and estimated +0.7 ps. It was not routed, so the change has not been run through a route as a trial. The same path carries eleven hold buffers from the clock stage, which it needs: its registers on the south port branch arrive about 150 ps ahead of the ingress registers that it also feeds (``u_ingress.end_middle_below_q``, 32.0 ps of hold slack at FF in trial 11), and the buffers sit before the branch to the fill and staging registers.
+
+Each round's route of its changes took about 50 minutes at six threads, with the whole design loaded. The trial's database is not the one of any release.
