@@ -135,3 +135,45 @@ Trial slice-route-11 ran the release build's finish stage again on a copy of its
 The guide change goes into the ECO stage. The trial ran with the 20 ps margin, and the flow now has 12 ps. This was not run again before this record.
 
 The slice's sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs did not run. The lane's stages and its run lane-signoff-7 stand.
+
+Second release build
+--------------------
+
+The second release build began at commit 7015683 in a fresh clone with an empty build folder, with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Commit 660106a (the second ECO round and the buffers for far clock leaf registers) was taken in before the slice's stages began. Commit 4c984a1 (the second round's buffers from BUFx4 up) came while the slice's finish stage was in its first detailed route: that stage was stopped and ``make signoff`` started again, which took every finished stage from its stamp, ran the lane's sign-off again and started the finish stage anew. Neither commit changes a file that a lane stage or the slice's earlier stages read.
+
+The lane was built from synthesis to GDS once. Its finish stage ended the first detailed route at -9.1 ps of setup (TNS -62.2 ps) and -3.4 ps of hold. The ECO took 38 of 41 drivers over the slew limit one size up, inserted 6 slew buffers and 7 hold buffers, added 625 M2 guides and routed 152 changed nets again to no marker, and the stage's own report then gave +0.6 ps and +2.9 ps.
+
+.. image:: img/lane_units_release_build_2.png
+   :width: 285
+
+The routed lane of the second release build (``make pictures LEVEL=lane``).
+
+Its sign-off run lane-signoff-8 (``--record``) ran twice, once in each start of ``make signoff``, with the same figures:
+
+::
+
+   figures: ... die_area_um2=41887 ... power_mw=80.081 period_ns=1.176 setup_slack_ns=0.000551 hold_slack_ns=0.000603
+   SIGNOFF PASS lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-signoff-7 (first release build)
+     - lane-signoff-8 (second release build)
+   * - setup at SS
+     - +4.2 ps
+     - +0.6 ps (``u_byte_fifo.read_q[0]_reg`` to ``byte_copy[21]_reg``)
+   * - hold
+     - +0.3 ps
+     - +0.6 ps
+   * - IR drop
+     - 0.27%
+     - 0.27% (1.89 mV at the symbol list memory)
+   * - die
+     - 41,887 um\ :sup:`2`
+     - 41,887 um\ :sup:`2`
+
+The ``lock`` check is not applicable in the release clone, since it is compared only where the locked limits are found beside the checkout. The limits files of the clone are those of the repository.
+
+The slice's finish stage was running when this record was written, so its sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs have no result here yet.

@@ -636,3 +636,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0 after both incremental routes
      - 0 router markers (992 and 175 nets routed again)
      - port registers pass; 13 pins over the slew limit; clock pin slew 64.7 ps at TT at 4 pins
+   * - lane-signoff-8
+     - lane of the second release build (``make signoff`` from a clean checkout, eight threads)
+     - whole sign-off run, recorded, twice with the same figures (``release-build.rst``)
+     - +0.6
+     - 0.0
+     - +0.6
+     - 0
+     - DRC and LVS pass
+     - die 41,887 um2; IR 0.27%

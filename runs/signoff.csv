@@ -5,13 +5,13 @@ lane,core_area_um2,40955.2
 lane,die_area_um2,41887.2
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.00032
+lane,hold_slack_ns,0.000603
 lane,period_ns,1.176
-lane,power_mw,80.0843
-lane,setup_slack_ns,0.004176
+lane,power_mw,80.081
+lane,setup_slack_ns,0.000551
 lane,synth_cells,55338
 lane,timed_endpoints,39462
-lane,wire_length_um,505199
+lane,wire_length_um,505184
 slice,bench_slice_bytes_per_cycle,3.458
 slice,cell_area_um2,5433.25
 slice,core_area_um2,255730
