@@ -306,7 +306,7 @@ The memories have Liberty views at the typical corner only, which serve every co
 Open items
 ----------
 
-The lane is signed off (runs lane-signoff-6 and lane-signoff-7, SIGNOFF PASS, the second on the lane of a build from a clean checkout). The slice is not. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
+The lane is signed off (runs lane-signoff-6, lane-signoff-7 and lane-signoff-8, SIGNOFF PASS, the last two on the lanes of builds from a clean checkout). The slice is not. These are the pending rows of the sign-off configuration as they stand, with the runs that gave their figures.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +314,11 @@ The lane is signed off (runs lane-signoff-6 and lane-signoff-7, SIGNOFF PASS, th
    * - row
      - as it stands
    * - ``slice:slack``
-     - run slice-signoff-4: setup -31.3 ps at SS from ``u_ingress.window_write_slot_reg`` into the descriptor registers (38 endpoints), hold -9.7 ps at FF and -4.6 ps at SS from ``in_tdata`` into the ingress registers.
+     - run slice-signoff-4: setup -31.3 ps at SS from ``u_ingress.window_write_slot_reg`` into the descriptor registers (38 endpoints), hold -9.7 ps at FF and -4.6 ps at SS from ``in_tdata`` into the ingress registers. Trial slice-route-12 passes hold and misses setup by 44.5 ps at 3 endpoints, from ``data_beat[28]_reg`` into ``fill_data[412]_reg`` and two staging memories.
    * - ``slice:clocks``
-     - run slice-signoff-4: port registers up to 90.7 ps from the mean at SS (58.8 ps allowed, 20 of 552) and clock pin slew 177.2 ps at TT (60 ps allowed, 15 pins).
+     - run slice-signoff-4: port registers up to 90.7 ps from the mean at SS (58.8 ps allowed, 20 of 552) and clock pin slew 177.2 ps at TT (60 ps allowed, 15 pins). Trial slice-route-12 keeps every port register within 58.8 ps and has 64.7 ps of clock pin slew at TT at 4 pins.
    * - ``slice:electrical``
-     - run slice-signoff-4: 71 pins over the 320 ps slew limit at SS, worst 392.8 ps.
+     - run slice-signoff-4: 71 pins over the 320 ps slew limit at SS, worst 392.8 ps. Trial slice-route-12: 13 pins, worst 402.9 ps.
    * - ``handoff``
      - the lane's Liberty is optimistic at setup against flat timing by up to 122.3 ps (trial on lane-route-7 and slice-route-7, ``runs/handoff.rst``).
    * - ``flat-timing``
