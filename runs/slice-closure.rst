@@ -507,6 +507,8 @@ Both routes of the changes finished with no marker (992 nets from 6,498 markers,
      - 62 pins, worst 408.8 ps
      - 13 pins, worst 402.9 ps (``_44702_/A1``)
 
+The four clock pins left over the limit are on ``clknet_leaf_239_clk``, whose leaf buffer stands at x = 458.2 um. Its far registers lie on both sides of it, five restore station registers at x = 406.6 to 409.1 um and six fill and data beat registers at 480.1 to 508.5 um, so the one buffer at their centroid was placed beside the leaf buffer (x = 457.7 um) and helped neither group. A buffer for each group of far registers, not one for all, is the next step.
+
 The three endpoints left are the same path, ``data_beat[28]_reg`` to ``fill_data[412]_reg`` and to staging macros 6 and 7. The second round upsized ``wire10528`` to BUFx3 and inserted a BUFx2 of its own behind it (``wire10891``), which drives 26 fF of routed wire at 174 ps of slew and takes 105 ps. The second round therefore now takes its buffers from BUFx4 up (commit 4c984a1). A repeat of the second round's repair on the first round's database of trial 12, with that bar, took BUFx4f for its four slew buffers (``wire10891`` to ``wire10894``) and BUFx4 for its hold buffers, and estimated +0.7 ps. It was not routed, so the change has not been run through a route as a trial. The same path carries eleven hold buffers from the clock stage, which it needs: its registers on the south port branch arrive about 150 ps ahead of the ingress registers that it also feeds (``u_ingress.end_middle_below_q``, 32.0 ps of hold slack at FF in trial 11), and the buffers sit before the branch to the fill and staging registers.
 
 Each round's route of its changes took about 50 minutes at six threads, with the whole design loaded. The trial's database is not the one of any release.
