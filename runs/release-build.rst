@@ -176,4 +176,20 @@ Its sign-off run lane-signoff-8 (``--record``) ran twice, once in each start of 
 
 The ``lock`` check is not applicable in the release clone, since it is compared only where the locked limits are found beside the checkout. The limits files of the clone are those of the repository.
 
-The slice's finish stage was running when this record was written, so its sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs have no result here yet.
+The slice's stages ran on that lane's views. Its finish stage, from the figures of its log and its own timing reports so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - first detailed route
+     - 0 markers, 55 minutes
+   * - ECO, first round
+     - 46 delay buffers at port register leaves; 5 leaf nets given buffers for their far registers, and 2 (``clknet_leaf_0_clk``, ``clknet_leaf_6_clk``) left as they were, since every register on them is over the limit; 49 of 93 drivers over the slew limit one size up, 46 slew buffers; setup repair from -100.7 ps at 155 endpoints; hold repair at 286 endpoints with 13 buffers; 1,364 nets routed again to 0 markers in 38 minutes
+   * - after the first round
+     - setup -55.3 ps (TNS -0.49 ns), hold +0.7 ps
+   * - ECO, second round
+     - 5 of 13 drivers one size up, 2 slew buffers; setup repair from -55.3 ps at 44 endpoints to an estimated -0.6 ps with 61 resized cells; 23 hold buffers; 186 nets to route again
+
+The route of the second round's changes was running when this record was written, so the slice's final figures, its sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs have no result here yet.
