@@ -190,6 +190,19 @@ The slice's stages ran on that lane's views. Its finish stage, from the figures 
    * - after the first round
      - setup -55.3 ps (TNS -0.49 ns), hold +0.7 ps
    * - ECO, second round
-     - 5 of 13 drivers one size up, 2 slew buffers; setup repair from -55.3 ps at 44 endpoints to an estimated -0.6 ps with 61 resized cells; 23 hold buffers; 186 nets to route again
+     - 5 of 13 drivers one size up, 2 slew buffers; setup repair from -55.3 ps at 44 endpoints to an estimated -0.6 ps with 61 resized cells; 23 hold buffers; 186 nets routed again to 0 markers, 917,349 um of wire
+   * - after the second round
+     - setup -13.5 ps (TNS -60.2 ps, 10 paths listed over), hold +11.8 ps
 
-The route of the second round's changes was running when this record was written, so the slice's final figures, its sign-off run, the simulations, flat timing, the budget report, the design targets, the hand-off views and both release runs have no result here yet.
+From the stage's own timing report:
+
+::
+
+   worst slack max -13.5
+   tns max -60.2
+   worst slack min 11.8
+   u_staging.read_macro_q[3]_reg  -> u_restore.center_q[81]_reg   -13.5
+   data_beat[106]_reg             -> fill_data[490]_reg            -5.8
+   u_ingress.route_kind_q[0]_reg  -> fill_data[449]_reg            -4.2
+
+The worst path is now the staging read into the restore's centre register, and the data beat path of the trials is down to -5.8 ps. The slice's GDS was written, and its sign-off run, the simulations, flat timing, the budget report and the design targets were running when this record was written, so they, the hand-off views and both release runs have no result here yet.

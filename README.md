@@ -8,7 +8,7 @@ The picture shows the routed slice of run slice-route-8, with the standard cells
 
 ## Status
 
-The design is not signed off as a whole. The lane is signed off: its whole `signoff` runs lane-signoff-6 (on the routed lane of run lane-route-7, `runs/lane-closure.rst`), lane-signoff-7 and lane-signoff-8 (on the lanes that `make signoff` built from a clean checkout in the two release builds, `runs/release-build.rst`) give SIGNOFF PASS. The slice is not. Its best whole run is slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, and its ECO stage adds M2 guides over the M1 pin guides of the nets that it routes again, repairs in a second round on the extraction of the first, and gives far registers on a clock leaf a buffer of their own. Trial slice-route-12, with these changes, passes hold and the port register skew at every corner and misses setup by 44.5 ps at 3 endpoints, clock pin slew at TT at 4 pins (64.7 ps) and signal slew at 13 pins (`runs/slice-closure.rst`). The second release build has built and signed off its lane, and its slice was in the finish stage when this status was written, so the slice's sign-off, flat timing and the hand-off views have not yet come from a clean build, and no release has been made. Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
+The design is not signed off as a whole. The lane is signed off: its whole `signoff` runs lane-signoff-6 (on the routed lane of run lane-route-7, `runs/lane-closure.rst`), lane-signoff-7 and lane-signoff-8 (on the lanes that `make signoff` built from a clean checkout in the two release builds, `runs/release-build.rst`) give SIGNOFF PASS. The slice is not. Its best whole run is slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, and its ECO stage adds M2 guides over the M1 pin guides of the nets that it routes again, repairs in a second round on the extraction of the first, and gives far registers on a clock leaf a buffer of their own. Trial slice-route-12, with these changes, passes hold and the port register skew at every corner and misses setup by 44.5 ps at 3 endpoints, clock pin slew at TT at 4 pins (64.7 ps) and signal slew at 13 pins (`runs/slice-closure.rst`). The second release build has built and signed off its lane, and its slice's finish stage ended at -13.5 ps of setup and +11.8 ps of hold in its own report (`runs/release-build.rst`). Its sign-off run was running when this status was written, so the slice's sign-off, flat timing and the hand-off views have not yet come from a clean build, and no release has been made. Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
 
 Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
