@@ -645,3 +645,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - DRC and LVS pass
      - die 41,887 um2; IR 0.27%
+   * - second release build, slice
+     - slice of the second release build on its own lane (eight threads), commit 4c984a1
+     - finish stage and GDS; sign-off running when recorded (``release-build.rst``)
+     - -13.5 in the stage's own report (-55.3 after the first ECO round)
+     - -0.06
+     - +11.8 in the stage's own report
+     - 0
+     - 0 router markers (1,364 and 186 nets routed again)
+     - 46 port register delay buffers, 5 leaf nets with buffers for far registers
