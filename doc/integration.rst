@@ -277,7 +277,7 @@ The hand-off views are the lane abstract (LEF) and its timing models (Liberty at
 
 The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the mean clock arrival that their port delays count from, so a tool that reads them needs that file too.
 
-``MANIFEST`` lists every file of ``build/handoff`` with its size, its SHA-256 and the run that made it (the stage stamp in the build folder, the sign-off run or the flat run), and gives the build folder and the commit, with a note when the tree differs from the commit or when a stamp is no longer the one that the current tree gives. The checks of the views are described in the verification document, and their results are written to ``check.txt`` and ``liberty_vs_flat.txt`` beside the views. The build folder holds the databases of the runs below, but ``make handoff`` has not yet been run on them: the slice's route and finish stages of slice-route-7 were run by hand and left no stage stamps.
+``MANIFEST`` lists every file of ``build/handoff`` with its size, its SHA-256 and the run that made it (the stage stamp in the build folder, the sign-off run or the flat run), and gives the build folder and the commit, with a note when the tree differs from the commit or when a stamp is no longer the one that the current tree gives. The checks of the views are described in the verification document, and their results are written to ``check.txt`` and ``liberty_vs_flat.txt`` beside the views. The views of release 1.0 come from the second release build (commit 4c984a1), in which ``make signoff`` built both levels from a clean checkout and ``make handoff`` then wrote the views from the same build folder.
 
 .. list-table::
    :header-rows: 1
@@ -287,13 +287,13 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - rests on
    * - LEF abstract, Liberty at SS, FF and TT
      - lane
-     - the routed lane of run lane-route-7 (RTL d601763) after its ECO repair, and its extracted parasitics
+     - the routed lane of the release build after its ECO repair, and its extracted parasitics
    * - netlist, SPEF, SDC of ``func`` and ``shift``, GDS
      - lane
-     - run lane-route-7
+     - the release build's lane, signed off in run lane-signoff-8
    * - netlist, SPEF of the top, GDS with the lanes
      - slice
-     - run slice-route-8, on the lane views of run lane-route-7
+     - the release build's slice, on the lane views above, run through sign-off as slice-signoff-5
    * - SDC of ``func`` and ``shift``
      - slice
      - the constraints of the slice, with the budgets above
@@ -301,7 +301,9 @@ The SDC files of both levels source the sign-off command's ``sdc.tcl`` for the m
      - slice
      - not written by the flow
 
-The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate. The lane is signed off in run lane-signoff-6 (routed lane lane-route-7, RTL of commit d601763). The slice of run slice-route-8 is routed on its views and was run through sign-off as slice-signoff-4.
+The kit's extraction rules hold one RC corner, so the SPEF of each level at SS and at FF are the same file, and the corners differ only in their cell libraries.
+
+The memories have Liberty views at the typical corner only, which serve every corner with a 10% derate, and their GDS cells are empty, since the kit holds no layout for them. LVS is traced through their pins. Every timing, power and IR figure that passes through a memory is therefore an estimate.
 
 Open items
 ----------
@@ -314,16 +316,16 @@ The lane is signed off (runs lane-signoff-6, lane-signoff-7 and lane-signoff-8, 
    * - row
      - as it stands
    * - ``slice:slack``
-     - run slice-signoff-4: setup -31.3 ps at SS from ``u_ingress.window_write_slot_reg`` into the descriptor registers (38 endpoints), hold -9.7 ps at FF and -4.6 ps at SS from ``in_tdata`` into the ingress registers. Trial slice-route-12 passes hold and misses setup by 44.5 ps at 3 endpoints, from ``data_beat[28]_reg`` into ``fill_data[412]_reg`` and two staging memories.
+     - run slice-signoff-5: setup -13.5 ps at SS at 21 endpoints (TNS -67.7 ps), from the staging read register into the restore's centre register. Hold passes at every corner.
    * - ``slice:clocks``
-     - run slice-signoff-4: port registers up to 90.7 ps from the mean at SS (58.8 ps allowed, 20 of 552) and clock pin slew 177.2 ps at TT (60 ps allowed, 15 pins). Trial slice-route-12 keeps every port register within 58.8 ps and has 64.7 ps of clock pin slew at TT at 4 pins.
+     - run slice-signoff-5: 54 of 552 port registers over the 58.8 ps skew limit at SS (72.2 ps), the ``data_beat`` registers of four late leaves of the south port tree, and clock pin slew 121.4 ps at TT at 10 pins (60 ps allowed).
    * - ``slice:electrical``
-     - run slice-signoff-4: 71 pins over the 320 ps slew limit at SS, worst 392.8 ps. Trial slice-route-12: 13 pins, worst 402.9 ps.
+     - run slice-signoff-5: 15 pins over the 320 ps slew limit at SS, worst 360.9 ps.
    * - ``handoff``
-     - the lane's Liberty is optimistic at setup against flat timing by up to 122.3 ps (trial on lane-route-7 and slice-route-7, ``runs/handoff.rst``).
+     - the lane's Liberty is optimistic at setup against flat timing by up to 115.7 ps, and pessimistic at hold by up to 42.4 ps, at 428 port contexts (``make handoff`` on the release build).
    * - ``flat-timing``
-     - run flat-4: setup -31.3 ps at SS, hold -11.2 ps at FF and -17.3 ps at SS, on the slice's own paths. The flat run counts the input budgets from the mean arrival of every register with the lanes', 12.7 ps earlier at SS than the top's own mean.
+     - run flat-5: setup -17.6 ps at SS in func mode, on the slice's own paths. Hold passes in both modes at both corners.
    * - ``budget``
-     - run flat-4: 34 lane port contexts over the 30 ps rule, worst 119.2 ps at ``fill_data[36]`` of lane 1 in func setup.
+     - run flat-5: 28 lane port contexts over the 30 ps rule, worst 116.0 ps at ``stat_error`` of lane 3 in func setup.
 
 One further point is open outside that list: the slice's own LEF and Liberty views, which the chip needs to place and time the slice as a block.

@@ -302,34 +302,34 @@ Each verification rule of the requirements is listed with the bench runs and che
      - latest result
    * - each reset alone in mid-traffic
      - ``core_reset``: ``rst_n`` in mid-window and in mid-data, then the case again. ``apb_reset``: ``apb_presetn`` during a table load, and while a case runs, which must complete. Lane bench, ``malformed`` with a reset in the fourth segment (mid-restore or mid-data).
-     - pass, runs lane-signoff-2 and slice-signoff-2, and commit f005092
+     - pass, runs lane-signoff-8 and slice-signoff-5 of release 1.0 (RTL of commit d601763)
    * - an access in the first cycle after each reset ends
      - The first access after every reset starts in the first ``apb_pclk`` cycle after the release: ``SEG_DONE`` after ``rst_n`` alone (``core_reset``), ``CONTROL`` after ``rst_n`` during an access, ``TABLE_ADDR`` and ``SEG_DONE`` after ``apb_presetn`` alone (``apb_reset``), ``ID`` after both (``reset_sweep``).
      - pass, as above
    * - resets at their minimum length, alone and together
      - Every reset of the bench lasts 80 ns, alone in ``core_reset`` and ``apb_reset`` and together in ``reset_sweep``. ``make four-state`` applies both together, each alone and both again at 80 ns.
-     - bench pass, as above; four-state pass, commit f005092
+     - bench pass, as above; four-state pass on the release build (5,840 samples)
    * - from a random start state
      - ``reset_sweep`` starts from random register and memory values (``+verilator+rand+reset+2``) and asserts both resets before the first clock edge. The ``gatesim`` check runs every bench run on the synthesized and final netlists from three random starts and from all ones.
-     - ``reset_sweep`` pass, as above. Gate level: 12 runs failed under one random start in run slice-signoff-2, and all 24 pass on the same netlists once the lane's checks wait for the first reset (commit c142591). The top's checks wait for the first reset as well since commit 472f268, and the slice's ``gatesim`` check passes all 24 runs in runs slice-signoff-3 and slice-signoff-4 (netlists of slice-route-7 and slice-route-8).
+     - ``reset_sweep`` pass, as above. Gate level: 12 runs failed under one random start in run slice-signoff-2, and all 24 pass on the same netlists once the lane's checks wait for the first reset (commit c142591). The top's checks wait for the first reset as well since commit 472f268, and the slice's ``gatesim`` check passes all 24 runs in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5 (the last on the netlists of release 1.0).
    * - a reset in each cycle of a transfer between clocks
      - ``reset_sweep`` asserts ``rst_n`` in every ``clk`` cycle of an APB write and of an APB read, from the setup phase to two cycles after completion. ``apb_reset`` asserts ``apb_presetn`` in one random cycle, 0 to 12 ``clk`` cycles into a write and into a read.
      - ``rst_n`` sweep pass, as above. No run asserts ``apb_presetn``, or both resets together, in each cycle of a transfer.
    * - sustained workload and its throughput
      - ``workload``: twelve 16 KB segments of one stream over the four lanes, restores included, at least 3.0 bytes per cycle from the end of the fourth segment to the end of the twelfth.
-     - 3.458 bytes per cycle, runs lane-signoff-2 and slice-signoff-2, and on the RTL of d601763 run slice-mutants-2
+     - 3.458 bytes per cycle, runs lane-signoff-8 and slice-signoff-5 of release 1.0 (RTL of commit d601763)
    * - four-state run
      - ``make four-state``, outside CI, with ``FORCE_X`` as its failing input
-     - pass on the RTL of commit d601763 (5,840 samples); the runs table has no row for it
+     - pass on the RTL of commit d601763 (5,840 samples), again in the release build; the runs table has no row for it
    * - scan shift through every chain
      - ``make scan-shift LEVEL=lane`` and ``LEVEL=slice``, outside CI, with ``make scan-shift-bad`` as the failing input
-     - lane: 8 chains of 1,132 and 1,133 flops pass in 69 s on the final netlist of run lane-route-7 (RTL of commit d601763). Slice: 36 chains pass in 466 s on the final netlist of run slice-route-8 with its lanes (RTL of commit d601763), as they did in 422 s on slice-route-7.
+     - lane: 8 chains of 1,132 and 1,133 flops pass in 54 s on the final netlist of release 1.0. Slice: 36 chains pass in 448 s on the final netlist of release 1.0 with its lanes. Both passed before on lane-route-7 and slice-route-8.
    * - mutants
      - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
-     - slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3 and slice-signoff-4). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
+     - slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5). Lane at release 1.0, with the slice bench alone: 26 of 30 and 16 of 20, pass (the lane's release run). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
    * - coverage
      - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
-     - 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
+     - 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2, and again in slice-signoff-5); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
 
 Hand-off views
 --------------

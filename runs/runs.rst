@@ -647,10 +647,64 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - die 41,887 um2; IR 0.27%
    * - second release build, slice
      - slice of the second release build on its own lane (eight threads), commit 4c984a1
-     - finish stage and GDS; sign-off running when recorded (``release-build.rst``)
+     - finish stage and GDS (``release-build.rst``)
      - -13.5 in the stage's own report (-55.3 after the first ECO round)
      - -0.06
      - +11.8 in the stage's own report
      - 0
      - 0 router markers (1,364 and 186 nets routed again)
      - 46 port register delay buffers, 5 leaf nets with buffers for far registers
+   * - lane-signoff-8, third start
+     - lane of the second release build, run again when ``make signoff`` was started again from its stamps
+     - whole sign-off run, recorded, with the same figures as the first two
+     - +0.6
+     - 0.0
+     - +0.6
+     - 0
+     - DRC and LVS pass
+     - die 41,887 um2; IR 0.27%
+   * - slice-signoff-5
+     - slice of the second release build on lane-signoff-8's lane, commit 4c984a1
+     - whole sign-off run, recorded: SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open (``release-build.rst``)
+     - -13.5 (21 endpoints)
+     - -0.07
+     - pass at every corner (+11.8)
+     - 0
+     - DRC and LVS pass
+     - die 257,959 um2; IR 1.85%; port skew 72.2 ps at SS (54 registers); clock pin slew 121.4 ps at TT (10 pins); 15 pins over the slew limit
+   * - flat-5
+     - flat slice of the second release build (slice-signoff-5 with four lanes of lane-signoff-8)
+     - ``make flat-timing`` and ``make budget``
+     - -17.6 (func, SS)
+     - -0.12
+     - +8.1 at FF in func, +10.1 in shift; pass at SS
+     - not applicable
+     - not applicable
+     - 28 port contexts over the 30 ps rule, worst 116.0 ps (``stat_error`` of lane 3)
+   * - release hand-off
+     - ``make handoff`` on the second release build
+     - 20 views and a manifest in ``build/handoff``
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - LEF and GDS checks pass; the lane's Liberty optimistic at setup by up to 115.7 ps against flat at 414 contexts
+   * - lane release run
+     - lane of the second release build, ``signoff run --release`` (``make release``)
+     - whole sign-off run at the release bar: SIGNOFF PASS, 28 checks pass
+     - +0.6
+     - 0.0
+     - +0.6
+     - 0
+     - DRC and LVS pass
+     - mutants 26 of 30 and 16 of 20 with the slice bench alone; recorded figures agree
+   * - slice release run
+     - slice of the second release build, ``signoff run --release`` (``make release``)
+     - whole sign-off run at the release bar: SIGNOFF FAIL, 26 checks pass; slack, clocks and electrical fail
+     - -13.5 (21 endpoints)
+     - -0.07
+     - pass at every corner (+11.8)
+     - 0
+     - DRC and LVS pass
+     - the figures of slice-signoff-5; recorded figures agree

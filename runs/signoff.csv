@@ -13,16 +13,16 @@ lane,synth_cells,55338
 lane,timed_endpoints,39462
 lane,wire_length_um,505184
 slice,bench_slice_bytes_per_cycle,3.458
-slice,cell_area_um2,5433.25
+slice,cell_area_um2,5442.67
 slice,core_area_um2,255730
 slice,die_area_um2,257959
 slice,excepted_endpoints,936
 slice,exceptions,14
-slice,hold_slack_ns,-0.009739
+slice,hold_slack_ns,0.011821
 slice,max_delays_ns,1.176
 slice,period_ns,1.176
-slice,power_mw,405.394
-slice,setup_slack_ns,-0.031264
+slice,power_mw,405.294
+slice,setup_slack_ns,-0.013523
 slice,synth_cells,29482
 slice,timed_endpoints,27188
-slice,wire_length_um,916770
+slice,wire_length_um,917349

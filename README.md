@@ -1,39 +1,58 @@
 # Ranong-DSE slice
 
-Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is built for flat sign-off at 850 MHz at every corner; the Status section says what the runs have shown so far. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
+Ranong-DSE is one slice of a gzip random-access scan engine in ASAP7. Four identical lanes each decompress a DEFLATE segment from a checkpoint and scan it with a 256-state DFA at one byte per cycle. A shared top fetches descriptors, windows and compressed data, stages windows, dispatches segments to idle lanes and releases hit records in stream order. The slice is built for flat sign-off at 850 MHz at every corner; the Release 1.0 section says what the runs have shown so far. This repository holds the RTL, its testbench and reference model, the constraints, the physical flow of both levels and the sign-off configuration.
 
-![routed slice, cells coloured by unit](runs/img/slice_units_route.png)
+![routed slice of the release build, cells coloured by unit](runs/img/slice_units_release_build_2.png)
 
-The picture shows the routed slice of run slice-route-8, with the standard cells of the top strip coloured by unit and the four lanes outlined; `runs/img/lane_units_route.png` shows the routed lane of run lane-route-7 the same way.
+The routed slice of release 1.0, with the standard cells of the top strip coloured by unit and the four lanes outlined. `runs/img/lane_units_release_build_2.png` shows its lane the same way.
 
-## Status
+## Release 1.0
 
-The design is not signed off as a whole. The lane is signed off: its whole `signoff` runs lane-signoff-6 (on the routed lane of run lane-route-7, `runs/lane-closure.rst`), lane-signoff-7 and lane-signoff-8 (on the lanes that `make signoff` built from a clean checkout in the two release builds, `runs/release-build.rst`) give SIGNOFF PASS. The slice is not. Its best whole run is slice-signoff-4 on slice-route-8 (`runs/slice-closure.rst`), which passes the IR drop (1.85% of the slice's 2.5%), DRC, LVS and the level check, and misses setup by 31.3 ps, hold by 9.7 ps at FF at the ingress inputs, the port register skew (90.7 ps against 58.8 ps), clock pin slew at TT (177.2 ps against 60 ps at 15 pins) and signal slew at 71 pins (worst 392.8 ps). Since then the slice's clock stage starts the port register branches behind the top's delay buffers, and its ECO stage adds M2 guides over the M1 pin guides of the nets that it routes again, repairs in a second round on the extraction of the first, and gives far registers on a clock leaf a buffer of their own. Trial slice-route-12, with these changes, passes hold and the port register skew at every corner and misses setup by 44.5 ps at 3 endpoints, clock pin slew at TT at 4 pins (64.7 ps) and signal slew at 13 pins (`runs/slice-closure.rst`). The second release build has built and signed off its lane, and its slice's finish stage ended at -13.5 ps of setup and +11.8 ps of hold in its own report (`runs/release-build.rst`). Its sign-off run was running when this status was written, so the slice's sign-off, flat timing and the hand-off views have not yet come from a clean build, and no release has been made. Flat timing (flat-4) shows the slice's own setup miss and a hold miss of 17.3 ps at SS, and the budget report has 34 port contexts over the 30 ps rule. The hand-off has been tried on an earlier build (`runs/handoff.rst`) and finds the lane's Liberty optimistic at setup against flat timing. Every miss is listed in `signoff/pending` with its figure.
+Release 1.0 is tagged `v1.0`. Its views come from the second release build, in which `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, `make handoff` and `make release` ran in a fresh clone of commit 4c984a1 with an empty build folder (`runs/release-build.rst`). The tagged commit adds only documents, run records and pending rows to it, so its flow, RTL and constraints are those that the build read.
 
-Figures come from the runs named in each row. Timing through the SRAMs rests on their typical-only views and is an estimate.
+**The design is not signed off.** The lane is: its release run gives SIGNOFF PASS. The slice's release run gives SIGNOFF FAIL, with 26 checks passed and slack, clocks and electrical failed, and its recorded run slice-signoff-5 is SIGNOFF OPEN on the same three checks:
+
+| check | release 1.0 | cause |
+|---|---|---|
+| slice setup at SS | -13.5 ps at 21 endpoints (TNS -67.7 ps) | the staging read into the restore's centre register, which takes all six cycles of the restore |
+| slice port register skew | 72.2 ps at SS against 58.8 ps, 54 of 552 registers | four leaves of the south port tree stand 56 to 67 ps late, and the ECO's port clock step only delays early leaves |
+| slice clock pin slew at TT | 121.4 ps against 60 ps, 10 pins | one clock leaf whose registers stand 43 um from their buffer, and one far-register buffer placed between two groups |
+| slice signal slew at SS | 15 pins over 320 ps, worst 360.9 ps | the ECO sizes its own buffers with no wire estimate, and some drivers have no larger size |
+| flat timing | setup -17.6 ps at SS in func mode; hold passes | the slice's own setup paths |
+| lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | not examined at these ports; at flat-4's worst port (`fill_data[36]` of lane 1) the driving register stood under the next lane in trial slice-route-12 |
+| lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 414 port contexts | not found; about 24 ps of one such port is the lane's 5% derate, which the model leaves out |
+
+Every check of the slice other than slack, clocks and electrical passes, DRC, LVS, IR drop, mutants and the level check among them. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from this build and are not committed.
+
+## Targets
+
+Figures come from release 1.0 (commit 4c984a1) unless a row names another run. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +0.6 ps (+3.4 ps in lane-signoff-6, +4.2 ps in lane-signoff-7); slice -31.3 ps; flat -31.3 ps | runs lane-signoff-8, slice-signoff-4, flat-4 |
-| hold at FF | >= 0 | lane +0.6 ps (+1.0 ps in lane-signoff-6, +0.3 ps in lane-signoff-7); slice -9.7 ps; flat -11.2 ps (-17.3 ps at SS) | runs lane-signoff-8, slice-signoff-4, flat-4 |
-| routing | no DRC marker | 0 router markers and no DRC marker beyond a stock block's, at both levels | runs lane-signoff-5, slice-signoff-4 |
-| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (lane-signoff-5, slice-signoff-4) |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +0.6 ps; slice -13.5 ps; flat -17.6 ps | runs lane-signoff-8, slice-signoff-5, flat-5 |
+| hold at FF (and SS) | >= 0 | lane +0.6 ps; slice +11.8 ps; flat +8.1 ps at FF, +28.5 ps at SS | runs lane-signoff-8, slice-signoff-5, flat-5 |
+| port register skew | 58.8 ps from the mean | lane passes; slice 72.2 ps at SS (54 registers) | runs lane-signoff-8, slice-signoff-5 |
+| clock pin slew at TT | 60 ps | lane passes; slice 121.4 ps at 10 pins | runs lane-signoff-8, slice-signoff-5 |
+| signal slew | 320 ps | lane passes; slice 15 pins over at SS, worst 360.9 ps | runs lane-signoff-8, slice-signoff-5 |
+| routing | no DRC marker | DRC and LVS pass at both levels | runs lane-signoff-8, slice-signoff-5 |
+| throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (slice-signoff-5) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
-| lane utilization | 56% +- 2% | 55.6% | `make targets` on lane-route-7 |
-| lane outline | at most 42,400 um2 | 41,887 um2 | run lane-signoff-5 (goals) |
-| slice outline | at most 261,100 um2 | 257,959 um2 | run slice-signoff-4 (goals) |
-| lane size | about 26,000 cells | 55,338 at synthesis | run lane-signoff-5 |
-| top size | about 15,000 cells | 29,482 at synthesis | run slice-signoff-4 |
-| channels between lanes | at most 10 um | 9.936 um | `make targets` on slice-route-8 |
-| SLVT share | at most 25% | lane 4.6%, slice 2.5% | `make targets` on lane-route-7 and slice-route-8 |
-| layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels | `make check-floorplan` |
-| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.85% on VDD and 1.83% on VSS, fed from bumps | runs lane-signoff-5, slice-signoff-4 |
-| lane port budgets | 30 ps against flat contexts | 34 port contexts over (worst 119.2 ps optimistic, `fill_data[36]` in func setup) | `make budget` on flat-4 |
-| restore latency | at most 6 cycles | 6 in every lane | `make targets` |
-| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-signoff-4 |
-| mutants | 85% of all, 70% in control logic | lane 28 of 30 and 17 of 20 with its extra bench (run lane-signoff-5), 26 of 30 and 16 of 20 with the slice bench alone (what a release counts); slice 27 of 30, 15 of 20 | runs lane-signoff-5, slice-signoff-4 |
-| four-state reset | no unknown control output | passes on the RTL of commit d601763 | `make four-state` |
-| scan shift | every chain | lane 8 chains of 1,132 and 1,133 flops; slice 36 chains | `make scan-shift` on lane-route-7 and slice-route-8 |
+| lane utilization | 56% +- 2% | 55.6% | `make targets` on the release build |
+| lane outline | at most 42,400 um2 | 41,887 um2 | run lane-signoff-8 (goals) |
+| slice outline | at most 261,100 um2 | 257,959 um2 | run slice-signoff-5 (goals) |
+| lane size | about 26,000 cells | 55,338 at synthesis | run lane-signoff-8 |
+| top size | about 15,000 cells | 29,482 at synthesis | run slice-signoff-5 |
+| channels between lanes | at most 10 um | 9.936 um | `make targets` on the release build |
+| SLVT share | at most 25% | lane 4.6%, slice 2.5% | `make targets` on the release build |
+| layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels, and by the routing check | `make check-floorplan`, run slice-signoff-5 |
+| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.85% on VDD and 1.83% on VSS, fed from bumps; 2.12% in all | runs lane-signoff-8, slice-signoff-5, `make targets` |
+| lane port budgets | 30 ps against flat contexts | 28 port contexts over (worst 116.0 ps optimistic, `stat_error` in func setup) | `make budget` on flat-5 |
+| restore latency | at most 6 cycles | 6 in every lane | `make targets` on the release build |
+| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-signoff-5 |
+| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20 | lane release run, run slice-signoff-5 |
+| four-state reset | no unknown control output | passes | `make four-state` on the release build |
+| scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the release build |
 
 ## Documents
 
