@@ -160,6 +160,7 @@ keep_status = mkdir -p $(STATUS); ($(1)) > $(STATUS)/$(2).log 2>&1; echo $$? > $
 
 .PHONY: signoff-lane signoff-slice signoff-simulations release
 
+# signoff exits with 0 on an open verdict as well, so a sign-off run passes here only on its SIGNOFF PASS line
 signoff:
 	rm -rf $(STATUS)
 	$(MAKE) -j2 synth-slice handoff-lane
@@ -170,7 +171,14 @@ signoff:
 	$(call keep_status,$(MAKE) targets,targets)
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \
 	  code=$$(cat $(STATUS)/$$check 2>/dev/null || echo missing); \
-	  if [ "$$code" = 0 ]; then echo "pass  $$check"; else echo "FAIL  $$check ($$code, $(STATUS)/$$check.log)"; failed=1; fi; \
+	  verdict=; \
+	  case $$check in signoff-*) \
+	    verdict=$$(grep -h '^SIGNOFF ' $(STATUS)/$$check.log 2>/dev/null | tail -1 | cut -d: -f1); \
+	    verdict=", $${verdict:-no verdict}";; \
+	  esac; \
+	  case "$$code$$verdict" in 0|"0, SIGNOFF PASS "*) echo "pass  $$check";; \
+	    *) echo "FAIL  $$check ($$code$$verdict, $(STATUS)/$$check.log)"; failed=1;; \
+	  esac; \
 	done; exit $$failed
 
 # the release bars, on the build that make signoff left; the command compares a release's figures with the record

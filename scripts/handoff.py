@@ -48,7 +48,7 @@ def git(*arguments):
     result = subprocess.run(["git", *arguments], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
-    return result.stdout.strip()
+    return result.stdout.rstrip()
 
 
 def commit_line():
