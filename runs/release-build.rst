@@ -320,7 +320,7 @@ The worst fill port is now 55.9 ps over (flat-4: 119.2 ps at ``fill_data[36]``).
    IR drop, every rail      2.12% (lane 0.27%, slice 1.85%)            <= 3% (lane 0.5%, slice 2.5%)  PASS
    all 9 targets met
 
-``make four-state`` and ``make scan-shift`` at both levels pass on this build. The summary that ``make signoff`` prints lists ``signoff-slice`` as ``pass``, since it counts the command's exit status, while the run's verdict is SIGNOFF OPEN.
+``make four-state`` and ``make scan-shift`` at both levels pass on this build. The summary that ``make signoff`` prints lists ``signoff-slice`` as ``pass``, since it counts the command's exit status, while the run's verdict is SIGNOFF OPEN. Commit 85690c3, after the release, passes a sign-off run in that summary only on its SIGNOFF PASS line.
 
 Hand-off views
 --------------
@@ -340,7 +340,7 @@ Hand-off views
 
 The lane's Liberty is optimistic at setup against flat timing at 414 contexts, by up to 115.7 ps (``scan_in[2]`` of lane 2) and 115.4 ps (``hit_ready`` of lane 3), and pessimistic at hold at 14, by up to 42.4 ps (``scan_in[5]`` of lane 1). The trial on lane-route-7 and slice-route-7 gave 414 contexts and 122.3 ps. Five scan ports in shift mode are timed by the Liberty and not by the flat run. The miss stays in the pending row ``handoff``.
 
-The SPEF files at SS and FF of each level have the same checksum, since the kit's extraction rules hold one RC corner. The manifest's commit line names the one changed file of the clone as ``uns/signoff.csv`` (``runs/signoff.csv``): ``scripts/handoff.py`` strips the first line of ``git status --porcelain`` before it cuts the status columns. The file list and checksums are not affected.
+The SPEF files at SS and FF of each level have the same checksum, since the kit's extraction rules hold one RC corner. The manifest's commit line names the one changed file of the clone as ``uns/signoff.csv`` (``runs/signoff.csv``): ``scripts/handoff.py`` strips the first line of ``git status --porcelain`` before it cuts the status columns. The file list and checksums are not affected, and commit 85690c3 keeps the name whole.
 
 Release runs
 ------------

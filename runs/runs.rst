@@ -708,3 +708,31 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - DRC and LVS pass
      - the figures of slice-signoff-5; recorded figures agree
+   * - slice-route-13a
+     - slice, trial of the second release build's finish stage (eight threads): late port leaves on BUFx12, far register groups, moved leaf buffers
+     - stopped in the ECO's fill step on DPL-0033 (two moved leaf buffers off the site grid) (``slice-closure.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed after the ECO
+     - 11 port leaves upsized
+   * - slice-route-13b
+     - slice, as 13a with late port leaves fed ahead of their fan buffer, which is removed, and leaf buffers removed
+     - stopped on signal 11 in the first ECO round's reroute (``slice-closure.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed after the ECO
+     - 11 fan buffers and 2 leaf buffers removed
+   * - slice-route-13c
+     - slice, as 13b with no cell removed: the fan buffer takes half of a late leaf's registers, moved cells are legalized
+     - first ECO round routed; the second round stopped on RSZ-0074; ``signoff run --only slack,clocks,electrical`` on the first round's database (``slice-closure.rst``)
+     - -25.6 (46 endpoints)
+     - -0.65
+     - pass at every corner
+     - 0
+     - 0 router markers after the first round
+     - port registers within 46.7 ps; clock pin slew 48.7 ps at TT, none over; 20 pins over the slew limit
+

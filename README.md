@@ -22,7 +22,7 @@ Release 1.0 is tagged `v1.0`. Its views come from the second release build, in w
 | lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | not examined at these ports; at flat-4's worst port (`fill_data[36]` of lane 1) the driving register stood under the next lane in trial slice-route-12 |
 | lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 414 port contexts | not found; about 24 ps of one such port is the lane's 5% derate, which the model leaves out |
 
-Every check of the slice other than slack, clocks and electrical passes, DRC, LVS, IR drop, mutants and the level check among them. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from this build and are not committed.
+Every check of the slice other than slack, clocks and electrical passes, DRC, LVS, IR drop, mutants and the level check among them. After the release, trial slice-route-13c passed every clock check of the slice with changes to the ECO's clock steps, which are not yet in the flow (`runs/slice-closure.rst`). Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from this build and are not committed.
 
 ## Targets
 
