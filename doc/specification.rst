@@ -342,9 +342,9 @@ The ``clk`` tree enters at the south centre and drives a trunk of equal length t
 
 At the slice, a buffer at the ``clk`` pin feeds two branches. One is a root buffer of the tree that the tree builder makes for the top's registers and memories. The other is the lane trunk: a buffer at the centre under the lanes drives one buffer midway between each pair of lanes, and each of those drives a buffer under each of its two lanes' clock pins, so every lane pin is reached through the same lengths of wire. Delay buffers are added at the pin, ahead of whichever branch arrives earlier, until the top's mean register arrival and a lane pin's arrival plus the lane's own insertion delay (the mean register arrival in the lane's view at SS) agree within 15 ps at SS.
 
-The port registers of the hit, ingress and fetch streams get two more branches, one for those by the south pins and one for the hit registers, which are placed with their output gates beside the east pins. Both start behind the delay buffers of the top's tree, so that a path between a port register and a top register shares that part of the tree and is not derated on it twice. A branch that would arrive late there starts further up the chain of delay buffers. Each branch has a trunk with a buffer every 60 um and leaves of at most 16 registers, and delay buffers of its own until its registers arrive 10 ps ahead of the mean. The port budgets count from the mean arrival, so this keeps every port register within the 58.8 ps that the sign-off allows.
+The port registers of the hit, ingress and fetch streams get two more branches, one for those by the south pins and one for the hit registers, which are placed with their output gates beside the east pins. Both start behind the delay buffers of the top's tree, so that a path between a port register and a top register shares that part of the tree and is not derated on it twice. A branch that would arrive late there starts further up the chain of delay buffers. Each branch has a trunk with a buffer every 60 um and leaves of at most 16 registers, and delay buffers of its own until its registers arrive 10 ps ahead of the mean. The port budgets count from the mean arrival, so this keeps every port register within the 58.8 ps that the sign-off allows. On the routed slice, the ECO stage measures each port register leaf on the extracted parasitics. A leaf more than 50 ps early gets delay buffers in front of it. A leaf more than 45 ps late is fed from the net ahead of its fan buffer, which takes half of its registers, and a leaf that is still late takes a BUFx12.
 
-In both levels, each memory's clock pin gets a buffer of its own beside the pin, fed from the level above the nearest register leaf. Leaves hold at most 16 registers within 40 um, and the tree is held to 75 ps of slew at SS, so that clock pins stay under the 60 ps limit at TT. Once the tree is built, each scan chain visits its flops one leaf at a time, which leaves most shift hops within one leaf and out of hold repair. On the routed slice, the ECO stage gives the registers of a leaf net whose extracted clock slew at SS is over 60 ps a buffer of the leaf's size of their own, placed among them and fed from the leaf buffer's input. Some routed leaves reach registers 40 um or more from their buffer.
+In both levels, each memory's clock pin gets a buffer of its own beside the pin, fed from the level above the nearest register leaf. Leaves hold at most 16 registers within 40 um, and the tree is held to 75 ps of slew at SS, so that clock pins stay under the 60 ps limit at TT. Once the tree is built, each scan chain visits its flops one leaf at a time, which leaves most shift hops within one leaf and out of hold repair. Some routed leaves reach registers 40 um or more from their buffer. On the routed slice, the ECO stage takes the registers of a leaf net whose extracted clock slew at SS is over 60 ps and groups them, so that a register within 30 um of another joins its group. Each group gets a buffer of the leaf's size of its own, placed among its registers and fed from the leaf buffer's input. Where every register of the leaf is over the limit, the leaf buffer itself moves to the group nearest it.
 
 Power grid
 ----------

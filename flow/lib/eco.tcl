@@ -101,16 +101,21 @@ if {$repair} {
   # (lane-route-6), where none gave +2.6 ps with two pins of one net at 346.5 and 332.1 ps (lane-route-5).
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin
+  # a level may leave moves out of the setup repair
+  if {![info exists setup_repair_flags]} {
+    set setup_repair_flags {}
+  }
+  repair_timing -setup -repair_tns $setup_repair_tns -setup_margin $setup_margin {*}$setup_repair_flags
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   set_case_analysis 0 [get_ports scan_en]
 
-  # only new and resized cells move: every other cell is held where it was routed while they are legalized
+  # only new, resized and moved cells move: every other cell is held where it was routed while they are legalized
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [lindex [dict get $places $name] end] eq [[$inst getMaster] getName] &&
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq "[$inst getLocation] [[$inst getMaster] getName]" &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst

@@ -36,4 +36,16 @@ unset clock_eco
 # Its buffers are therefore taken from BUFx4 up.
 lappend dont_use BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*
 set_dont_use $dont_use
-source flow/lib/eco.tcl
+
+# In trial slice-route-13c the second round's setup repair stopped on RSZ-0074 (no tree from the global routes of
+# the net of u_ingress.route_kind_q[0]_reg/QN), where its buffering move walks the global routes, and the first round
+# had warned 40 times that it could not buffer that and other nets (RSZ-0075). The second round therefore sizes
+# and swaps, and inserts no buffers for setup.
+set setup_repair_flags -skip_buffering
+
+# Should the second round stop all the same, before its route or in it, the views of the first round stand: the
+# round copies them aside before it starts and restores them if its route fails, and writes nothing before that.
+if {[catch {source flow/lib/eco.tcl} message]} {
+  puts "ECO second round stopped: $message"
+  puts "the views of the first ECO round stand"
+}

@@ -2,8 +2,8 @@
 # top's tree slowed and the branches did not, so the east registers stood 114.5 ps ahead of the mean at SS (58.8 ps
 # allowed) and the hops from the merge into them missed setup by 53.9 ps. Here, on the extracted parasitics, each
 # port register leaf more than 50 ps early gets delay buffers in front of it, as many as bring it nearest the mean at
-# both corners. Leaves nearer the mean, and late ones, are left as they are, since a later port register costs the
-# paths that leave it. Arrivals are midway between early and late, as sign-off measures them.
+# both corners. Leaves nearer the mean are left as they are, since a later port register costs the paths that leave
+# it, and late leaves get a stronger buffer. Arrivals are midway between early and late, as sign-off measures them.
 log_step "port register clocks"
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -39,6 +39,69 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
+
+# The south fan's east branch runs through three wire buffers and five levels, and in the second release build its
+# leaves of 16 data_beat registers on BUFx4 stood 56 to 67 ps late at SS (58.8 ps allowed, 54 registers over). Each
+# leaf is fed by a fan buffer of its own beside it (23 ps at SS). A leaf late by more than 45 ps at either corner is
+# fed from the net ahead of that fan buffer, which takes half of the leaf's registers, so both drive half the load
+# one stage earlier. One still late takes a BUFx12 in place of its BUFx4.
+proc late_leaves {leaves} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set late {}
+  foreach leaf $leaves {
+    set offsets [corner_offsets $leaf $means]
+    if {max([dict get $offsets ss], [dict get $offsets ff]) > 45.0} {
+      lappend late $leaf $offsets
+    }
+  }
+  return $late
+}
+
+set split 0
+foreach {leaf offsets} [late_leaves $leaves] {
+  set input [$leaf findITerm A]
+  set feed [$input getNet]
+  set feeder ""
+  set loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$feeder eq "" || $loads != 1 || ![string match BUF* [[$feeder getMaster] getName]]} continue
+  puts [format "late %-20s ss %6.1f ff %6.1f ps, half of its registers to %s" [$leaf getName] \
+    [dict get $offsets ss] [dict get $offsets ff] [$feeder getName]]
+  $input disconnect
+  $input connect [[$feeder findITerm A] getNet]
+
+  set sinks {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  foreach sink [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  incr split
+}
+
+set fast_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set upsized 0
+foreach {leaf offsets} [late_leaves $leaves] {
+  if {[[$leaf getMaster] getName] eq [$fast_master getName]} continue
+  puts [format "late %-20s ss %6.1f ff %6.1f ps, to %s" [$leaf getName] [dict get $offsets ss] \
+    [dict get $offsets ff] [$fast_master getName]]
+  $leaf swapMaster $fast_master
+  incr upsized
+}
+puts "late port register leaves: $split split with their fan buffer, $upsized upsized"
 
 # each buffer's delay at each corner, from the first buffer placed; BUFx4 took about 24 ps at SS at the clock stage
 set buffer_delay {ss 24.0 ff 14.0}
