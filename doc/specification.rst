@@ -331,7 +331,7 @@ Slice: four lanes in a row along the north edge above the top strip. The core is
      - 248,617 um\ :sup:`2` (run slice-signoff-2)
      - 258,306 um\ :sup:`2`, within the goal of 261,100 um\ :sup:`2`
 
-The staging macros are four face-to-face pairs in one row, two west and two east of the centre. The reorder block and merge sit in the centre, with the ingress and fetch logic below them at the south-centre pins and ``apb_if`` to the west. A band under the lanes holds each lane's stations directly below its pins. The egress stations run from the merge to the east-edge hit pins. Every slice pin is on the south edge except the hit stream, which is on the east edge. Standard cells are placed in the strip only, and the channels between lanes carry wires.
+The staging macros are four face-to-face pairs in one row, two west and two east of the centre. The reorder block and merge sit in the centre, with the ingress and fetch logic below them at the south-centre pins and ``apb_if`` to the west. A band under the lanes holds each lane's stations directly below its pins. A register on a lane link, and the gates between it and the lane pin, are placed beside that pin when the placer leaves them more than 40 um away, so that every link register stands within the 215 um that the lane's budgets allow. The egress stations run from the merge to the east-edge hit pins. Every slice pin is on the south edge except the hit stream, which is on the east edge. Standard cells are placed in the strip only, and the channels between lanes carry wires.
 
 Signals use M1 to M6 in the lanes and M1 to M7 in the top.
 

@@ -42,6 +42,64 @@ dict for {inst bterms} [port_registers] {
 }
 puts "hit registers and gates of one pin each moved beside it: $moved"
 
+# The lane's budgets count on every link register of the top standing at most 215 um from its lane pin. The placer
+# left the registers of the end lanes' links up to 282 um from their pins in the second release build
+# (lane_hit_ready[3]_reg), where flat run flat-5 found the budgets optimistic by up to 116.0 ps (stat_error of lane 3,
+# with 400 ps of wire from the pin to lane_error[3]_reg). A register on a link, and the gates between it and the
+# pin, go beside that pin when they lie more than 40 um from it and reach no other lane pin. The wide command and
+# fill data registers already stand within 30 um of their pins on average and are placed in the same way.
+log_step "lane link registers"
+proc lane_link_cells {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "scan_lane"} continue
+    foreach iterm [$lane getITerms] {
+      if {![regexp {^(cmd_|fill_|hit_|stat_)} [[$iterm getMTerm] getName]]} continue
+      set input [$iterm isInputSignal]
+      set nets [list [$iterm getNet]]
+      for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+          if {$net eq "NULL" || [$net isSpecial]} continue
+          foreach other [$net getITerms] {
+            if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            dict lappend found $inst $iterm
+            if {[$inst findITerm CLK] ne "NULL"} continue
+            foreach pin [$inst getITerms] {
+              if {$input ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+                lappend next [$pin getNet]
+              }
+            }
+          }
+        }
+        set nets [lsort -unique $next]
+      }
+    }
+  }
+  return $found
+}
+set limit [$block micronsToDbu 40.0]
+set stacked {}
+set moved 0
+dict for {inst iterms} [lane_link_cells] {
+  set iterms [lsort -unique $iterms]
+  if {[llength $iterms] != 1} continue
+  set iterm [lindex $iterms 0]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} continue
+  set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  dict incr stacked $key
+  set depth [dict get $stacked $key]
+  set lane_bottom [[[$iterm getInst] getBBox] yMin]
+  $inst setLocation $pin_x [expr {$lane_bottom - [$block micronsToDbu [expr {$halo + 0.27 * $depth}]]}]
+  incr moved
+}
+puts "lane link registers and gates moved beside their lane pins: $moved"
+
 # chains 32 to 34 take the core flops of the top, chain 35 the apb flops
 log_step "scan chains"
 set chains {}
