@@ -19,10 +19,10 @@ Release 1.0 is tagged `v1.0`. Its views come from the second release build, in w
 | slice clock pin slew at TT | 121.4 ps against 60 ps, 10 pins | one clock leaf whose registers stand 43 um from their buffer, and one far-register buffer placed between two groups |
 | slice signal slew at SS | 15 pins over 320 ps, worst 360.9 ps | the ECO sizes its own buffers with no wire estimate, and some drivers have no larger size |
 | flat timing | setup -17.6 ps at SS in func mode; hold passes | the slice's own setup paths |
-| lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | not examined at these ports; at flat-4's worst port (`fill_data[36]` of lane 1) the driving register stood under the next lane in trial slice-route-12 |
-| lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 414 port contexts | not found; about 24 ps of one such port is the lane's 5% derate, which the model leaves out |
+| lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | found after the release: the top's link registers stood up to 282 um from their lane pins (400 ps of wire behind `stat_error` of lane 3) |
+| lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 428 port contexts | found after the release: the tool that writes the model leaves the derates out, and the model's checks are scalar, blind to a slow input slew |
 
-Every check of the slice other than slack, clocks and electrical passes, DRC, LVS, IR drop, mutants and the level check among them. After the release, trial slice-route-13c passed every clock check of the slice with changes to the ECO's clock steps, which are not yet in the flow (`runs/slice-closure.rst`). Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from this build and are not committed.
+Every check of the slice other than slack, clocks and electrical passes, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the flow places the lane link registers beside their pins, its ECO treats late port leaves and far clock registers in groups and repairs setup in its second round without new buffers, and the lane's timing views carry the derates in their setup checks. Trial slice-route-16 ran with these flow changes and an RTL change that was reverted before it landed: `signoff run --only slack,clocks,electrical` read setup -7.7 ps, hold -3.4 ps at one endpoint, port register skew 60.8 ps at 6 registers, clock pin slew 156 ps at 4 pins and 35 pins over the signal slew limit, and its flat run 21 budget contexts (`runs/slice-closure.rst`). No build of the current commit has run yet. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from this build and are not committed.
 
 ## Targets
 
@@ -82,7 +82,7 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make flat-timing`, `make budget` | flat timing of the slice with its four lanes on the sign-off runs' netlists and parasitics, and the lane port budgets against it, into `build/flat` (outside CI) |
 | `make lane-sim` | builds and runs the bench of the lane alone |
 | `make place-lane`, `make place-slice` | synthesis, scan, floorplan, power grid and placement of each level |
-| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (`eco-lane` names the same stage), GDS |
+| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (`eco-lane` names the same stage; the slice's finish stage holds two ECO rounds, and `eco-slice` is a third round in a session of its own), GDS |
 | `make handoff-lane` | the lane's views for the slice and for integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
 | `make handoff` | the hand-off views of both levels from a whole sign-off build, checked and listed in a manifest, into `build/handoff` (outside CI); `HANDOFF_FLAGS=--unstamped` tries it on a build whose stages were run by hand |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks of the results, side by side where they can, with each check's status in `build/signoff/status`; `SIGNOFF_FLAGS` goes to both `signoff run` calls (`--record` writes the figures to `runs/signoff.csv`) |
