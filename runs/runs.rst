@@ -736,3 +736,48 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0 router markers after the first round
      - port registers within 46.7 ps; clock pin slew 48.7 ps at TT, none over; 20 pins over the slew limit
 
+   * - slice-route-14
+     - slice, the second release build's finish stage again (eight threads) with the ECO's clock steps of 13c and a second round without setup buffers
+     - stopped by hand in the first detailed route, since 15 and 16 carry the same flow changes (``slice-closure.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not routed
+     - none
+   * - slice-route-15
+     - slice from synthesis (six threads), staging select as one-hot enables, the ECO's new clock steps
+     - both ECO rounds routed; ``signoff run --only slack,clocks,electrical`` (``slice-closure.rst``)
+     - -10.2 (9 endpoints)
+     - -0.05
+     - -1.9 at FF (1 endpoint)
+     - 0
+     - 0 router markers
+     - port registers 64.7 ps (2 over); clock pin slew 91.2 ps at 6 pins; 13 pins over the slew limit (558.2 ps)
+   * - slice-route-16
+     - as 15, with the lane link registers beside their pins (four threads to global route, eight for the finish stage)
+     - both ECO rounds routed; ``signoff run --only slack,clocks,electrical`` (``slice-closure.rst``)
+     - -7.7 (12 endpoints)
+     - -0.04
+     - -3.4 at FF (1 endpoint)
+     - 0
+     - 0 router markers
+     - port registers 60.8 ps (6 over); clock pin slew 156 ps at 4 pins; 35 pins over the slew limit (374.2 ps)
+   * - slice-route-16b
+     - slice-route-16 with a third ECO round in a session of its own (``flow/slice/eco.tcl``, eight threads)
+     - third round routed to 0 markers; ``signoff run --only slack,clocks,electrical`` (``slice-closure.rst``)
+     - -5.2 (8 endpoints)
+     - -0.01
+     - -2.5 at FF (3 endpoints)
+     - 0
+     - 0 router markers
+     - port registers 60.2 ps at SS (6 over, 49.0 ps at TT); clock pin slew 43.9 ps at TT, none over; 35 pins over the slew limit (374.2 ps)
+   * - flat-16
+     - flat, slice-route-16 with lane-signoff-8
+     - ``scripts/flat_timing.sh`` and ``scripts/budget.py`` (``slice-closure.rst``)
+     - -6.2 (func)
+     - -0.01
+     - -3.4 at FF, -4.6 at SS
+     - n/a
+     - n/a
+     - 21 port contexts over the 30 ps rule (28 in flat-5); every link setup context passes
