@@ -394,3 +394,5 @@ The routed lane's sign-off report at SS showed the byte register of ``byte_fifo`
 The Huffman loop was changed after the second whole lane sign-off run (lane-signoff-2). Its worst setup path at SS, -95.5 ps, ran from ``peek`` through the gzip header compares, the code length and extra-bit selects and the bit window shift into ``compare_peek_n_q``, and the loop's other endpoints failed by up to 80 ps. The header and the table build now hand their advance to the bit reader in one-hot form, the word count is selected by code length like the pointer, and the rank lookup splits its sum after bit 1. The cycles per symbol are unchanged. At placement the loop went from 61 failing endpoints (worst -57.8 ps, TNS -1.83 ns) to one (-1.5 ps), with 55,252 cells at synthesis against 55,311.
 
 The design review (row D7) found that a descriptor whose end address lies at or below its start byte was dispatched like any other. Where the end address lay in an earlier beat than the start, the last data chunk lay below the first, and the data fetch could run on until the address wrapped. The ingress now compares the end address with the start byte in 16-bit parts during the two cycles in which the descriptor's sizes are derived, and loads such a descriptor as refused and without a window. Dispatch enters a refused descriptor in the segment order queue without a lane, and the merge ends it with code 8 when it reaches the head of that queue. The change adds 17 flops to the top: six in the compare, one for each of the two slots and one for each entry and the head of the segment order queue.
+
+The worst setup path of the slice's sign-off run slice-signoff-5 (-13.5 ps at SS) ran from the staging macro select of slot 1 into the restore's centre register. The two-bit select of each slot drove the 256 multiplexers of its read data through a chain of 14 repair buffers, 596 ps at SS. The select is now held as one enable for each macro, one-hot, in four copies, one for each 64-bit quarter of the read data, and the read data is the OR of each macro's quarter gated by its enable. An enable reaches only the gates of its own macro's quarter. Reset selects each slot's first macro, as before, so no cycle changes. Assertions check that each slot's enables are one-hot and that the copies agree. The top grows from 4 to 32 select flops, and synthesis gives 28,067 cells against 29,498. At placement each enable drives its 66 gates through 3 buffers, and the worst path into the centre register went from -0.4 ps to +29.6 ps. The gates of the read data now gather by their enables, which lengthened the macros' read nets from 23,916 um to 94,285 um of wire at placement. In trial slice-route-15, routed with this RTL, the staging read is no longer among the worst setup paths, and the worst is -10.2 ps at SS from ``in_tvalid`` (``runs/slice-closure.rst``).

@@ -16,7 +16,7 @@ module staging (
   logic [7:0] macro_write;
   logic [7:0] macro_read;
   logic [7:0][255:0] macro_data;
-  logic [1:0][1:0] read_macro_q;
+  logic [3:0][7:0] read_enable_q;
   logic awaiting_reset_q = 1'b1;
 
   // slot s in macros 4s to 4s+3, beat b in macro b[9:8], row b[7:0]
@@ -34,14 +34,22 @@ module staging (
     );
   end
 
-  // macro select within each slot, next to its pairs
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_macro_q <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (read_valid && read_slot == 1'(s)) begin
-          read_macro_q[s] <= read_beat[9:8];
+  // The macro select of each slot is held as one enable for each of its macros, one-hot, and in four copies, one
+  // for each 64-bit quarter of the read data. A single two-bit select drove the 256 multiplexers of its slot through
+  // a chain of 14 repair buffers, 596 ps at SS, on the worst setup path of run slice-signoff-5, and four copies of it
+  // still drove their quarters through chains of 8 (452 ps at placement). An enable reaches only the gates of its
+  // own macro's quarter, whose read pins lie within about 10 um of each other on the macro's edge. The copies are
+  // kept apart from synthesis. After reset each slot reads its first macro, as the two-bit select did.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_enable_q[quarter] <= 8'h11;
+      end else begin
+        for (int s = 0; s < 2; s++) begin
+          if (read_valid && read_slot == 1'(s)) begin
+            read_enable_q[quarter][4 * s +: 4] <= 4'b0001 << read_beat[9:8];
+          end
         end
       end
     end
@@ -49,7 +57,13 @@ module staging (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      read_data[s] = macro_data[4 * s + 32'(read_macro_q[s])];
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        read_data[s][64 * quarter +: 64] = '0;
+        for (int m = 0; m < 4; m++) begin
+          read_data[s][64 * quarter +: 64] |= macro_data[4 * s + m][64 * quarter +: 64]
+                                              & {64{read_enable_q[quarter][4 * s + m]}};
+        end
+      end
     end
   end
 
@@ -63,5 +77,15 @@ module staging (
 
   read_and_write_apart: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
                                          !(write_valid && read_valid && write_slot == read_slot));
+
+  // each slot reads exactly one of its macros, and the copies agree
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_select_check
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      read_enable_one_hot: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                            $onehot(read_enable_q[quarter][4 * s +: 4]));
+    end
+    read_enable_copies_agree: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
+                                               read_enable_q[quarter] == read_enable_q[0]);
+  end
 
 endmodule
