@@ -30,6 +30,7 @@
     "rtl/top/ingress.sv",
     "rtl/top/merge.sv",
     "rtl/top/reorder.sv",
+    "rtl/top/reset_follow.sv",
     "rtl/top/restore.sv",
     "rtl/top/scan_slice.sv",
     "rtl/top/staging.sv"

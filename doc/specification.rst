@@ -48,7 +48,7 @@ Clocks, resets and modes
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation early and late, 35 ps setup and 10 ps hold uncertainty. The SRAM views are typical only, so timing through them carries a 10% derate and every figure that rests on them is an estimate.
 
-Both resets are active low. Each is asserted asynchronously at its port and released through a two-flop synchronizer (``reset_sync``) in its own domain. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each lane takes the synchronized core reset from a ``reset_sync`` of its own in the top and passes it through another ``reset_sync`` at its pin, so the lane's reset tree starts at a flop inside the lane. Assertion still reaches every lane flop at the next edge, and a lane leaves reset four cycles after the rest of the core. A reset reaches the other domain only through a plain two-flop synchronizer (``sync_2ff``) that samples both of its edges, so flops in a domain that keeps running never see an asynchronous reset edge. The reset of one domain alone, and the minimum reset length, are given in the interface specification.
+Both resets are active low. Each is asserted asynchronously at its port and released through a two-flop synchronizer (``reset_sync``) in its own domain. Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each lane takes its reset from a ``reset_follow`` of its own in the top and passes it through a ``reset_sync`` at its pin, so the lane's reset tree starts at a flop inside the lane. A ``reset_follow`` is a two-flop synchronizer whose asynchronous reset is ``rst_n`` itself and whose first flop takes the synchronized core reset, so it is cleared on every assertion of ``rst_n`` and released two edges after the core reset. Assertion still reaches every lane flop at the next edge, and a lane leaves reset four cycles after the rest of the core. A reset reaches the other domain only through a plain two-flop synchronizer (``sync_2ff``) that samples both of its edges, so flops in a domain that keeps running never see an asynchronous reset edge. The reset of one domain alone, and the minimum reset length, are given in the interface specification.
 
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. A lane has 8 scan chains and the top 4, and the slice brings out all 36 (lane k chain j at index 8k+j, top chains at 32 to 35). The ``pclk`` flops form chain 35, whose scan ports are timed against ``pclk`` in both modes, so no chain mixes domains. The synchronizer flops are left out of the chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper with the test enable tied to ``scan_en``.
 
@@ -157,7 +157,7 @@ Top
 
 The restore pipeline is the same for all four lanes: the staging address is registered into the macro (edge 1), the data is registered after the slot select at the strip centre (edge 2), at the station under the lane (edge 3), at the top's side of the lane pins (edge 4) and in the lane's own fill register (edge 5), and the lane writes it into the bank (edge 6). That is all six cycles allowed, as the restore probe of the design targets measures in every lane. The hops are at most about 180 um from a slot to the centre, after the macro's 240 ps, and about 215 um from the centre to the stations of lanes 0 and 3.
 
-Every ``clk`` output of the top comes from flops next to its pins through at most two gates. The fetch request and the hit stream each end in a port stage of two entries, and ``req_tready`` and ``hit_tready`` move only its read side. A fetch request is registered once after it is chosen and then written into the port stage, so it reaches ``req_tvalid`` two cycles after the choice. A hit record leaves the egress FIFO for the port stage, and an end marker is retired only when the port stage is empty. ``in_tready``, ``req_tvalid`` and ``hit_tvalid`` are gated by reset synchronizers of their own at the south and east edges, which release two cycles after the core reset.
+Every ``clk`` output of the top comes from flops next to its pins through at most two gates. The fetch request and the hit stream each end in a port stage of two entries, and ``req_tready`` and ``hit_tready`` move only its read side. A fetch request is registered once after it is chosen and then written into the port stage, so it reaches ``req_tvalid`` two cycles after the choice. A hit record leaves the egress FIFO for the port stage, and an end marker is retired only when the port stage is empty. ``in_tready``, ``req_tvalid`` and ``hit_tvalid`` are gated by reset synchronizers of their own (``reset_follow``) at the south and east edges, which are cleared by ``rst_n`` itself and release two cycles after the core reset.
 
 No adder in the top is wider than 17 bits in one cycle, because synthesis maps a wider one as a ripple chain that does not fit the period. A fetched descriptor counts as loaded two cycles after its beat, once the line count for ``DESC_C``, the first beat of the last data chunk and the next 32 KB page of its window have been derived from it in 16-bit steps, and its end address has been compared with its start byte in 16-bit parts. The descriptor count applies a ``DESC_ADD`` write or a fetch in two steps, the low half and then the high half with its carry. The lanes' next data beats, the ring address and the segment counters carry between their 16-bit parts by flags.
 

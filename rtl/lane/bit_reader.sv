@@ -292,9 +292,19 @@ module bit_reader (
 
   assign overrun = check_q && ({2'd0, consumed_q} > avail_q);
 
+  // checks start at the first reset; the flag starts set in simulation, because the lane's reset flop may come up
+  // high from a random start state, with this unit's registers unknown
+  logic awaiting_reset_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
   // every owner advances by exactly one code length
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !awaiting_reset_q) begin
       assert ($onehot(first_code));
     end
   end

@@ -197,7 +197,17 @@ module dfa
     hit_offset_q <= {position_high_q, position_low_q};
   end
 
-  high_increment_current: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start at the first reset; the flag starts set in simulation, because the lane's reset flop may come up
+  // high from a random start state, with this unit's registers unknown
+  logic awaiting_reset_q = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  high_increment_current: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset_q)
                                            !(position_step && (&position_low_q))
                                            || position_high_next_q == position_high_q + 1'b1);
 

@@ -333,8 +333,18 @@ module token_queue (
   assign token_final = queue_payload_q[head_q][0];
   assign token_code = queue_payload_q[head_q][3:0];
 
+  // checks start at the first reset; the flag starts set in simulation, because the lane's reset flop may come up
+  // high from a random start state, with this unit's registers unknown
+  logic awaiting_reset_q = 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      awaiting_reset_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !awaiting_reset_q) begin
       assert (!(push && (count_q == 3'(DEPTH)) && !pop));
     end
   end

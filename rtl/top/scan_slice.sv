@@ -175,26 +175,31 @@ module scan_slice
   );
 
   // lanes take the core reset through synchronizers of their own rather than a plain register, so
-  // their reset is low from its assertion on and not only after the next edge
+  // their reset is low from the assertion of rst_n on and not only after the next edge. Each is cleared by rst_n
+  // itself and released two edges after the core reset: cleared by the core reset's output instead, it missed the
+  // assertion in simulation wherever that output started low from a random start state.
   for (genvar k = 0; k < 4; k++) begin : g_lane_reset
-    reset_sync u_lane_reset_sync (
+    reset_follow u_lane_reset_sync (
       .clk(clk),
-      .reset_n(core_rst_n),
+      .reset_n(rst_n),
+      .follow_n(core_rst_n),
       .sync_reset_n(lane_rst_n[k])
     );
   end
 
-  // stream handshakes are held low from the assertion of the core reset, each gated by a reset of its own
-  // at its edge of the strip rather than by the core reset tree
-  reset_sync u_south_port_reset_sync (
+  // stream handshakes are held low from the assertion of rst_n until two edges after the core reset's release,
+  // each gated by a reset of its own at its edge of the strip rather than by the core reset tree
+  reset_follow u_south_port_reset_sync (
     .clk(clk),
-    .reset_n(core_rst_n),
+    .reset_n(rst_n),
+    .follow_n(core_rst_n),
     .sync_reset_n(south_port_rst_n)
   );
 
-  reset_sync u_east_port_reset_sync (
+  reset_follow u_east_port_reset_sync (
     .clk(clk),
-    .reset_n(core_rst_n),
+    .reset_n(rst_n),
+    .follow_n(core_rst_n),
     .sync_reset_n(east_port_rst_n)
   );
 
