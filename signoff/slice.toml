@@ -94,8 +94,8 @@ reason = "held from the acknowledge toggle until the next request, and loaded in
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["core_rst_n_reg", "u_core_reset_sync.stage1_reg"]
-reason = "core reset, asserted at once and released through a two-flop synchronizer"
+to = ["core_rst_n_reg", "u_core_reset_sync.stage1_reg", "east_port_rst_n_reg", "g_lane_reset[0].u_lane_reset_sync.stage1_reg"]
+reason = "core reset, asserted at once and released through a two-flop synchronizer; the lane and stream port synchronizers (one pair after synthesis merges the six equal pairs) are asserted by it at once and released two edges after the core synchronizer"
 
 [[crossing]]
 scheme = "reset"
