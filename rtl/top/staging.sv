@@ -55,15 +55,14 @@ module staging (
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int quarter = 0; quarter < 4; quarter++) begin
-        read_data[s][64 * quarter +: 64] = '0;
-        for (int m = 0; m < 4; m++) begin
-          read_data[s][64 * quarter +: 64] |= macro_data[4 * s + m][64 * quarter +: 64]
-                                              & {64{read_enable_q[quarter][4 * s + m]}};
-        end
-      end
+  // one AND-OR per quarter of each slot, written out by generate so that every simulator reads it
+  for (genvar s = 0; s < 2; s++) begin : g_read_slot
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_read_quarter
+      assign read_data[s][64 * quarter +: 64] =
+        (macro_data[4 * s + 0][64 * quarter +: 64] & {64{read_enable_q[quarter][4 * s + 0]}})
+        | (macro_data[4 * s + 1][64 * quarter +: 64] & {64{read_enable_q[quarter][4 * s + 1]}})
+        | (macro_data[4 * s + 2][64 * quarter +: 64] & {64{read_enable_q[quarter][4 * s + 2]}})
+        | (macro_data[4 * s + 3][64 * quarter +: 64] & {64{read_enable_q[quarter][4 * s + 3]}});
     end
   end
 
