@@ -91,14 +91,58 @@ log_step taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo
 
-# pins: apb at the west end, each lane pair's test pins under it, ingress and fetch at the centre, hits on the east edge
-place_pin_row [concat apb_pclk apb_presetn [bus apb_paddr 0 15] apb_psel apb_penable apb_pwrite [bus apb_pwdata 0 31] \
-  [bus apb_prdata 0 31] apb_pready apb_pslverr "scan_in\[35\]" "scan_out\[35\]"] south [expr {$left + 20}] $pin_pitch
-place_pin_row [concat [bus scan_in 0 15] [bus scan_out 0 15]] south [expr {$left + $lane_pitch}] $pin_pitch
-place_pin_row [concat [bus scan_in 16 31] [bus scan_out 16 31]] south [expr {$left + 3 * $lane_pitch}] $pin_pitch
-place_pin_row [concat scan_en [bus scan_in 32 34] [bus scan_out 32 34]] south [expr {$die_width - $core_margin - 20}] $pin_pitch
-place_pin_row [concat [bus in_tdata 0 127] in_tvalid in_tlast in_tready clk rst_n req_tvalid req_tready \
-  [bus req_tdata 0 63] [bus in_tdata 128 255]] south $centre $pin_pitch
+# pins: apb at the west end, each lane's test pins under its own scan pins, ingress and fetch at the centre, hits on
+# the east edge
+set apb_pins [concat apb_pclk apb_presetn [bus apb_paddr 0 15] apb_psel apb_penable apb_pwrite [bus apb_pwdata 0 31] \
+  [bus apb_prdata 0 31] apb_pready apb_pslverr "scan_in\[35\]" "scan_out\[35\]"]
+set end_pins [concat scan_en [bus scan_in 32 34] [bus scan_out 32 34]]
+set centre_pins [concat [bus in_tdata 0 127] in_tvalid in_tlast in_tready clk rst_n req_tvalid req_tready \
+  [bus req_tdata 0 63] [bus in_tdata 128 255]]
+set apb_centre [expr {$left + 20}]
+set end_centre [expr {$die_width - $core_margin - 20}]
+place_pin_row $apb_pins south $apb_centre $pin_pitch
+place_pin_row $end_pins south $end_centre $pin_pitch
+place_pin_row $centre_pins south $centre $pin_pitch
+
+# A lane's scan pins stand in two groups, chains 0 to 3 at its west end and 4 to 7 at its east end. Each group's
+# ports stand below it, moved clear of the other rows by 1 um where they would meet one. With the ports of two lanes
+# in one row under the second of them, lane 2's chain 2 ran 280 um to its port through four buffers (406 ps at SS in
+# flat run flat-16), and the lane's budget for scan_out[2] read 68.6 ps optimistic in func mode and 78.4 ps in shift.
+proc row_span {count centre pitch} {
+  set half [expr {($count - 1) * $pitch / 2}]
+  return [list [expr {$centre - $half}] [expr {$centre + $half}]]
+}
+set taken [list [row_span [llength $apb_pins] $apb_centre $pin_pitch] [row_span [llength $end_pins] $end_centre $pin_pitch] \
+  [row_span [llength $centre_pins] $centre $pin_pitch]]
+set block [ord::get_db_block]
+foreach lane $lanes {
+  regexp {([0-9]+)} [$lane getName] -> lane_index
+  foreach {first last} {0 3 4 7} {
+    set pins {}
+    set sum 0.0
+    foreach kind {scan_in scan_out} {
+      for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend pins "$kind\[[expr {8 * $lane_index + $chain}]\]"
+        lassign [[$lane findITerm "$kind\[$chain\]"] getAvgXY] found x y
+        set sum [expr {$sum + [$block dbuToMicrons $x]}]
+      }
+    }
+    set x [expr {$sum / [llength $pins]}]
+    set half [expr {([llength $pins] - 1) * $pin_pitch / 2 + 1.0}]
+    foreach span $taken {
+      lassign $span low high
+      if {$x + $half > $low && $x - $half < $high} {
+        set west [expr {$low - $half}]
+        set east [expr {$high + $half}]
+        set x [expr {$x - $west < $east - $x ? $west : $east}]
+      }
+    }
+    set x [expr {min(max($x, $left + $half), $die_width - $core_margin - $half)}]
+    puts [format "lane %d chains %d to %d: ports centred at %.1f um" $lane_index $first $last $x]
+    place_pin_row $pins south $x $pin_pitch
+    lappend taken [row_span [llength $pins] $x $pin_pitch]
+  }
+}
 place_pin_row [concat hit_tvalid hit_tready hit_tlast [bus hit_tdata 0 63]] east \
   [expr {$core_margin + $strip_height / 2}] $pin_pitch
 
