@@ -241,7 +241,7 @@ Data outputs are not checked, since they may be unknown while their valid is low
 
 Icarus 13 cannot elaborate five modules: ``huff_build`` and ``huff_decode`` select a part of an element of a packed array by a variable index in a continuous assignment, ``huff_build``, ``huff_decode`` and ``inflate`` assign an enumeration from a conditional operator without a cast, and ``bit_reader`` and ``fetch`` index arrays by loop variables inside ``always_comb``. These five modules are taken from Yosys's reading of the RTL (``read_slang``, ``proc``), written as Verilog into the build folder. Yosys writes their conditions as multiplexers and case functions, which resolve an unknown condition differently from the RTL's if and case statements, so for these five modules the result holds for their Yosys reading. Concurrent assertions are left out (``-gsupported-assertions``), since Icarus does not support them.
 
-A weakness of the reset chain, found in a change to the RTL and open: each reset synchronizer behind ``core_rst_n`` (the lanes' and the two port synchronizers that gate the stream handshakes) takes its asynchronous reset from the output of the core synchronizer. In simulation an asynchronous reset acts on its falling edge, so where ``core_rst_n`` starts low from a random start, ``rst_n`` falling gives it no edge, and the port synchronizer keeps its random state until the first clock edge. A change to the staging select (commit f929e38, reverted in the next commit) moved the random start values, and the mutants check's run of the slice bench on Yosys's reading of the RTL, with no mutant, then failed ``reset_sweep`` (seed 17): ``in_tready`` and ``req_tvalid`` were high 1 ps after ``rst_n`` fell. A simulation of the two synchronizers alone in Icarus, started with the core synchronizer low and the port synchronizer high, shows ``port_rst_n`` high 1 ps after ``rst_n`` falls and low after the first clock edge. In silicon the reset pin is level-sensitive and holds the port synchronizer while ``core_rst_n`` is low. On the RTL of commit e42ab7b, the Verilator bench ran ``+test=reset_sweep +case=small`` with seeds 1 to 60 (``+seed=N +verilator+rand+reset+2 +verilator+seed+N``): 34 passed, 25 failed the stream check just after ``rst_n`` fell (seeds 7, 10, 12, 14, 18, 19, 24, 25, 29, 32 to 35, 39, 42, 43, 46 to 48, 53, 55 to 58 and 60), and seed 21 stopped at 1 ns on the assertion at line 338 of the lane's ``token_queue``, whose cause was not examined. The bench's own run of this test (seed 17) passes, so CI passes. The four-state run starts from unknown values, where the edge from X to 0 resets the chain, and does not see it.
+A weakness of the reset chain in simulation, found in a change to the RTL, fixed in commit db004e8: each reset synchronizer behind ``core_rst_n`` (the lanes' and the two port synchronizers that gate the stream handshakes) took its asynchronous reset from the output of the core synchronizer. In simulation an asynchronous reset acts on its falling edge, so where ``core_rst_n`` started low from a random start, ``rst_n`` falling gave it no edge, and the port synchronizer kept its random state until the first clock edge. A change to the staging select (commit f929e38, reverted in the next commit) moved the random start values, and the mutants check's run of the slice bench on Yosys's reading of the RTL, with no mutant, then failed ``reset_sweep`` (seed 17): ``in_tready`` and ``req_tvalid`` were high 1 ps after ``rst_n`` fell. A simulation of the two synchronizers alone in Icarus, started with the core synchronizer low and the port synchronizer high, showed ``port_rst_n`` high 1 ps after ``rst_n`` falls and low after the first clock edge. In silicon the reset pin is level-sensitive and held the port synchronizer while ``core_rst_n`` was low. On the RTL of commit e42ab7b, the Verilator bench ran ``+test=reset_sweep +case=small`` with seeds 1 to 60 (``+seed=N +verilator+rand+reset+2 +verilator+seed+N``): 34 passed, 25 failed the stream check just after ``rst_n`` fell (seeds 7, 10, 12, 14, 18, 19, 24, 25, 29, 32 to 35, 39, 42, 43, 46 to 48, 53, 55 to 58 and 60), and seed 21 stopped at 1 ns on the assertion at line 338 of the lane's ``token_queue``: the lane's own reset flop came up high, so the check ran on the queue's unknown start state at the first edge. The lane and port synchronizers are now ``reset_follow`` cells, cleared by ``rst_n`` itself and released two edges after the core synchronizer (the specification's reset section), and the checks of ``token_queue``, ``bit_reader`` and ``dfa`` wait for the first reset, as those of ``fill_fifo`` and ``byte_fifo`` did. With the staging enables restored, the same sweep over seeds 1 to 60 passes at every seed on the RTL of commit db004e8 and again on that of commit eb9ec97. The bench's own run of this test (seed 17) passes. The four-state run starts from unknown values, where the edge from X to 0 resets the chain, and did not see it.
 
 Scan shift
 ----------
