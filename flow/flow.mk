@@ -31,7 +31,7 @@ LANE_TIMING_REPAIR ?= 1
 LANE_PLACE := build/lane/stamps/place.$(call hash,$(LANE_FLOORPLAN) $(LANE_TIMING_REPAIR) $(THREADS),$(PLACE_FLOW) flow/lane/place.tcl)
 LANE_CTS := build/lane/stamps/cts.$(call hash,$(LANE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan_order.tcl flow/lane/cts.tcl)
 LANE_ROUTE := build/lane/stamps/route.$(call hash,$(LANE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/lane/route.tcl)
-LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lane/finish.tcl)
+LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/finish.tcl)
 # the ECO repair runs in the finish stage's session, so that the router routes its changes incrementally
 LANE_ECO := $(LANE_FINISH)
 LANE_GDS := build/lane/stamps/gds.$(call hash,$(LANE_ECO),flow/lib/gds.sh)
@@ -47,10 +47,10 @@ SLICE_FLOORPLAN := build/slice/stamps/floorplan.$(call hash,$(SLICE_SYNTH) $(LAN
 SLICE_PLACE := build/slice/stamps/place.$(call hash,$(SLICE_FLOORPLAN) $(THREADS),$(PLACE_FLOW) flow/slice/ports.tcl flow/slice/place.tcl)
 SLICE_CTS := build/slice/stamps/cts.$(call hash,$(SLICE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/slice/ports.tcl flow/slice/cts.tcl)
 SLICE_ROUTE := build/slice/stamps/route.$(call hash,$(SLICE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/slice/route.tcl)
-SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/slice/port_clocks.tcl flow/slice/link_clocks.tcl flow/slice/leaf_clocks.tcl flow/slice/long_wires.tcl flow/slice/finish.tcl)
+SLICE_FINISH := build/slice/stamps/finish.$(call hash,$(SLICE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/slice/port_clocks.tcl flow/slice/link_clocks.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/slice/finish.tcl)
 # the finish stage's session holds two ECO rounds, so that the router routes their changes incrementally; a third
 # round runs in a session of its own on the routed slice
-SLICE_ECO := build/slice/stamps/eco.$(call hash,$(SLICE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/slice/port_clocks.tcl flow/slice/link_clocks.tcl flow/slice/leaf_clocks.tcl flow/slice/long_wires.tcl flow/slice/eco.tcl)
+SLICE_ECO := build/slice/stamps/eco.$(call hash,$(SLICE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/slice/port_clocks.tcl flow/slice/link_clocks.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/slice/eco.tcl)
 SLICE_GDS := build/slice/stamps/gds.$(call hash,$(SLICE_ECO) $(LANE_GDS),flow/lib/gds.sh)
 
 # the stamp is written only when the step succeeds; the finish stage keeps its views before the ECO repair under

@@ -16,4 +16,5 @@ set setup_margin 0
 set hold_margin 8
 set setup_repair_tns 50
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25}
+set clock_eco flow/lane/clock_eco.tcl
 source flow/lib/eco.tcl

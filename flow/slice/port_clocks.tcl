@@ -232,5 +232,5 @@ puts "late port registers moved ahead of their buffer: $moved_registers"
 # the lane link capture registers, then leaf nets that reach far registers; last, before the repair that follows
 # this file, long signal wires whose routed slew the repair's estimate does not see
 source flow/slice/link_clocks.tcl
-source flow/slice/leaf_clocks.tcl
-source flow/slice/long_wires.tcl
+source flow/lib/leaf_clocks.tcl
+source flow/lib/long_wires.tcl
