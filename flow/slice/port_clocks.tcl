@@ -33,9 +33,18 @@ proc worst_offset {offsets} {
   return $worst
 }
 
+# a leaf that clocks no register is left out: the third ECO round of trial slice-route-17 stopped on one
+# ('key "ss" not known in dictionary'), left empty when an earlier round moved its registers away
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^port_(south|east)_leaf_[0-9]+$} [$inst getName]]} {
+  if {![regexp {^port_(south|east)_leaf_[0-9]+$} [$inst getName]]} continue
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
     lappend leaves $inst
   }
 }
@@ -163,71 +172,6 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "port register leaves: [llength $leaves], delay buffers added: $added"
-
-# The steps above judge a leaf by the average of its registers. In trial slice-route-16b no leaf was more than 45 ps
-# late, and six registers at the far ends of their leaf wires stood up to 60.2 ps late at SS (data_beat[19]_reg,
-# 58.8 ps allowed). A port register more than 50 ps late at either corner moves to the net ahead of the buffer that
-# clocks it, one buffer earlier. The port registers are traced from the stream ports through any number of gates
-# (up to ten), as sign-off finds them: data_beat[19]_reg hung on a leaf of the top's tree, behind the hold buffers
-# that the route stage put on its input path, where the clock stage's trace of four levels had not found it.
-proc stream_port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(in_t|hit_t|req_t)} [$bterm getName]]} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list [$bterm getNet]]
-    set seen {}
-    for {set level 0} {$level < 10 && [llength $nets]} {incr level} {
-      set next {}
-      foreach net $nets {
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          if {$input != [$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock]} continue
-          if {[$inst findITerm CLK] ne "NULL"} {
-            if {[[$iterm getMTerm] getName] in {D QN}} {
-              dict set found $inst 1
-            }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-      set nets [lsort -unique $next]
-    }
-  }
-  return [dict keys $found]
-}
-
-lassign [::clock_arrival::measure clk] name pins means
-set moved_registers 0
-foreach inst [stream_port_registers] {
-  set clock [$inst findITerm CLK]
-  if {[$clock getNet] eq "NULL"} continue
-  set driver [[$clock getNet] getFirstDriverInst]
-  if {$driver eq "NULL" || $driver eq ""} continue
-  set vertex [lindex [[sta::get_port_pin_error pin [$inst getName]/CLK] vertices] 0]
-  set arrival [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $arrival clk]} continue
-  set offsets [dict map {corner time} [dict get $arrival clk] {
-    expr {1e12 * ($time - [dict get $means $corner])}
-  }]
-  if {max([dict get $offsets ss], [dict get $offsets ff]) <= 50.0} continue
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  puts [format "late register %-32s ss %6.1f ff %6.1f ps, ahead of %s" [$inst getName] \
-    [dict get $offsets ss] [dict get $offsets ff] [$driver getName]]
-  $clock disconnect
-  $clock connect [[$driver findITerm A] getNet]
-  incr moved_registers
-}
-puts "late port registers moved ahead of their buffer: $moved_registers"
 
 # the lane link capture registers, then leaf nets that reach far registers; last, before the repair that follows
 # this file, long signal wires whose routed slew the repair's estimate does not see
