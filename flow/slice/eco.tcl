@@ -23,7 +23,8 @@ set min_clock_layer M4
 set setup_margin 0
 set hold_margin 12
 set setup_repair_tns 50
-set setup_repair_flags -skip_buffering
+# setup repair as in the second round: no buffers inserted or removed (flow/slice/finish.tcl)
+set setup_repair_flags {-skip_buffering -skip_buffer_removal}
 set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set clock_eco flow/slice/port_clocks.tcl
 source flow/lib/eco.tcl

@@ -40,8 +40,11 @@ set_dont_use $dont_use
 # In trial slice-route-13c the second round's setup repair stopped on RSZ-0074 (no tree from the global routes of
 # the net of u_ingress.route_kind_q[0]_reg/QN), where its buffering move walks the global routes, and the first round
 # had warned 40 times that it could not buffer that and other nets (RSZ-0075). The second round therefore sizes
-# and swaps, and inserts no buffers for setup.
-set setup_repair_flags -skip_buffering
+# and swaps, and inserts no buffers for setup. In trial slice-route-17 its buffer removal then ended the session
+# with a segmentation fault (Resizer::stitchTrees under UnbufferMove, at its first iteration), again when the round
+# was repeated on the first round's views; without buffer removal the same repeat repaired setup from -128.6 to
+# -1.3 ps, as estimated. The round removes no buffers either.
+set setup_repair_flags {-skip_buffering -skip_buffer_removal}
 
 # Should the second round stop all the same, before its route or in it, the views of the first round stand: the
 # round copies them aside before it starts and restores them if its route fails, and writes nothing before that.
