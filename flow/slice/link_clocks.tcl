@@ -55,15 +55,21 @@ proc ungated {iterm} {
   return 0
 }
 
-# the registers that take a lane output, directly or through up to two gates
+# The registers that take a lane output, directly or through up to two gates. Buffers do not count as gates: in
+# trial slice-route-17 the capture register of lane 1's fill_credit stood behind four hold buffers from the route
+# stage, the step did not find it, and its flat hold stayed 102.9 ps optimistic against the budget.
 proc link_capture_registers {lane} {
   set found {}
   foreach iterm [$lane getITerms] {
     if {![regexp {^(stat_|cmd_ready$|fill_credit$)} [[$iterm getMTerm] getName]]} continue
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set nets [list [$iterm getNet]]
-    for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+    set gates 0
+    set steps 0
+    while {[llength $nets] && $gates < 3 && $steps < 20} {
+      incr steps
       set next {}
+      set through_gate 0
       foreach net $nets {
         foreach load [$net getITerms] {
           if {![$load isInputSignal]} continue
@@ -76,6 +82,9 @@ proc link_capture_registers {lane} {
             }
             continue
           }
+          if {![string match BUF* [[$inst getMaster] getName]]} {
+            set through_gate 1
+          }
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -83,6 +92,7 @@ proc link_capture_registers {lane} {
           }
         }
       }
+      incr gates $through_gate
       set nets [lsort -unique $next]
     }
   }
