@@ -117,3 +117,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - Only HLIT's part above 256 is stored, and the comparison with 256 plus that part is written out in the RTL. The function is unchanged.
      - sign-off's ``rtl`` check of the lane, lane extra bench and slice bench
+   * - D9
+     - The lane and stream port reset synchronizers took their asynchronous reset from the core synchronizer's output. Where that output started low from a random start state, ``rst_n`` falling gave them no edge in simulation, and ``in_tready`` and ``req_tvalid`` stayed high until the first clock edge: the random-start reset test failed 25 of 60 seeds on the stream check, and one more on a lane check that ran on unknown state before the lane's first reset. Silicon clears on the level, so this was a fault of the model only.
+     - minor
+     - The lane and port synchronizers (``reset_follow``) are cleared by ``rst_n`` itself, and their first flop takes the core synchronizer's output, so they release two edges after the core, as before. The lane's checks in ``token_queue``, ``bit_reader`` and ``dfa`` wait for the first reset, as those of ``fill_fifo`` and ``byte_fifo`` do.
+     - bench run ``reset_sweep`` (seed 17 in the bench's list; seeds 1 to 60 run by hand on the RTL of commits db004e8 and eb9ec97, as the verification record says under Four-state reset); sign-off's ``crossings`` check

@@ -781,3 +781,48 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - n/a
      - n/a
      - 21 port contexts over the 30 ps rule (28 in flat-5); every link setup context passes
+   * - lane-signoff-9
+     - lane of the third release build, first start (commit eb9ec97, lane netlist of 55,179 cells, eight threads)
+     - whole sign-off run, recorded (``release-build-3.rst``)
+     - +2.4
+     - 0.0
+     - +8.2
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF FAIL: clock pin slew 86.9 ps at TT at 16 pins; 2 pins over the signal slew limit at SS (341 ps)
+   * - probe F
+     - slice floorplan with each lane's scan ports below its scan pins (commit 48aa482), RTL of eb9ec97, two threads
+     - clock stage and global route; top scan paths timed on placement parasitics (``slice-closure.rst``)
+     - -0.8 (placement)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - worst scan input path +89.6 ps, scan output +207.5 ps (slice-route-16's clock stage: +5.9, +125.2 ps)
+   * - slice-route-17
+     - slice from synthesis (six threads), RTL of eb9ec97, lane link leaves, late port register step and long wire step (commit 4d57ea4)
+     - first ECO round routed; the second faulted in its setup repair and the third stopped at once; ``signoff run --only slack,clocks,electrical`` on the first round (``slice-closure.rst``)
+     - -123.8 (140 endpoints)
+     - -3.73
+     - -91.1 at FF (469 endpoints)
+     - 0
+     - 0 router markers
+     - port registers 121.9 ps at SS (141 over, early); clock pin slew 190.6 ps at 9 pins; no pin over the signal slew limit
+   * - flat-17
+     - flat, slice-route-17's first ECO round with lane-signoff-8
+     - ``scripts/flat_timing.sh`` and ``scripts/budget.py`` (``slice-closure.rst``)
+     - -115.2 (func)
+     - -2.85
+     - -91.1 at FF, -31.3 at SS
+     - n/a
+     - n/a
+     - 6 port contexts over the 30 ps rule (21 in flat-16); status and cmd_ready hold within 24.3 ps
+   * - lane-signoff-10
+     - lane of the third release build, second start (commit 81af9fd, the far-register and long-wire steps in its ECO)
+     - whole sign-off run, recorded (``release-build-3.rst``)
+     - +1.9
+     - 0.0
+     - -11.9 at FF (30 endpoints)
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF FAIL: slack (hold) and electrical (2 pins, 330.8 ps); clock checks pass (50.5 ps at TT)
