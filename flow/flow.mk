@@ -32,8 +32,9 @@ LANE_PLACE := build/lane/stamps/place.$(call hash,$(LANE_FLOORPLAN) $(LANE_TIMIN
 LANE_CTS := build/lane/stamps/cts.$(call hash,$(LANE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan_order.tcl flow/lane/cts.tcl)
 LANE_ROUTE := build/lane/stamps/route.$(call hash,$(LANE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/lane/route.tcl)
 LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/finish.tcl)
-# the ECO repair runs in the finish stage's session, so that the router routes its changes incrementally
-LANE_ECO := $(LANE_FINISH)
+# the finish stage's session holds the first ECO round, so that the router routes its changes incrementally; a
+# second round runs in a session of its own on the routed lane
+LANE_ECO := build/lane/stamps/eco.$(call hash,$(LANE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/eco.tcl)
 LANE_GDS := build/lane/stamps/gds.$(call hash,$(LANE_ECO),flow/lib/gds.sh)
 
 # the top reads the lane's views from the routed lane, or from its placement with LANE_VIEWS=place
@@ -130,6 +131,12 @@ $(LANE_FINISH): | $(LANE_ROUTE)
 	$(call stage,finish)
 	$(OPENROAD) flow/lane/finish.tcl > build/lane/finish.log 2>&1 || (tail -20 build/lane/finish.log; false)
 	@grep -h "^worst slack\|^tns" build/lane/route_timing_finish.rpt build/lane/route_timing.rpt
+	@touch $@
+
+$(LANE_ECO): | $(LANE_FINISH)
+	$(call stage,eco)
+	$(OPENROAD) flow/lane/eco.tcl > build/lane/eco.log 2>&1 || (tail -20 build/lane/eco.log; false)
+	@grep -h "^worst slack\|^tns" build/lane/route_timing.rpt
 	@touch $@
 
 $(LANE_GDS): | $(LANE_ECO)

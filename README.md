@@ -82,7 +82,7 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make flat-timing`, `make budget` | flat timing of the slice with its four lanes on the sign-off runs' netlists and parasitics, and the lane port budgets against it, into `build/flat` (outside CI) |
 | `make lane-sim` | builds and runs the bench of the lane alone |
 | `make place-lane`, `make place-slice` | synthesis, scan, floorplan, power grid and placement of each level |
-| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (`eco-lane` names the same stage; the slice's finish stage holds two ECO rounds, and `eco-slice` is a third round in a session of its own), GDS |
+| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (the slice's finish stage holds two ECO rounds; `eco-lane` and `eco-slice` are a further round on the routed lane and slice in a session of its own), GDS |
 | `make handoff-lane` | the lane's views for the slice and for integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
 | `make handoff` | the hand-off views of both levels from a whole sign-off build, checked and listed in a manifest, into `build/handoff` (outside CI); `HANDOFF_FLAGS=--unstamped` tries it on a build whose stages were run by hand |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks of the results, side by side where they can, with each check's status in `build/signoff/status`; `SIGNOFF_FLAGS` goes to both `signoff run` calls (`--record` writes the figures to `runs/signoff.csv`) |
