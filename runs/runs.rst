@@ -826,3 +826,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - DRC and LVS pass
      - SIGNOFF FAIL: slack (hold) and electrical (2 pins, 330.8 ps); clock checks pass (50.5 ps at TT)
+   * - lane-eco-2
+     - copy of lane-signoff-10's lane with a second ECO round in a session of its own (``flow/lane/eco.tcl``, six threads)
+     - round routed to 0 markers; ``signoff run --only slack,clocks,electrical`` (``release-build-3.rst``)
+     - +2.0
+     - 0.0
+     - +8.2
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - slack, clocks and electrical pass; clock pin slew 50.5 ps at TT; worst signal slew 318.5 ps

@@ -22,7 +22,7 @@ Release 1.0 is tagged `v1.0`. Its views come from the second release build, in w
 | lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | found after the release: the top's link registers stood up to 282 um from their lane pins (400 ps of wire behind `stat_error` of lane 3) |
 | lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 428 port contexts | found after the release: the tool that writes the model leaves the derates out, and the model's checks are scalar, blind to a slow input slew |
 
-Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane's netlist changed with its checks (55,179 cells), and the third release build, in progress (`runs/release-build-3.rst`), built it again: its whole sign-off run lane-signoff-10 passes the clock checks and misses hold by 11.9 ps at FF at 30 endpoints and the signal slew limit at 2 pins. On the slice, trial slice-route-17 (`runs/slice-closure.rst`) gave the lane outputs' capture registers a clock leaf from the lane's clock pin net, which took the hold of the status and `cmd_ready` links to within 24.3 ps of their budgets in flat run flat-17 (6 budget contexts over the rule, against 21), and buffered long wires, after which no pin was over the signal slew limit. The same trial's step that moved late port registers ahead of their clock buffer made 141 port registers early and is out again, and its second ECO round faulted in the resizer's buffer removal, which the flow now leaves out. The floorplan now puts each lane's scan ports under its scan pins. No build of the current commit has finished. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
+Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane's netlist changed with its checks (55,179 cells), and the third release build, in progress (`runs/release-build-3.rst`), built it again: its whole sign-off run lane-signoff-10 passes the clock checks and misses hold by 11.9 ps at FF at 30 endpoints and the signal slew limit at 2 pins. A second ECO round on the routed lane, now a stage of the flow (`make eco-lane`), passed slack, clocks and electrical on a copy of that lane. On the slice, trial slice-route-17 (`runs/slice-closure.rst`) gave the lane outputs' capture registers a clock leaf from the lane's clock pin net, which took the hold of the status and `cmd_ready` links to within 24.3 ps of their budgets in flat run flat-17 (6 budget contexts over the rule, against 21), and buffered long wires, after which no pin was over the signal slew limit. The same trial's step that moved late port registers ahead of their clock buffer made 141 port registers early and is out again, and its second ECO round faulted in the resizer's buffer removal, which the flow now leaves out. The floorplan now puts each lane's scan ports under its scan pins. No build of the current commit has finished. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
 
 ## Targets
 
