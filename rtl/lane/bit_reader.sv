@@ -6,6 +6,7 @@ module bit_reader (
   input  logic halt,
   input  logic [7:0] start_skip,
   input  logic [31:0] line_limit,
+  input  logic [3:0] end_byte,
 
   input  logic word_valid,
   input  logic [31:0] word_data,
@@ -56,9 +57,10 @@ module bit_reader (
   logic final_ready_q;
   logic running_q;
 
+  logic [6:0] beyond_end_q;
   logic check_q;
   logic [5:0] consumed_q;
-  logic [7:0] avail_q;
+  logic [8:0] usable_q;
 
   header_state_t header_state_q;
   logic [15:0] skip_bytes_q;
@@ -254,6 +256,7 @@ module bit_reader (
       offset_q <= {1'b0, start_skip[4:0]};
       skip_words_q <= start_skip[7:5];
       lines_left_q <= line_limit;
+      beyond_end_q <= {4'd0 - end_byte, 3'd0};
       lines_last_q <= (line_limit == 32'd1);
       lines_done_q <= (line_limit == 32'd0);
       final_ready_q <= 1'b0;
@@ -285,12 +288,13 @@ module bit_reader (
     end
   end
 
+  // the bytes of the last line at and past end_address hold no data of the segment
   always_ff @(posedge clk) begin
     consumed_q <= consumed;
-    avail_q <= avail;
+    usable_q <= {1'b0, avail} - {2'd0, beyond_end_q};
   end
 
-  assign overrun = check_q && ({2'd0, consumed_q} > avail_q);
+  assign overrun = check_q && (usable_q[8] || ({3'd0, consumed_q} > usable_q));
 
   // checks start at the first reset; the flag starts set in simulation, because the lane's reset flop may come up
   // high from a random start state, with this unit's registers unknown
@@ -378,6 +382,7 @@ module bit_reader (
             header_error = 1'b1;
           end else begin
             {header_code, header_extra} = header_step(5'd16);
+            header_error = (byte1[7:5] != 3'd0);
           end
           header_next = HEADER_SKIP;
           skip_bytes_next = 16'd6;

@@ -449,6 +449,11 @@ module huff_build (
   // per-state actions
   logic [4:0] fixed_bits;
   logic use_code;
+  logic settled;
+
+  // a start or clear overrides the state update, so the actions that change tables or header fields wait for a
+  // settled cycle, or the cached fixed tables would be claimed with their counts already cleared
+  assign settled = !block_go && !clear;
 
   always_comb begin
     fixed_bits = '0;
@@ -475,7 +480,7 @@ module huff_build (
             end
             2'd2: begin
               fixed_bits = 5'd17;
-              code_table_reset = 1'b1;
+              code_table_reset = settled;
             end
             default: begin
               fixed_bits = 5'd3;
@@ -509,8 +514,8 @@ module huff_build (
       BUILD_CODE_LENGTHS: begin
         if (bits_ready) begin
           fixed_bits = 5'd3;
-          code_table_load = 1'b1;
-          code_table_build = ({1'b0, load_index_q} == {1'b0, hclen_q} - 6'd1);
+          code_table_load = settled;
+          code_table_build = settled && ({1'b0, load_index_q} == {1'b0, hclen_q} - 6'd1);
         end
       end
       BUILD_CODE_TABLE: begin
@@ -676,14 +681,14 @@ module huff_build (
 
   // block header fields
   always_ff @(posedge clk) begin
-    if (state_q == BUILD_HEADER && bits_ready) begin
+    if ((state_q == BUILD_HEADER) && bits_ready && settled) begin
       final_q <= peek[0];
       fixed_q <= (peek[2:1] == 2'd1);
       hlit_extra_q <= 6'd1 + {1'b0, peek[7:3]};
       hdist_q <= 6'd1 + {1'b0, peek[12:8]};
       hclen_q <= 5'd4 + {1'b0, peek[16:13]};
       load_index_q <= '0;
-    end else if (state_q == BUILD_FIXED) begin
+    end else if ((state_q == BUILD_FIXED) && settled) begin
       hlit_extra_q <= 6'd32;
       hdist_q <= 6'd32;
     end else if (code_table_load) begin
@@ -731,7 +736,7 @@ module huff_build (
 
   // counts per length, later the running list positions
   always_ff @(posedge clk) begin
-    if (code_table_reset || (state_q == BUILD_FIXED)) begin
+    if (code_table_reset || ((state_q == BUILD_FIXED) && settled)) begin
       end_length_q <= (state_q == BUILD_FIXED) ? 4'd7 : 4'd0;
       room_q <= 9'd257 + {4'd0, peek[7:3]};
       left_q <= 9'd258 + {4'd0, peek[7:3]} + {4'd0, peek[12:8]};

@@ -6,6 +6,7 @@ module inflate (
   input  logic [7:0] start_skip,
   input  logic member_start,
   input  logic [31:0] line_limit,
+  input  logic [3:0] end_byte,
   input  logic flush,
 
   input  logic line_valid,
@@ -105,6 +106,7 @@ module inflate (
 
   // segment sequence, with hand-offs between units registered to keep the decode loop local
   logic running;
+  logic live;
   logic exhausted;
   logic late_error;
   logic unit_error;
@@ -126,12 +128,16 @@ module inflate (
   // data exhausted and invalid symbols are found one stage after the decode
   assign exhausted = overrun && !halted_q && running;
   assign late_error = (exhausted || read_invalid) && !halted_q && running;
-  assign unit_error = (header_error || build_error) && running;
+
+  // once an error token is in order no unit starts and no second error follows, because the token queue has
+  // room for exactly one late error
+  assign live = running && !halted_q && !late_error && !error_q;
+  assign unit_error = (header_error || build_error) && live;
   assign member_go = start && member_start;
-  assign trailer_go = running && block_end_q && block_final;
-  assign block_go = (start && !member_start) || (running && (header_done_q || (block_end_q && !block_final)));
-  assign decode_go = running && tables_done_q;
-  assign stored_go = running && stored_done_q;
+  assign trailer_go = live && block_end_q && block_final;
+  assign block_go = (start && !member_start) || (live && (header_done_q || (block_end_q && !block_final)));
+  assign decode_go = live && tables_done_q;
+  assign stored_go = live && stored_done_q;
   assign unit_clear = start || flush || error_q || late_error;
 
   always_ff @(posedge clk) begin
@@ -146,8 +152,8 @@ module inflate (
       tables_done_q <= tables_done && running && !late_error;
       stored_done_q <= stored_done && running && !late_error;
       block_end_q <= block_end && running && !late_error;
-      error_q <= (unit_error || decode_error) && running && !late_error;
-      unit_error_q <= unit_error && running && !late_error;
+      error_q <= (unit_error || decode_error) && live;
+      unit_error_q <= unit_error;
     end
   end
 
@@ -166,7 +172,7 @@ module inflate (
       phase_q <= PHASE_IDLE;
       halted_q <= 1'b0;
     end else begin
-      if (late_error) begin
+      if (late_error || error_q) begin
         halted_q <= 1'b1;
       end
       if (late_error || error_q) begin
@@ -203,6 +209,7 @@ module inflate (
     .halt(error_q || late_error),
     .start_skip(start_skip),
     .line_limit(line_limit),
+    .end_byte(end_byte),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_last(word_last),

@@ -25,6 +25,7 @@ module lane_ctrl
   output logic segment_member_start,
   output logic [7:0] segment_start_skip,
   output logic [31:0] segment_line_limit,
+  output logic [3:0] segment_end_byte,
   output logic front_flush,
 
   output logic restore_write,
@@ -155,6 +156,7 @@ module lane_ctrl
   logic member_start_q;
   logic [7:0] start_skip_q;
   logic [31:0] line_limit_q;
+  logic [3:0] end_byte_q;
   logic start_q;
   logic start_segment;
 
@@ -199,6 +201,7 @@ module lane_ctrl
 
   always_ff @(posedge limit_clock) begin
     line_limit_q <= head_data[31:0];
+    end_byte_q <= head_data[35:32];
   end
 
   always_ff @(posedge clk) begin
@@ -217,6 +220,7 @@ module lane_ctrl
   assign segment_member_start = member_start_q;
   assign segment_start_skip = start_skip_q;
   assign segment_line_limit = line_limit_q;
+  assign segment_end_byte = end_byte_q;
 
   // table writes
   logic [1:0] table_target_q;

@@ -78,6 +78,7 @@ module scan_lane
   logic segment_member_start;
   logic [7:0] segment_start_skip;
   logic [31:0] segment_line_limit;
+  logic [3:0] segment_end_byte;
   logic front_flush;
   logic restore_write;
   logic [10:0] restore_line;
@@ -119,6 +120,7 @@ module scan_lane
     .segment_member_start(segment_member_start),
     .segment_start_skip(segment_start_skip),
     .segment_line_limit(segment_line_limit),
+    .segment_end_byte(segment_end_byte),
     .front_flush(front_flush),
     .restore_write(restore_write),
     .restore_line(restore_line),
@@ -155,6 +157,7 @@ module scan_lane
     .start_skip(segment_start_skip),
     .member_start(segment_member_start),
     .line_limit(segment_line_limit),
+    .end_byte(segment_end_byte),
     .flush(front_flush),
     .line_valid(fill_valid_q && !fill_window_q),
     .line_data(fill_data_q),

@@ -9,7 +9,7 @@ module dispatch
   input  logic [1:0] slot_ready,
   input  logic [1:0][47:0] desc_start_bit,
   input  logic [1:0][47:5] desc_final_beat,
-  input  logic [1:0][31:0] desc_lines,
+  input  logic [1:0][35:0] desc_lines,
   input  logic [1:0][47:0] desc_offset,
   input  logic [1:0][31:0] desc_length,
   input  logic [1:0][7:0] desc_tag,
@@ -225,7 +225,7 @@ module dispatch
       SEND_C: begin
         send[lane_q] = cmd_ready_q[lane_q];
         op = CMD_DESC_C;
-        data = {32'b0, desc_lines[slot_q]};
+        data = {28'b0, desc_lines[slot_q]};
       end
       SEND_B: begin
         send[lane_q] = cmd_ready_q[lane_q];

@@ -18,7 +18,7 @@ module ingress
   output logic [1:0][47:5] desc_window_address,
   output logic [1:0][47:15] desc_window_next_page,
   output logic [1:0][47:5] desc_final_beat,
-  output logic [1:0][31:0] desc_lines,
+  output logic [1:0][35:0] desc_lines,
   output logic [1:0][47:0] desc_offset,
   output logic [1:0][31:0] desc_length,
   output logic [1:0][7:0] desc_tag,
@@ -68,6 +68,8 @@ module ingress
   logic [1:0] derive_valid_q;
   logic [1:0] derive_slot_q;
   logic [16:0] ceil_low_q;
+  logic [3:0] end_byte_q;
+  logic [3:0] end_byte_late_q;
   logic [15:0] end_middle_q;
   logic [30:0] start_line_q;
   logic [16:6] final_low_q;
@@ -208,6 +210,7 @@ module ingress
   // and whether end_address lies at or below the start byte
   always_ff @(posedge clk) begin
     ceil_low_q <= {1'b0, beat_q[67:52]} + 17'(|beat_q[51:48]);
+    end_byte_q <= beat_q[51:48];
     end_middle_q <= beat_q[83:68];
     start_line_q <= beat_q[38:8];
     final_low_q <= 11'(({1'b0, beat_q[63:48]} - (beat_q[8] ? 17'd33 : 17'd1)) >> 6);
@@ -224,6 +227,7 @@ module ingress
 
     ceil_high_q <= end_middle_q + 16'(ceil_low_q[16]);
     lines_low_q <= {1'b0, ceil_low_q[15:0]} - {1'b0, start_line_q[14:0], 1'b0};
+    end_byte_late_q <= end_byte_q;
     start_line_high_q <= start_line_q[30:15];
     final_middle_q <= {1'b0, end_upper_q} - 17'(final_low_q[16]);
     final_low_late_q <= final_low_q[15:6];
@@ -251,7 +255,7 @@ module ingress
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (derive_valid_q[1] && derive_slot_q[1] == 1'(s)) begin
-        desc_lines[s] <= {lines_high, lines_low_q[15:0]};
+        desc_lines[s] <= {end_byte_late_q, lines_high, lines_low_q[15:0]};
         desc_final_beat[s] <= {end_top_late_q - 16'(final_middle_q[16]), final_middle_q[15:0], final_low_late_q[15:6],
                                first_odd_late_q};
         desc_window_next_page[s] <= next_page_q;

@@ -27,7 +27,7 @@ module reorder (
 );
 
   localparam int RECORDS = 256;
-  localparam int READY_ROOM = 8;
+  localparam int READY_ROOM = 4;
 
   logic [3:0] station_valid_q;
   logic [3:0] station_end_q;

@@ -76,7 +76,7 @@ module scan_slice
   logic [1:0][47:5] desc_window_address;
   logic [1:0][47:15] desc_window_next_page;
   logic [1:0][47:5] desc_final_beat;
-  logic [1:0][31:0] desc_lines;
+  logic [1:0][35:0] desc_lines;
   logic [1:0][47:0] desc_offset;
   logic [1:0][31:0] desc_length;
   logic [1:0][7:0] desc_tag;
