@@ -117,10 +117,16 @@ flat-timing:
 budget:
 	$(PYTHON) scripts/budget.py $(FLAT)
 
-# the same with one budget made 100 ps more optimistic; it must fail
+# the same with one budget of each check made 100 ps more optimistic, and the flat verdict with the worst hold
+# slack at SS 100 ps lower; each must fail
 budget-bad:
-	! $(PYTHON) scripts/budget.py $(FLAT) --spoil --out $(FLAT)/budget_bad.txt
-	grep -q 'optimistic by .* FAIL$$' $(FLAT)/budget_bad.txt
+	for spoil in setup-ss hold-ss hold-ff; do \
+	  ! $(PYTHON) scripts/budget.py $(FLAT) --spoil $$spoil --out $(FLAT)/budget_bad_$$spoil.txt || exit 1; \
+	  grep -q "^func  $${spoil%-*} *$${spoil#*-} .*optimistic by .* FAIL$$" $(FLAT)/budget_bad_$$spoil.txt || exit 1; \
+	done
+	! $(PYTHON) scripts/budget.py $(FLAT) --check flat --spoil hold-ss --out $(FLAT)/budget_bad_flat.txt \
+	  > $(FLAT)/flat_bad.txt
+	grep -q '^flat hold misses in func at ss' $(FLAT)/flat_bad.txt
 
 # a placed or routed database drawn with its cells coloured by top-level unit
 ODB ?= build/$(LEVEL)/6_final.odb

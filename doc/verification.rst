@@ -213,7 +213,7 @@ Project checks
 - ``make four-state``: a four-state simulation of ``scan_slice`` in Icarus Verilog, described below.
 - ``make scan-shift LEVEL=lane|slice NETLIST=...``: a shift through every scan chain of a netlist, described below. ``make scan-shift-bad`` runs it on a copy with the scan input of one flop tied low, and must fail.
 - ``make targets``: the design targets that the ``signoff`` command does not judge, described below. ``make targets-bad`` reads the lane with its core 10% taller, and its utilization line must fail.
-- ``make flat-timing`` and ``make budget``: flat timing across the hierarchy and the lane port budgets against it, described below. ``make budget-bad`` makes one budget 100 ps more optimistic, and the report must fail.
+- ``make flat-timing`` and ``make budget``: flat timing across the hierarchy and the lane port budgets against it, described below. ``make budget-bad`` makes one budget of each check (setup at SS, hold at SS, hold at FF) 100 ps more optimistic, and each report must fail. It also lowers the flat worst hold slack at SS by 100 ps, and the flat verdict must fail.
 - ``make handoff``: the hand-off views of a whole build and their checks, described below. ``make handoff-bad`` runs every check on a spoiled copy of the views, and each must fail.
 
 CI runs ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``, so the coverage bars of 90% of lines and of branches are held on every change. The four-state and scan shift checks are run by hand.
@@ -255,9 +255,9 @@ The length and polarity of each chain are the smallest delay, and the inversion,
 Flat timing and port budgets
 ----------------------------
 
-``scripts/flat_timing.sh`` reads the netlists and parasitics that the sign-off runs of both levels extracted (``build/signoff/lane`` and ``build/signoff/slice``: ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``). For each mode and corner, one OpenSTA session links the slice netlist with the lane netlist, reads the slice's parasitics and the lane's once for each of the four instances (``read_spef -path``), and applies the slice's constraints of that mode, with the 10% derate of the typical-only memories extended to the lane's own memories. A second session times the lane alone with its own constraints. Both sessions write the worst slack and total negative slack of setup and hold, and the worst setup and hold slack through every lane port (through the pin of each instance in the flat session). ``make flat-timing`` fails when setup at SS or hold at FF misses in either mode.
+``scripts/flat_timing.sh`` reads the netlists and parasitics that the sign-off runs of both levels extracted (``build/signoff/lane`` and ``build/signoff/slice``: ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``). For each mode and corner, one OpenSTA session links the slice netlist with the lane netlist, reads the slice's parasitics and the lane's once for each of the four instances (``read_spef -path``), and applies the slice's constraints of that mode, with the 10% derate of the typical-only memories extended to the lane's own memories. A second session times the lane alone with its own constraints. Both sessions write the worst slack and total negative slack of setup and hold, and the worst setup and hold slack through every lane port (through the pin of each instance in the flat session). ``make flat-timing`` fails when setup at SS, or hold at SS or FF, misses in either mode.
 
-``scripts/budget.py`` compares, for every lane port in both modes, the budgeted slack (the lane alone, setup at SS and hold at FF) with the worst of its four flat contexts. A port passes when the budget is at most 30 ps optimistic, that is when the budgeted slack exceeds the worst flat slack by no more than 30 ps. A port that is timed on one side only fails. A lane input that the top ties to a constant in all four contexts (``cmd_op[3]``) is listed as not judged, and one tied in some contexts only fails. Ports that are untimed in the lane and in every context (``scan_en`` in each mode, where it is held by case analysis) are listed as such. The table, with the most optimistic port of each link, is written to ``build/flat/budget.txt``.
+``scripts/budget.py`` compares, for every lane port in both modes, the budgeted slack (the lane alone, setup at SS and hold at SS and FF) with the worst of its four flat contexts at the same corner. A port passes when the budget is at most 30 ps optimistic, that is when the budgeted slack exceeds the worst flat slack by no more than 30 ps. A port that is timed on one side only fails. A lane input that the top ties to a constant in all four contexts (``cmd_op[3]``) is listed as not judged, and one tied in some contexts only fails. Ports that are untimed in the lane and in every context (``scan_en`` in each mode, where it is held by case analysis) are listed as such. The table, with the most optimistic port of each link, is written to ``build/flat/budget.txt``.
 
 Design targets
 --------------

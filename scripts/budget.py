@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 OPTIMISM_LIMIT_PS = 30.0
-CHECKS = [("setup", "ss"), ("hold", "ff")]
+CORNERS = {"ss": ["setup", "hold"], "ff": ["hold"]}
+CHECKS = [(check, corner) for corner, checks in CORNERS.items() for check in checks]
 MODES = ["func", "shift"]
 LINKS = [
     ("command", re.compile(r"^cmd_")),
@@ -52,9 +53,10 @@ def main():
     parser.add_argument("folder", type=Path, help="folder with lane/ and flat/ reports")
     parser.add_argument("--out", type=Path, help="table to write (default FOLDER/budget.txt)")
     parser.add_argument("--check", choices=["budget", "flat"], default="budget",
-                        help="judge the port budgets, or the flat slack (setup at ss and hold at ff, at least 0)")
-    parser.add_argument("--spoil", action="store_true",
-                        help="make the first timed budget 100 ps more optimistic; the report must then fail")
+                        help="judge the port budgets, or the flat slack (setup at ss, hold at ss and ff, at least 0)")
+    parser.add_argument("--spoil", choices=[f"{check}-{corner}" for check, corner in CHECKS],
+                        help="make the first timed budget of this check 100 ps more optimistic, and its flat "
+                             "worst slack 100 ps lower; the report or the verdict must then fail")
     args = parser.parse_args()
     out = args.out or args.folder / "budget.txt"
 
@@ -63,16 +65,20 @@ def main():
     unmatched = 0
     worst_by_link = {}
     summary = []
-    spoiled = not args.spoil
+    spoiled = args.spoil is None
     for mode in MODES:
-        for check, corner in CHECKS:
+        for corner, checks in CORNERS.items():
             budget, _ = read_ports(args.folder / "lane" / f"{mode}_{corner}.txt")
             flat, figures = read_ports(args.folder / "flat" / f"{mode}_{corner}.txt")
+            if args.spoil and args.spoil.endswith(corner) and mode == MODES[0]:
+                key = f"{args.spoil.split('-')[0]}_wns_ps"
+                figures[key] = figures[key] - 100.0
             summary.append((mode, corner, figures))
             instances = sorted({instance for instance, _ in flat})
             if len(instances) != 4:
                 sys.exit(f"{mode} {corner}: expected four lane instances, found {instances}")
-            for (_, port), slacks in sorted(budget.items()):
+            for check, (_, port), slacks in sorted((check, key, value) for check in checks
+                                                   for key, value in budget.items()):
                 budgeted = slacks[check]
                 contexts = []
                 for instance in instances:
@@ -80,21 +86,21 @@ def main():
                         sys.exit(f"{mode} {corner}: port {port} missing at {instance}")
                     contexts.append((flat[(instance, port)][check], instance))
                 if all(slack == "tied" for slack, _ in contexts):
-                    lines.append(f"{mode:5s} {check:5s} {port:16s} tied to a constant in every context, not judged")
+                    lines.append(f"{mode:5s} {check:5s} {corner} {port:16s} tied to a constant in every context, not judged")
                     continue
                 if any(slack == "tied" for slack, _ in contexts) or budgeted == "tied":
                     unmatched += 1
-                    lines.append(f"{mode:5s} {check:5s} {port:16s} budget {budgeted} contexts {contexts} FAIL (tied in some contexts only)")
+                    lines.append(f"{mode:5s} {check:5s} {corner} {port:16s} budget {budgeted} contexts {contexts} FAIL (tied in some contexts only)")
                     continue
                 timed = [item for item in contexts if item[0] is not None]
                 if budgeted is None and not timed:
-                    lines.append(f"{mode:5s} {check:5s} {port:16s} untimed in the lane and in every context")
+                    lines.append(f"{mode:5s} {check:5s} {corner} {port:16s} untimed in the lane and in every context")
                     continue
                 if budgeted is None or len(timed) != len(contexts):
                     unmatched += 1
-                    lines.append(f"{mode:5s} {check:5s} {port:16s} budget {budgeted} contexts {contexts} FAIL (not timed on both sides)")
+                    lines.append(f"{mode:5s} {check:5s} {corner} {port:16s} budget {budgeted} contexts {contexts} FAIL (not timed on both sides)")
                     continue
-                if not spoiled:
+                if not spoiled and args.spoil == f"{check}-{corner}":
                     budgeted += 100.0
                     spoiled = True
                 worst, instance = min(timed)
@@ -102,10 +108,10 @@ def main():
                 verdict = "ok" if optimism <= OPTIMISM_LIMIT_PS else "FAIL"
                 if verdict == "FAIL":
                     failures += 1
-                key = (mode, check, link_of(port))
+                key = (mode, check, corner, link_of(port))
                 if key not in worst_by_link or optimism > worst_by_link[key][0]:
                     worst_by_link[key] = (optimism, port, instance)
-                lines.append(f"{mode:5s} {check:5s} {port:16s} budget {budgeted:8.1f} worst {worst:8.1f} at {instance:18s} "
+                lines.append(f"{mode:5s} {check:5s} {corner} {port:16s} budget {budgeted:8.1f} worst {worst:8.1f} at {instance:18s} "
                              f"optimistic by {optimism:7.1f} {verdict}")
 
     with out.open("w") as file:
@@ -113,19 +119,19 @@ def main():
         for mode, corner, figures in summary:
             file.write(f"  {mode:5s} {corner}: " + " ".join(f"{key} {value:.1f}" for key, value in sorted(figures.items())) + "\n")
         file.write(f"\nmost optimistic budget by link (limit {OPTIMISM_LIMIT_PS:.0f} ps)\n")
-        for (mode, check, link), (optimism, port, instance) in sorted(worst_by_link.items()):
-            file.write(f"  {mode:5s} {check:5s} {link:14s} {optimism:7.1f} ({port} at {instance})\n")
+        for (mode, check, corner, link), (optimism, port, instance) in sorted(worst_by_link.items()):
+            file.write(f"  {mode:5s} {check:5s} {corner} {link:14s} {optimism:7.1f} ({port} at {instance})\n")
         file.write(f"\nports over the limit: {failures}, not timed on both sides: {unmatched}\n\n")
         file.write("\n".join(lines) + "\n")
     print(out.read_text().split("\n\n")[0])
     if args.check == "flat":
         missed = 0
         for mode, corner, figures in summary:
-            for check in ("setup", "hold"):
-                if (check, corner) in CHECKS and figures[f"{check}_wns_ps"] < 0:
+            for check in CORNERS[corner]:
+                if figures[f"{check}_wns_ps"] < 0:
                     print(f"flat {check} misses in {mode} at {corner}: {figures[f'{check}_wns_ps']:.1f} ps")
                     missed += 1
-        print(f"flat timing: {missed} of {len(summary)} checks miss")
+        print(f"flat timing: {missed} of {sum(len(CORNERS[corner]) for _, corner, _ in summary)} checks miss")
         return 1 if missed else 0
     print(f"budget report: {failures} over the limit, {unmatched} not timed on both sides ({out})")
     return 1 if failures or unmatched else 0
