@@ -229,7 +229,7 @@ Segment end codes
      - BTYPE = 3
    * - 2
      - bad code
-     - an over-subscribed code length set, a code-length repeat with nothing to repeat or past the end of the lists, a bit pattern with no code, or literal/length symbol 286 or 287, or distance symbol 30 or 31
+     - an over-subscribed code length set, a code-length repeat with nothing to repeat or past the end of the lists, a bit pattern with no code, or literal/length symbol 286 or 287, or distance symbol 30 or 31. A header with more than 286 literal/length codes is accepted, and only the use of symbol 286 or 287 gives code 2.
    * - 3
      - bad distance
      - a distance beyond the available history
@@ -248,6 +248,8 @@ Segment end codes
    * - 8
      - bad descriptor
      - the descriptor was refused, as described under Descriptor
+
+Where the data ends within an incomplete code or within the code lengths of a dynamic header, the segment may end with code 2 or 7.
 
 A segment that ends with an error keeps the hit records found before the error. Its remaining compressed data is discarded, and the lane is ready for the next segment.
 
@@ -274,19 +276,19 @@ Addresses are byte addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored.
    * - 0x008
      - ``STATUS``
      - RO
-     - bits 3:0 lane idle, bits 7:4 lane error of the last segment, bit 8 ``quiet``: ``run`` is low and every lane is idle
+     - bits 3:0 lane idle, bits 7:4 lane error of the last segment, bit 8 ``quiet``: ``run`` is low and every lane is idle. 0x10F after reset.
    * - 0x00C
      - ``LANE_CODES``
      - RO
-     - end code of each lane's last segment, lane k in bits 4k+3:4k
+     - end code of each lane's last segment, lane k in bits 4k+3:4k. 0 after reset.
    * - 0x010
      - ``DESC_BASE_LO``
      - RW
-     - descriptor ring address, bits 31:0; bits 4:0 read as zero
+     - descriptor ring address, bits 31:0, with bits 4:0 read as zero. Reads give the address of the next descriptor to fetch.
    * - 0x014
      - ``DESC_BASE_HI``
      - RW
-     - descriptor ring address, bits 47:32 in bits 15:0
+     - descriptor ring address, bits 47:32 in bits 15:0. Reads give the address of the next descriptor to fetch.
    * - 0x018
      - ``DESC_ADD``
      - RW
@@ -314,9 +316,11 @@ Addresses are byte addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored.
    * - 0x048
      - ``TABLE_DATA_HI``
      - WO
-     - a write sends the word ``{TABLE_DATA_HI, TABLE_DATA_LO}`` to ``TABLE_ADDR`` in all four lanes and adds 1 to its index
+     - a write sends the word ``{TABLE_DATA_HI, TABLE_DATA_LO}`` to ``TABLE_ADDR`` in all four lanes and adds 1 to its index. A read gives zero.
 
-Descriptors are fetched from ``DESC_BASE`` onwards, one after another, while ``DESC_ADD`` has a count above zero, whether or not ``run`` is set. The ring has no end: software sets ``DESC_BASE`` before the first ``DESC_ADD`` of a run of descriptors, and a write to ``DESC_BASE`` while the count is above zero changes where the next descriptor is fetched from.
+Bits that a register does not name read as zero, and writes to them are ignored. A write to a read-only register changes nothing and completes without ``apb_pslverr``.
+
+Descriptors are fetched from ``DESC_BASE`` onwards, one after another, while ``DESC_ADD`` has a count above zero, whether or not ``run`` is set. The ring has no end, and the address wraps from the top of the 48-bit space to 0. Software sets ``DESC_BASE`` before the first ``DESC_ADD`` of a run of descriptors, and a write to ``DESC_BASE`` while the count is above zero changes where the next descriptor is fetched from.
 
 A table write to ``TABLE_DATA_HI`` is taken only while ``STATUS.quiet`` is set. Otherwise the access completes with ``apb_pslverr`` high and nothing is written. The access completes when the word has been sent to all four lanes. Software stops dispatch by clearing ``run`` and waits for ``quiet`` before it loads tables. The tables are not cleared by a reset and must be loaded before the first segment.
 
@@ -342,7 +346,7 @@ A table write to ``TABLE_DATA_HI`` is taken only while ``STATUS.quiet`` is set. 
    * - 3
      - none
      -
-     - the write is ignored
+     - the word is not written, and the index still advances
 
 With ``NUM_CLASSES`` below 32, classes at or above ``NUM_CLASSES`` are not stored: transition words of the groups beyond them are ignored, and a byte class at or above ``NUM_CLASSES`` gives an undefined next state.
 
@@ -367,9 +371,9 @@ Simultaneous events
    * - ``DESC_ADD`` write while descriptors are being fetched
      - the count adds up; no write is lost
    * - APB access during a core reset
-     - completes at once with ``apb_pslverr`` high, writes nothing and reads zero
+     - completes with ``apb_pslverr`` high, writes nothing and reads zero. It completes at once, or within three ``apb_pclk`` cycles when it starts in the first three cycles after ``apb_presetn`` rises.
    * - core reset during an APB access
-     - the access completes with ``apb_pslverr`` high within 4 ``apb_pclk`` cycles of the core reset
+     - the access completes with ``apb_pslverr`` high within 4 ``apb_pclk`` cycles of the core reset, unless the core answered it before the reset, in which case it may complete normally, with its data, up to the third ``apb_pclk`` edge after the reset. A table word in flight reaches all four lanes or none.
    * - APB reset during an access
      - the access is abandoned; a write already taken by the core completes in the core, one not yet taken is lost
 
