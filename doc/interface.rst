@@ -392,9 +392,9 @@ Both resets are asserted asynchronously and released synchronously to their own 
    * - ``apb_presetn`` alone
      - The APB slave returns to idle, and the ``apb_pclk`` half of the handshake clears. In ``clk`` the APB reset is seen two cycles later and clears the ``clk`` half of the handshake. Registers and traffic in ``clk`` are not affected.
    * - both
-     - as each alone
+     - As each alone. The slave samples no access before the third ``apb_pclk`` edge after ``apb_presetn`` rises, and an access that it samples before the core's release is seen in ``apb_pclk`` completes with ``apb_pslverr``.
 
-The first access after a reset ends may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises, and completes normally once the core is out of reset.
+The first access after a reset ends may start in the first ``apb_pclk`` cycle after ``apb_presetn`` rises, and completes normally once the core's release has been seen in ``apb_pclk``.
 
 Lane links
 ----------
