@@ -20,7 +20,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R2
      - A single 1024-beat window request blocked every lane's data behind it, since returns come in request order. Each decoding lane ran dry for about 700 cycles per window, about 3.0 bytes per cycle with no source latency.
      - serious
-     - Windows are fetched in 16-beat chunks and data in 2-beat chunks ahead of waiting window chunks. A lane's 12-line credit covers a round trip of about 100 cycles at one compressed byte per cycle.
+     - Windows are fetched in 16-beat chunks and data in 2-beat chunks ahead of waiting window chunks. A lane requests a chunk while it still holds 128 to 144 bytes, which last as many cycles at one compressed byte per cycle, against a round trip of 76 cycles with no other request ahead.
      - bench runs ``workload`` and ``stored`` at 64 cycles of source latency
    * - R3
      - A fetch request could not say which segment it served, so two lanes on two segments of one job sent identical requests.

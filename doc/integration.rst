@@ -136,7 +136,8 @@ Fetch source
 The slice pulls all of its input through the fetch request stream and the ingress stream. The source behind them is a plain DMA channel with this contract:
 
 - It returns the beats of each request in request order, with ``in_tlast`` on the last beat of each request, and sends no beat that was not requested.
-- It returns the first beat of a request within 64 cycles of the request. The slice's credit of 12 lines per lane covers a round trip of about 100 cycles at one compressed byte per cycle, so a longer latency costs throughput on stored blocks but not correctness.
+- It accepts up to 15 open requests, that is requests whose last beat has not been returned: three data chunks for each lane, two window chunks and one descriptor.
+- It returns the first beat of a request within 64 cycles of the request. At that latency a lane's credit of 12 lines covers the round trip unless most of the other open requests are ahead of its own, as derived under Throughput in the specification. A longer latency costs throughput on stored blocks but not correctness.
 - It resets with ``rst_n``, which is ARESETn of all three streams, and forgets every outstanding request. The slice drives ``in_tready``, ``req_tvalid`` and ``hit_tvalid`` low from the assertion of ``rst_n``.
 - Addresses are byte addresses of 32-byte beats. Reads beyond the end of a stream's data may return any bytes.
 

@@ -183,7 +183,9 @@ These rules follow from the protocol models and bind the top and the lane.
 Throughput
 ----------
 
-Per lane and 16 KB segment: the restore takes 2048 cycles, the replay runs beside the first data round trip and block header (about 600 cycles), decode 16,384 cycles at the DFA's byte per cycle, a further dynamic block header about 600 cycles and the end about 50, about 19,700 cycles in all, or 0.83 bytes per cycle. Four busy lanes give about 3.3 bytes per cycle, and 3.0 needs at most 21,845 cycles a segment. Each segment needs 1024 window beats and about 200 data beats, about 26% of the ingress bandwidth. A data request waits behind at most one window chunk and three other lanes' data chunks, so its round trip is about 100 cycles, and the 192 bytes of a lane's credit cover it at one compressed byte per cycle (stored blocks). A staging slot is busy about 3,100 cycles a segment, 32% of the two slots.
+Per lane and 16 KB segment: the restore takes 2048 cycles, the replay runs beside the first data round trip and block header (about 600 cycles), decode 16,384 cycles at the DFA's byte per cycle, a further dynamic block header about 600 cycles and the end about 50, about 19,700 cycles in all, or 0.83 bytes per cycle. Four busy lanes give about 3.3 bytes per cycle, and 3.0 needs at most 21,845 cycles a segment. Each segment needs 1024 window beats and about 200 data beats, about 26% of the ingress bandwidth. A staging slot is busy about 3,100 cycles a segment, 32% of the two slots.
+
+The fetch keeps at most two window chunks and one descriptor open, and a lane's credit allows it three data chunks. A data request can therefore wait behind two window chunks, a descriptor, three data chunks of each other lane and two of its own lane, 55 beats, which take at most 74 cycles with the cycle in which ``in_tready`` drops after the first beat of each data chunk and between chunks of one lane. The round trip, from the lane's freeing of the line that completes a chunk's credit to the chunk's first word in the bit reader, is 76 cycles with nothing ahead (64 of source latency and 12 on the credit, request and fill registers), and at most about 150. A lane requests a chunk once four lines of its credit are free, so it then has 8 lines buffered or in flight and up to one more line in its bit reader, 128 to 144 bytes, which last as many cycles at one compressed byte per cycle (stored blocks). The credit therefore covers the round trip unless most of the other open requests are ahead of the chunk, and then a lane on stored blocks can run dry for up to about 20 cycles.
 
 Floorplan
 ---------
