@@ -36,17 +36,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - ``fill_ready`` and the fetch credit disagreed. A younger lane stalled on a full reorder buffer held ``fill_ready`` low, its beat blocked the in-order ingress, and the oldest lane's data waited behind it: deadlock.
      - serious
      - Credit is the only flow control for fill data (``fill_credit`` replaces ``fill_ready``).
-     - bench run ``backpressure``, Murphi model of dispatch, reorder and merge
+     - bench run ``dense``, Murphi model of dispatch, reorder and merge
    * - R6
      - Between the fall of ``rst_n`` and the next edge, ``in_tready`` was still high. A beat was counted by the source and dropped, and every later return shifted by one.
      - serious
      - ``rst_n`` is ARESETn of the three streams, and ``in_tready``, ``req_tvalid`` and ``hit_tvalid`` are gated low by the asynchronously asserted reset.
-     - bench run ``reset_core``
+     - bench runs ``core_reset`` (``rst_n`` in mid-window and in mid-data) and ``reset_sweep`` (both resets in mid-data)
    * - R7
      - The APB side did not know the core was in reset. An acknowledge raised just before the reset was missed, ``apb_pready`` stayed low for the whole reset, and the access was performed again after it.
      - serious
      - The core reset is synchronized into ``pclk``, every access during it completes at once with ``apb_pslverr``, either reset clears both halves of the handshake, and the minimum reset lengths are given.
-     - bench runs ``reset_apb`` and ``reset_both``
+     - bench runs ``apb_reset`` (``rst_n`` during a write and during a read) and ``reset_sweep`` (``rst_n`` in every ``clk`` cycle of a write and of a read)
    * - R8
      - In ``shift`` the ``pclk`` scan chain was timed against ``clk``, so its scan ports became crossings with no bound or no hold check.
      - serious
@@ -76,12 +76,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - The reorder macros are single-port, so a backed-up oldest lane drains at one record every two cycles, which the plan did not state.
      - minor
      - Records bypass the macro when the buffer is empty, and the rate is stated.
-     - bench run ``backpressure`` (dense hits)
+     - bench run ``dense``
    * - D1
      - A reset asserted asynchronously in one domain reached synchronous-reset flops of the other, running domain inside their setup window, so one lane could take a table word that another missed.
      - serious
      - A reset reaches the other domain only through a plain two-flop synchronizer that samples both of its edges, and the minimum reset length covers it.
-     - bench run ``reset_both`` (assertion swept over an APB transfer)
+     - bench runs ``reset_sweep`` (``rst_n`` in every ``clk`` cycle of a ``CONTROL`` write and an ``ID`` read, both resets together) and ``apb_reset`` (``apb_presetn`` in one random cycle of a ``TABLE_DATA_HI`` write). No run sweeps a reset over a ``TABLE_DATA_HI`` write.
    * - D2
      - Compressed data of an ended or failed segment, still in flight, entered the lane's next segment, which had no restore to separate the two.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A table write during a scan had no defined outcome, and could hang APB behind a lane stalled on a full reorder buffer.
      - serious
      - Table writes are taken only while ``run`` is clear and every lane is idle, otherwise they complete with ``apb_pslverr`` and write nothing.
-     - bench run ``tables``
+     - ``table_busy``, which follows ``apb_reset`` in that bench run
    * - D5
      - ``hit_tlast`` had no defined meaning, and a segment without hits had no beat to mark its end.
      - minor

@@ -124,7 +124,7 @@ The rules below had to be fixed to write the model. They must be stated in the s
    * - 1, a lane takes lines only while it is not stalled (``fill_ready``)
      - deadlock
      - Segment 0 ends at once, segment 2 goes to the same lane and fills its reorder buffer with hits. Its next line heads the ingress and waits, and the line that segment 1 needs in the other lane is behind it.
-     - ``backpressure`` (R5)
+     - ``dense`` (R5)
    * - 2, dispatch without all credit back
      - ownership
      - A segment ends with an error after one line, and the next segment is sent to the lane while the second line of the chunk is in flight.

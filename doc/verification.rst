@@ -88,8 +88,6 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
 
 The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
 
-The ``bad_descriptor`` run fails on the present RTL, which fetches and dispatches refused descriptors. It passed on a trial copy of the top that refuses them, outside the repository. While it fails, the ``signoff`` command judges no mutant, because every run must pass with no mutant on, so the mutant figures of this document are from commit d27f835, before the run was added.
-
 Lane testbench
 --------------
 
