@@ -181,7 +181,7 @@ A lane processes one segment at a time:
 
 1. With ``has_window`` high, the window is copied from staging into the lane's window banks (2048 lines of 16 bytes). This is the restore.
 2. With ``has_window`` high, the last ``min(256, offset)`` bytes of the window are run through the DFA from state 0 with hits suppressed. This is the replay. Without a window the DFA starts in state 0 at the first byte.
-3. With ``member_start`` high, the gzip member header is stepped over: ID1 = 0x1f, ID2 = 0x8b, CM = 8, and the optional FEXTRA, FNAME, FCOMMENT and FHCRC fields that FLG names. Any other ID or CM ends the segment with code 6.
+3. With ``member_start`` high, the gzip member header is stepped over: ID1 = 0x1f, ID2 = 0x8b, CM = 8, FLG bits 5 to 7 (reserved) zero, and the optional FEXTRA, FNAME, FCOMMENT and FHCRC fields that FLG names. Any other ID or CM, or a reserved FLG bit set, ends the segment with code 6.
 4. Blocks are decoded, stored, fixed and dynamic, and every byte is run through the DFA. After a block with BFINAL set, the input is aligned to a byte, the 8-byte member trailer is stepped over (its CRC-32 and ISIZE are not checked), and a new member header follows if the segment is not complete.
 5. The segment ends at the end of the block after which exactly ``length`` bytes have been produced.
 
@@ -241,10 +241,10 @@ Segment end codes
      - LEN and NLEN of a stored block do not match
    * - 6
      - bad member header
-     - ID1, ID2 or CM of a gzip member header is wrong
+     - ID1, ID2 or CM of a gzip member header is wrong, or one of its reserved FLG bits (5 to 7) is set
    * - 7
      - data exhausted
-     - the segment needs compressed data at or beyond ``end_address``
+     - a field needs a bit at or beyond bit ``end_address`` x 8. Bytes of the last line from ``end_address`` on are never taken into a field.
    * - 8
      - bad descriptor
      - the descriptor was refused, as described under Descriptor
@@ -469,7 +469,7 @@ Command and hit links use a registered ready: the sender may send a beat in any 
      - bits 63:32 ``length``, bits 31:24 ``tag``, bit 16 ``has_window``, bit 17 ``member_start``, bits 7:0 the bit of the first beat at which the segment starts (``start_bit`` minus 8 times the address of the beat that holds it)
    * - 3
      - ``DESC_C``
-     - bits 31:0 the number of 128-bit data lines that the segment may read, counted from the first line of the beat that holds ``start_bit``
+     - bits 31:0 the number of 128-bit data lines that the segment may read, counted from the first line of the beat that holds ``start_bit``, and bits 35:32 ``end_address[3:0]``, the byte position of ``end_address`` within its 16-byte line (0: the whole last line may be read)
    * - 4
      - ``TABLE_ADDR``
      - bits 11:10 target, bits 9:0 index

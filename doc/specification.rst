@@ -106,7 +106,7 @@ Lane
    * - ``fill_fifo``
      - 12 x 128-bit compressed data FIFO, one credit returned for each entry freed
    * - ``bit_reader``
-     - bit window over the compressed data, bit pointer, gzip member header and trailer skipping, line limit
+     - bit window over the compressed data, bit pointer, gzip member header and trailer skipping, data limit
    * - ``huff_build``
      - block header parse, code-length decode, canonical list build into ``rf_64x64``, per-length tables in flops
    * - ``huff_decode``

@@ -39,7 +39,7 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
    * - ``copies``
      - overlapping copies, copies at distance 32,768, a multi-member stream with optional header fields
    * - ``malformed``
-     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, a run of zero lengths past the end of the lists, and a line limit that ends one bit before the end of a distance field
+     - one segment for each end code 1 to 7, each followed by a good segment, and further segments for a CM other than 8, a bit pattern with no code in an incomplete literal/length code and in the code length code, a run of zero lengths past the end of the lists, and an ``end_address`` one bit short of the end of a distance field
    * - ``dense``
      - a hit on nearly every byte for several kilobytes
    * - ``small``
