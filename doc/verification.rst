@@ -83,7 +83,7 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - both resets together at the minimum length, the core reset asserted in every ``clk`` cycle of an APB access, from a random start state
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
-   * - ``bad_descriptor`` (fails on the present RTL)
+   * - ``bad_descriptor``
      - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
 The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
