@@ -57,7 +57,10 @@ module bit_reader (
   logic final_ready_q;
   logic running_q;
 
-  logic [6:0] beyond_end_q;
+  logic [7:0] keep_bits_q;
+  logic [2:0] tail_words_q;
+  logic [7:0] beyond_q;
+  logic [7:0] tail_bits;
   logic check_q;
   logic [5:0] consumed_q;
   logic [8:0] usable_q;
@@ -79,6 +82,10 @@ module bit_reader (
   assign step = offset_q[5];
   assign window = step ? {words_q[3], words_q[2], words_q[1]} : {words_q[2], words_q[1], words_q[0]};
   assign avail = (count_q == 3'd0) ? 8'd0 : {count_q, 5'd0} - {3'd0, offset_q[4:0]};
+
+  // bits of the last line up to and including the word being taken, of which those at and past end_address
+  // are no data of the segment
+  assign tail_bits = {tail_words_q + 3'd1, 5'd0};
 
   // at least 56 valid bits: three words, or two with the pointer in the first byte
   assign bits_ready = running_q && (count_q[2] || (count_q == 3'd3)
@@ -251,12 +258,16 @@ module bit_reader (
       lines_done_q <= 1'b1;
       final_ready_q <= 1'b0;
       running_q <= 1'b0;
+      tail_words_q <= '0;
+      beyond_q <= '0;
     end else if (start) begin
       count_q <= '0;
       offset_q <= {1'b0, start_skip[4:0]};
       skip_words_q <= start_skip[7:5];
       lines_left_q <= line_limit;
-      beyond_end_q <= {4'd0 - end_byte, 3'd0};
+      keep_bits_q <= (end_byte == 4'd0) ? 8'd128 : {1'b0, end_byte, 3'd0};
+      tail_words_q <= '0;
+      beyond_q <= '0;
       lines_last_q <= (line_limit == 32'd1);
       lines_done_q <= (line_limit == 32'd0);
       final_ready_q <= 1'b0;
@@ -270,6 +281,10 @@ module bit_reader (
       if (take && skipping) begin
         skip_words_q <= skip_words_q - 3'd1;
       end
+      if (take && lines_last_q) begin
+        tail_words_q <= tail_words_q + 3'd1;
+        beyond_q <= (tail_bits > keep_bits_q) ? tail_bits - keep_bits_q : 8'd0;
+      end
       if (take && word_last) begin
         lines_left_q <= lines_left_q - 32'd1;
         lines_last_q <= (lines_left_q == 32'd2);
@@ -279,19 +294,19 @@ module bit_reader (
     end
   end
 
-  // data exhausted: a consumption past the last allowed line
+  // data exhausted: a consumption past end_address, checked in every cycle, since the decode can reach the
+  // bytes past it in the last line's first words before the rest of that line is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_q <= 1'b0;
     end else begin
-      check_q <= running_q && !start && !flush && final_ready_q && (consumed != 6'd0);
+      check_q <= running_q && !start && !flush && (consumed != 6'd0);
     end
   end
 
-  // the bytes of the last line at and past end_address hold no data of the segment
   always_ff @(posedge clk) begin
     consumed_q <= consumed;
-    usable_q <= {1'b0, avail} - {2'd0, beyond_end_q};
+    usable_q <= {1'b0, avail} - {1'b0, beyond_q};
   end
 
   assign overrun = check_q && (usable_q[8] || ({3'd0, consumed_q} > usable_q));
