@@ -10,7 +10,7 @@ Reference model
 
 The model settles these points, which the RTL follows:
 
-- A field is taken only if all of its bits lie within the segment's line limit, otherwise the segment ends with code 7. A match is two fields (length code with its extra bits, distance code with its extra bits).
+- A field is taken only if all of its bits lie below bit ``end_address`` x 8, otherwise the segment ends with code 7. The rest of the last line, which the lane holds, is not read. A match is two fields (length code with its extra bits, distance code with its extra bits).
 - A distance beyond the available history ends the segment with code 3 and produces no byte. Code 3 is checked before code 4.
 - A literal decoded after ``length`` bytes gives code 4. A match that runs past ``length`` is cut there, and its bytes up to ``length`` are scanned.
 - When exactly ``length`` bytes are out at the end of a block the segment ends with code 0, and a member trailer after it is not read.

@@ -9,10 +9,11 @@ FLAG_HEADER_CRC = 0x02
 FLAG_EXTRA = 0x04
 FLAG_NAME = 0x08
 FLAG_COMMENT = 0x10
+FLAG_RESERVED = 0xE0
 
 
-def member_header(name=None, extra=None, comment=None, header_crc=False, magic=(0x1F, 0x8B), method=8):
-    flags = 0
+def member_header(name=None, extra=None, comment=None, header_crc=False, magic=(0x1F, 0x8B), method=8, reserved=0):
+    flags = reserved
     flags |= FLAG_EXTRA if extra is not None else 0
     flags |= FLAG_NAME if name is not None else 0
     flags |= FLAG_COMMENT if comment is not None else 0

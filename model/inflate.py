@@ -1,7 +1,7 @@
 from model.deflate import (LENGTH_BASE, LENGTH_EXTRA, DISTANCE_BASE, DISTANCE_EXTRA, CODE_LENGTH_ORDER,
                            END_OF_BLOCK, WINDOW_SIZE, STORED, FIXED, DYNAMIC, copy_bytes,
                            fixed_literal_lengths, fixed_distance_lengths)
-from model.gzipgen import Block, FLAG_HEADER_CRC, FLAG_EXTRA, FLAG_NAME, FLAG_COMMENT
+from model.gzipgen import Block, FLAG_HEADER_CRC, FLAG_EXTRA, FLAG_NAME, FLAG_COMMENT, FLAG_RESERVED
 
 END_OK = 0
 END_BAD_BLOCK_TYPE = 1
@@ -150,6 +150,8 @@ class Inflater:
             if reader.bits(8) != expected:
                 raise SegmentEnd(END_BAD_MEMBER_HEADER)
         flags = reader.bits(8)
+        if flags & FLAG_RESERVED:
+            raise SegmentEnd(END_BAD_MEMBER_HEADER)
         reader.byte_string(6)
         if flags & FLAG_EXTRA:
             reader.byte_string(reader.bits(16))
@@ -187,7 +189,7 @@ class Inflater:
         if size != (~complement & 0xFFFF):
             raise SegmentEnd(END_BAD_STORED_LENGTH)
 
-        # bytes are taken in order until the block, the segment length or the line limit runs out
+        # bytes are taken in order until the block, the segment length or the data limit runs out
         room = self.room()
         wanted = size if room is None else min(size, room)
         available = (reader.limit - reader.position) // 8

@@ -442,7 +442,7 @@ def malformed():
                      literals)
     bad.append((stream, 0, 5000, False, END_BAD_CODE))
 
-    # a line limit that ends inside the segment
+    # an end_address inside the segment
     bad.append((plain, 9000, 3000, True, END_DATA_EXHAUSTED))
 
     # CM other than 8
@@ -490,7 +490,7 @@ def malformed():
     stream = crafted(repeat_past_end, prefix_type=STORED)
     bad.append((stream, 0, 5000, False, END_BAD_CODE))
 
-    # a line limit one bit short of the end of a distance field with a 2-bit code and 3 extra bits
+    # an end_address one bit short of the end of a distance field with a 2-bit code and 3 extra bits
     stream, skew, end_byte = distance_past_limit()
     case.add_stream(stream, skew=skew)
     end_bytes[len(bad)] = end_byte

@@ -47,8 +47,9 @@ class Descriptor:
         """DESC_C: 128-bit lines from the first line of the start beat to the line of end_address - 1"""
         return (self.end_address - 1) // LINE_BYTES - 2 * self.start_beat() + 1
 
-    def line_limit(self):
-        return self.start_beat() * 8 * BEAT_BYTES + self.data_lines() * 8 * LINE_BYTES
+    def data_limit(self):
+        """a field is taken only if all of its bits lie below this bit address"""
+        return 8 * self.end_address
 
 
 @dataclass
@@ -70,7 +71,7 @@ class Segment:
 
 
 def run_segment(memory, descriptor, dfa):
-    """the lane: decode from start_bit within the line limit, replay the window tail, scan"""
+    """the lane: decode from start_bit up to end_address, replay the window tail, scan"""
     if descriptor.refused():
         return END_BAD_DESCRIPTOR, b"", []
     history = b""
@@ -79,7 +80,7 @@ def run_segment(memory, descriptor, dfa):
         window_end = descriptor.window_address + WINDOW_SIZE
         history = bytes(memory[window_end - min(WINDOW_SIZE, descriptor.offset):window_end])
         state = dfa.replay(memory[window_end - min(REPLAY_BYTES, descriptor.offset):window_end])
-    inflater = Inflater(memory, descriptor.start_bit, descriptor.line_limit(), descriptor.length, history,
+    inflater = Inflater(memory, descriptor.start_bit, descriptor.data_limit(), descriptor.length, history,
                         descriptor.member_start)
     code = inflater.run()
     output = inflater.output()

@@ -138,7 +138,14 @@ class SegmentEnds(unittest.TestCase):
         data = member_header(magic=(0x1F, 0x8C)) + bytes(16)
         self.assertEqual(end_code(data, 3, member_start=True)[0], 6)
 
-    def test_line_limit(self):
+    def test_reserved_flags(self):
+        body = raw_blocks(lambda writer: write_fixed(writer, list(b"abc"), True))
+        self.assertEqual(end_code(member_header(name=b"n") + body, 3, member_start=True), (0, b"abc"))
+        for reserved in (0x20, 0x40, 0x80):
+            data = member_header(name=b"n", reserved=reserved) + body
+            self.assertEqual(end_code(data, 3, member_start=True), (6, b""))
+
+    def test_data_limit(self):
         data = raw_blocks(lambda writer: write_stored(writer, b"abcdef", True))
         self.assertEqual(end_code(data, 6, limit=8 * 9), (7, b"abcd"))
         self.assertEqual(end_code(data, 6, limit=8 * 11), (0, b"abcdef"))
@@ -146,7 +153,19 @@ class SegmentEnds(unittest.TestCase):
     def test_data_lines(self):
         descriptor = Descriptor(8 * 100 + 3, 161, 0, 0, 1, 1, False, False)
         self.assertEqual(descriptor.data_lines(), 5)
-        self.assertEqual(descriptor.line_limit(), 8 * (96 + 80))
+        self.assertEqual(descriptor.data_limit(), 8 * 161)
+
+    def test_limit_within_the_last_line(self):
+        # end_address one byte before the block's last byte, in the same line, with the block's bytes after it
+        data = raw_blocks(lambda writer: write_fixed(writer, list(b"abcdefgh"), True))
+        memory = bytearray(1024)
+        memory[101:101 + len(data)] = data
+        last_byte = 101 + len(data) - 9
+        dfa = Dfa([b"g", b"h"])
+        descriptor = Descriptor(8 * 101, last_byte - 1, 0, 0, 8, 1, False, False)
+        code, output, hits = run_segment(memory, descriptor, dfa)
+        self.assertEqual((code, output), (7, b"abcdefg"))
+        self.assertEqual([record >> 16 for record in hits], [6])
 
     def test_bad_descriptor(self):
         data = raw_blocks(lambda writer: write_stored(writer, b"ab", True))
@@ -157,9 +176,9 @@ class SegmentEnds(unittest.TestCase):
             descriptor = Descriptor(start_bit, end_address, 0, 0, 2, 1, False, False)
             self.assertEqual(run_segment(memory, descriptor, dfa), (END_BAD_DESCRIPTOR, b"", []))
 
-        # one byte past the start byte is taken, and the line limit reaches the whole block
+        # one byte past the start byte is a segment like any other, which runs out of data
         descriptor = Descriptor(8 * 100, 101, 0, 0, 2, 1, False, False)
-        self.assertEqual(run_segment(memory, descriptor, dfa)[:2], (0, b"ab"))
+        self.assertEqual(run_segment(memory, descriptor, dfa)[:2], (7, b""))
 
 
 def read_words(path):
@@ -240,7 +259,7 @@ class CaseFiles(unittest.TestCase):
                 history = bytes(memory[end - min(32768, descriptor.offset):end])
                 for byte in memory[end - min(256, descriptor.offset):end]:
                     state = transitions[state][classes[byte]]
-            inflater = Inflater(memory, descriptor.start_bit, descriptor.line_limit(), descriptor.length, history,
+            inflater = Inflater(memory, descriptor.start_bit, descriptor.data_limit(), descriptor.length, history,
                                 descriptor.member_start)
             code = END_BAD_DESCRIPTOR if descriptor.refused() else inflater.run()
             for position, byte in enumerate(inflater.output()):
