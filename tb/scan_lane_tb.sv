@@ -335,7 +335,7 @@ module scan_lane_tb;
     logic [31:0] lines;
     lines = 32'((end_address[k] - 48'd1) >> 4) - 32'(start_bit[k] >> 8) * 2 + 32'd1;
     send(CMD_DESC_A, {16'd0, offset[k]});
-    send(CMD_DESC_C, {32'd0, lines});
+    send(CMD_DESC_C, {28'd0, end_address[k][3:0], lines});
   endtask
 
   task automatic start_segment(input int k);
