@@ -47,6 +47,14 @@ module scan_slice_tb;
 
   localparam real MIN_SLICE_BYTES_PER_CYCLE = 3.0;
 
+  // One descriptor at a time, a segment must be counted in SEG_DONE within
+  // this many cycles of its DESC_ADD, plus two per byte of its length.
+  localparam longint SEGMENT_WAIT_CYCLES = 50000;
+
+  // cycles for every lane to end its segment with the egress held, in
+  // reorder_room
+  localparam longint ROOM_WAIT_CYCLES = 20000;
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic apb_pclk = 1'b0;
@@ -141,10 +149,11 @@ module scan_slice_tb;
 
   // run settings
   string test_name = "stream";
-  string next_test = "";
+  string next_tests = "";
   string case_name = "small";
   real clk_period_ns = 1.176;
   int seed = 1;
+  int serial_setting = 0;
   int serial = 0;
   int pace = 0;
   int latency = 64;
@@ -166,6 +175,7 @@ module scan_slice_tb;
   logic records_assigned = 1'b0;
 
   int errors = 0;
+  real test_start_ns = 0.0;
   logic monitor_armed = 1'b0;
   int release_edges = 2;
 
@@ -496,6 +506,7 @@ module scan_slice_tb;
     int window_requests;
     int data_requests;
     logic [31:0] status;
+    longint added;
 
     apb_read(LANE_CODES, codes_before);
     for (int k = 0; k < segment_count; k++) begin
@@ -503,10 +514,17 @@ module scan_slice_tb;
       window_requests = u_source.window_requests;
       data_requests = u_source.data_requests;
       u_source.mark_data = 1'b1;
+      length = longint'(ends[k][63:32]);
       add_descriptors(1);
+      added = u_source.cycle;
       do begin
         apb_read(SEG_DONE, count);
         stamp = u_source.cycle;
+        if (stamp - added > SEGMENT_WAIT_CYCLES + 2 * length) begin
+          fail($sformatf("segment %0d (tag %h, %0d bytes) not counted %0d cycles after its DESC_ADD, SEG_DONE %0d",
+                         k + 1, ends[k][7:0], length, stamp - added, count));
+          return;
+        end
 
         // no lane leaves idle for a refused descriptor
         if (refused) begin
@@ -551,7 +569,6 @@ module scan_slice_tb;
         fail($sformatf("%0d records out after segment %0d, expected %0d", u_sink.received, k + 1, record_end[k]));
 
       if (pace != 0) begin
-        length = longint'(ends[k][63:32]);
         cycles = stamp - u_source.first_data_cycle;
         $display("segment %0d: %0d bytes in %0d cycles from its first data request, %0d over one byte per cycle",
                  k + 1, length, cycles, cycles - length);
@@ -992,17 +1009,87 @@ module scan_slice_tb;
     end
   endtask
 
+  // With the egress held from the start, every lane must end its segment of at
+  // most 252 records and go idle, since its reorder buffer holds them and the
+  // end marker.
+  task automatic test_reorder_room();
+    logic [31:0] status;
+    logic [31:0] codes;
+    logic [3:0] busy_seen;
+    longint start_cycle;
+
+    power_up_reset();
+    load_tables();
+    serial = 0;
+    u_sink.hold = 1'b1;
+    start_case();
+    busy_seen = '0;
+    start_cycle = u_source.cycle;
+    do begin
+      apb_read(STATUS, status);
+      busy_seen |= ~status[3:0];
+    end while ((busy_seen != 4'hF || status[3:0] != 4'hF) && u_source.cycle - start_cycle < ROOM_WAIT_CYCLES);
+    $display("egress held: STATUS %h after %0d cycles, lanes seen busy %b", status, u_source.cycle - start_cycle, busy_seen);
+    if (busy_seen != 4'hF)
+      fail($sformatf("lanes seen busy %b, expected one segment in each lane", busy_seen));
+    else if (status[3:0] != 4'hF)
+      fail($sformatf("STATUS %h: lanes still busy %0d cycles after the start with the egress held", status, ROOM_WAIT_CYCLES));
+    apb_read(LANE_CODES, codes);
+    if (codes[15:0] != '0)
+      fail($sformatf("LANE_CODES %h with the egress held", codes));
+    if (u_sink.received != 0)
+      fail($sformatf("%0d records out with the egress held", u_sink.received));
+
+    // then every record in order
+    u_sink.hold = 1'b0;
+    wait_parallel();
+    finish_case();
+  endtask
+
   task automatic run_test();
+    test_start_ns = $realtime;
+    serial = serial_setting;
     case (test_name)
       "workload", "stream": test_stream();
+      "serial": begin
+        serial = 1;
+        test_stream();
+      end
       "dense": test_dense();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_sweep": test_reset_sweep();
       "table_busy": test_table_busy();
       "bad_descriptor": test_bad_descriptor();
+      "reorder_room": test_reorder_room();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // further tests of the run, each TEST or TEST:CASE, separated by commas
+  task automatic run_further_tests();
+    string item;
+    int first;
+    int colon;
+    first = 0;
+    for (int i = 0; i <= next_tests.len(); i++) begin
+      if (i < next_tests.len() && next_tests[i] != ",")
+        continue;
+      item = next_tests.substr(first, i - 1);
+      first = i + 1;
+      colon = -1;
+      for (int j = 0; j < item.len(); j++) begin
+        if (item[j] == ":")
+          colon = j;
+      end
+      test_name = (colon < 0) ? item : item.substr(0, colon - 1);
+      if (colon >= 0)
+        case_name = item.substr(colon + 1, item.len() - 1);
+      $display("then test %s, case %s", test_name, case_name);
+      if (colon >= 0)
+        load_case();
+      run_test();
+    end
   endtask
 
   // main sequence
@@ -1010,24 +1097,26 @@ module scan_slice_tb;
     int limit_us;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("then=%s", next_test));
+    void'($value$plusargs("then=%s", next_tests));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("serial=%d", serial));
+    void'($value$plusargs("serial=%d", serial_setting));
     void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("req_stall=%d", request_stall));
     void'($value$plusargs("hit_stall=%d", hit_stall));
     void'($urandom(seed));
 
-    // watchdog
+    // watchdog, restarted by each test of the run
     limit_us = 500;
     void'($value$plusargs("timeout_us=%d", limit_us));
     fork
-      begin
-        #(1000.0 * limit_us);
-        $display("BENCH FAIL watchdog: no verdict after %0d us", limit_us);
-        $finish;
+      forever begin
+        #(1000.0);
+        if ($realtime - test_start_ns > 1000.0 * limit_us) begin
+          $display("BENCH FAIL watchdog: no verdict after %0d us in test %s", limit_us, test_name);
+          $finish;
+        end
       end
     join_none
 
@@ -1036,16 +1125,13 @@ module scan_slice_tb;
     u_source.stall_percent = request_stall;
     u_sink.stall_percent = hit_stall;
     $display("test %s, case %s, clk %0.3f ns, latency %0d, request stall %0d%%, hit stall %0d%%, serial %0d, seed %0d",
-             test_name, case_name, clk_period_ns, latency, request_stall, hit_stall, serial, seed);
+             test_name, case_name, clk_period_ns, latency, request_stall, hit_stall, serial_setting, seed);
 
     run_test();
 
-    // a second test in the same run starts from its own power-up reset
-    if (next_test != "") begin
-      test_name = next_test;
-      $display("then test %s", test_name);
-      run_test();
-    end
+    // further tests start from their own power-up reset
+    if (next_tests != "")
+      run_further_tests();
     finish_run();
   end
 
