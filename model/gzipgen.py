@@ -71,6 +71,8 @@ class StreamBuilder:
 
     def begin_member(self, **header):
         assert self.member_data is None
+        if header.get("reserved"):
+            self.well_formed = False
         self.writer.align()
         self.member_bit = self.writer.position()
         self.writer.write_bytes(member_header(**header))

@@ -11,8 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model.deflate import (STORED, FIXED, DYNAMIC, END_OF_BLOCK, LENGTH_BASE, MAX_MATCH, DISTANCE_BASE,
                            DISTANCE_EXTRA, WINDOW_SIZE, distance_symbol, dynamic_lengths, length_symbol,
                            run_length_symbols, write_dynamic_header, write_fixed, write_stored)
-from model.gzipgen import StreamBuilder
-from model.inflate import (END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
+from model.gzipgen import Stream, StreamBuilder, member_header
+from model.inflate import (END_OK, END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_DISTANCE, END_NOT_ON_BOUNDARY,
                            END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER, END_DATA_EXHAUSTED, Inflater, checkpoints)
 from model.slice import END_BAD_DESCRIPTOR, Case, window_of
 from model.text import WORDS, Random, binary, english, word, zeros
@@ -41,10 +41,12 @@ def checked(builder):
 
 
 def rejected(stream):
-    try:
-        gzip.decompress(stream.compressed)
-    except (OSError, EOFError, zlib.error):
-        return
+    # python's gzip module reads every member but passes reserved FLG bits, which zlib refuses
+    for decompress in (gzip.decompress, lambda data: zlib.decompress(data, 31)):
+        try:
+            decompress(stream.compressed)
+        except (OSError, EOFError, zlib.error):
+            return
     raise AssertionError("a stream that is malformed on purpose decodes with zlib")
 
 
@@ -695,8 +697,162 @@ def bad_descriptor():
     take(4, 0xE9)
     return case
 
+# a member header with FLG 0x1d, a fixed block of 322 bytes that ends just as the lane has the header bits of the
+# next block, and three more blocks; the stream stops inside a fifth block
+FLUSH_STREAM = bytes.fromhex(
+    "1f8b081d5a5b5c5d00031d00a643a901bb24331e81593129f59db5a6bd2143fb5e36b4ec6b84ca4f9f0050464e574842"
+    "005a0e04aca3802c505c925f94aa0090de7000bab800803dfac5e10880a3001e7f37f86d36411525d101447380ef1f82"
+    "cd663341921d437206c34c7202553141b5c9184910049be0b3b7b7d7dfbb1d0fcc7564e910e761aa98bd51fd90108998"
+    "78cb3e8191810108b646286f129ee404aee74bf2d92cb6cb68778916b1da14d9307d9ef1bfb66a1002606a4e4c068224"
+    "50b24e4c06a668607206f181cca4a4a4944b8e6f12737d9616ce8f7e66691e1d586b400980e42088d12940db4cd62b54"
+    "5cf0baa9c730676ecafc49370380d909a82425391900f1020efd63616363636261626261616362626361616264646262"
+    "648686868686868686868686868686868686868686868686868686868686868686868686868686868686868686868686"
+    "868686868686868686868686868686868686868686868686868686868686868686868686868686868686868686868686"
+    "868686")
 
-CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members, bad_descriptor]
+
+def cut_stream(compressed):
+    """the complete blocks of a stream that ends without its final block"""
+    inflater = Inflater(compressed, 0, 8 * len(compressed))
+    assert inflater.run() == END_DATA_EXHAUSTED
+    blocks = inflater.blocks
+    return Stream(compressed, inflater.output()[:blocks[-1].end], blocks, well_formed=False)
+
+
+def flush():
+    case = Case("flush", [b"store", b"jumps", b"dab", b"0000", b"\xa7\x05"], ring_base=0x400)
+    stream = case.add_stream(cut_stream(FLUSH_STREAM), skew=9)
+    first = stream.blocks[0]
+    assert [block.block_type for block in stream.blocks] == [FIXED, FIXED, DYNAMIC, FIXED]
+    assert first.member_start and not first.final and first.end == 322 and first.end_bit == 507
+    length = stream.blocks[3].end - first.end
+
+    # the second segment starts with a fixed block, in the lane that has just ended the first
+    case.add_segment(stream, 0, first.end, 0x10, end_byte=165)
+    case.add_segment(stream, first.end, length, 0x11, end_byte=len(FLUSH_STREAM))
+
+    # the same segment after one that ends inside its first block, and after one without a window
+    case.add_segment(stream, first.end, 100, 0x12, expected=END_NOT_ON_BOUNDARY)
+    case.add_segment(stream, first.end, length, 0x13, end_byte=len(FLUSH_STREAM))
+    case.add_segment(stream, first.end, length, 0x14, has_window=False, expected=END_BAD_DISTANCE)
+    case.add_segment(stream, first.end, length, 0x15, end_byte=len(FLUSH_STREAM))
+    return case
+
+
+def late_error():
+    rng = Random(0x4C45)
+    case = Case("late_error", WORD_PATTERNS, ring_base=0x400)
+
+    # the last block copies long matches, so the token queue is full when the lane reads past the trailer into a
+    # member header, whose first block header has BTYPE 3
+    padding = member_header() + b"\xff" * 64
+    for index, past in enumerate((7, 8, 9)):
+        builder = StreamBuilder()
+        builder.begin_member(name=b"late.txt")
+        builder.block(DYNAMIC, data=english(rng, 600))
+        text = english(rng, 800)
+        builder.block(DYNAMIC, data=text)
+        tokens = list(b" the river and the stone") + [(258, rng.between(300, 1300)) for _ in range(16)]
+        builder.block(FIXED, tokens=tokens, final=True)
+        builder.end_member()
+        member = checked(builder)
+        stream = Stream(member.compressed + padding, member.data, member.blocks, well_formed=False)
+
+        # end_address on a line boundary inside that member header, then the lane's next segment
+        end_byte = len(member.compressed) + past
+        case.add_stream(stream, skew=(16 * index - end_byte) % 32)
+        start = stream.blocks[1].start
+        case.add_segment(stream, start, len(stream.data) - start + 1, 0x40 + 2 * index, expected=END_DATA_EXHAUSTED,
+                         end_byte=end_byte)
+        case.add_segment(stream, start, len(text), 0x41 + 2 * index)
+    return case
+
+
+def end_address():
+    rng = Random(0x4541)
+    case = Case("end_address", WORD_PATTERNS, ring_base=0x400)
+
+    # one final fixed block of 40 literals whose last literal completes a match, read from its block header, with
+    # end_address one byte before the block's last byte at the given byte of its line
+    def cut(tag, position):
+        builder = StreamBuilder()
+        builder.begin_member(name=b"end.txt")
+        builder.block(STORED, data=english(rng, 90 + tag % 8))
+        builder.block(FIXED, data=english(rng, 40)[:34] + b" river", mode="literal", final=True)
+        builder.end_member()
+        stream = checked(builder)
+        block = stream.blocks[1]
+        end_byte = (block.end_bit - 1) // 8 - 1
+        case.add_stream(stream, skew=(position - end_byte) % 16 + 16 * (tag % 2))
+        case.add_segment(stream, block.start, 40, tag, has_window=False, expected=END_DATA_EXHAUSTED,
+                         end_byte=end_byte)
+        return stream, block
+
+    cuts = [cut(0x50 + index, position) for index, position in enumerate((3, 5, 7, 9, 11))]
+
+    # a member trailer that ends at end_address, in mid-line, before bytes that are no member header, and a length
+    # that needs another member
+    builder = StreamBuilder()
+    builder.begin_member(name=b"first.txt")
+    builder.block(FIXED, data=english(rng, 600), final=True)
+    builder.end_member()
+    member = checked(builder)
+    stream = Stream(member.compressed + b"no member follows", member.data, member.blocks, well_formed=False)
+    case.add_stream(stream, skew=(5 - len(member.compressed)) % 16)
+    case.add_segment(stream, 0, len(member.data) + 1, 0x55, expected=END_DATA_EXHAUSTED,
+                     end_byte=len(member.compressed))
+
+    # the first block again with all of its bytes, then a cut at byte 1 of its line
+    stream, block = cuts[0]
+    case.add_segment(stream, block.start, 40, 0x56, has_window=False)
+    cut(0x57, 1)
+    return case
+
+
+def reserved_flags():
+    rng = Random(0x5246)
+    case = Case("reserved_flags", WORD_PATTERNS, ring_base=0x400)
+
+    # each reserved FLG bit alone, with a good final block after the header, then the same member without it
+    tag = 0x60
+    for reserved in (0x20, 0x40, 0x80):
+        for flags in (reserved, 0):
+            builder = StreamBuilder()
+            builder.begin_member(name=b"flags.txt", reserved=flags)
+            builder.block(FIXED, data=english(rng, 800), final=True)
+            builder.end_member()
+            stream = case.add_stream(checked(builder), skew=rng.below(32))
+            case.add_segment(stream, 0, len(stream.data), tag,
+                             expected=END_BAD_MEMBER_HEADER if flags else END_OK)
+            tag += 1
+    return case
+
+
+# records in the four segments of reorder_room, one segment per lane
+ROOM_RECORDS = [251, 252, 249, 250]
+
+
+def reorder_room():
+    rng = Random(0x524F)
+    case = Case("reorder_room", [b"\xff"], ring_base=0x400)
+
+    # literals only, so that no segment needs a window and all four are dispatched at once
+    builder = StreamBuilder()
+    builder.begin_member(name=b"room.bin")
+    for index, count in enumerate(ROOM_RECORDS):
+        data = bytearray(english(rng, 600 - count))
+        for _ in range(count):
+            data.insert(rng.below(len(data) + 1), 0xFF)
+        builder.block(FIXED, data=bytes(data), mode="literal", final=index == len(ROOM_RECORDS) - 1)
+    builder.end_member()
+    stream = case.add_stream(checked(builder), skew=19)
+    for index, block in enumerate(stream.blocks):
+        case.add_segment(stream, block.start, block.end - block.start, 0xB0 + index, has_window=False)
+    return case
+
+
+CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members, bad_descriptor, flush,
+         late_error, end_address, reserved_flags, reorder_room]
 
 
 def write_cases(directory):
