@@ -48,11 +48,21 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
      - eight segments that each start at a gzip member header without a window, so the first four go to lanes 0 to 3 in order, with FEXTRA, FNAME, FCOMMENT and FHCRC in several combinations, a segment ending with code 7 and one with literal/length symbol 286, a closing block of one literal after a dynamic header in every member, and a DFA of 31 byte classes
    * - ``bad_descriptor``
      - five good segments and four refused descriptors between them: the first in the ring ends at its start byte, one ends at its start byte with the start bit inside that byte, and two in a row end below their start, two of the four with a window. The refused descriptors point into a stream and windows that no good segment uses. One more descriptor ends one byte past its start byte, is taken by a lane and ends with code 7.
+   * - ``flush``
+     - a fixed stream of 387 bytes at a byte address 9 modulo 32 (``FLUSH_STREAM`` in the generator). Its first segment is a member header with FLG 0x1d and a non-final fixed block of 322 bytes, which ends just as the lane has the header bits of the next block. The second segment starts at that next block, a fixed one, with a window that ends in the first segment's bytes. The second segment is repeated after a segment that ends with code 4 inside its first block and after one without a window that ends with code 3.
+   * - ``late_error``
+     - three segments with a window whose final block ends in 16 matches of 258 bytes. After the trailer comes a member header whose first block header has BTYPE 3, and ``end_address`` lies on a line boundary 7, 8 or 9 bytes into that member header. The length needs one byte more than the member holds, so each ends with code 7. Each is followed by a good segment.
+   * - ``end_address``
+     - final fixed blocks of 40 literals, read from the block header without a window, whose last literal completes a match. ``end_address`` is one byte before the block's last byte, at byte 3, 5, 7, 9 or 11 of its line, and at byte 1 in the last segment, so the last literal is not produced. Another segment has a member trailer that ends at ``end_address`` in mid-line, before bytes that are no member header, and a length that needs another member. The first block runs once more with all of its bytes.
+   * - ``reserved_flags``
+     - a member header with FLG bit 5, 6 or 7 set before a good final fixed block, each followed by the same member without that bit
+   * - ``reorder_room``
+     - one segment per lane without a window, each a fixed block of 600 literals, of which 251, 252, 249 and 250 are 0xFF, and a DFA that accepts on 0xFF alone
 
 Testbench runs
 --------------
 
-The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a run that stops. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
+The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a test that gives no verdict within 500 us (``+timeout_us``). When descriptors are added one at a time, a segment that is not counted in ``SEG_DONE`` within 50,000 cycles of its ``DESC_ADD``, plus two cycles per byte of its length, fails the test, so a lane that hangs fails there. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
 
 .. list-table::
    :header-rows: 1
@@ -83,15 +93,27 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - both resets together at the minimum length, the core reset asserted in every ``clk`` cycle of an APB access, from a random start state
    * - ``table_busy`` (D4)
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
+   * - ``flush`` (after ``members``)
+     - One descriptor at a time, so the second segment runs in the lane that has just ended the first. It must end with code 0 and every record, as must the same segment after codes 4 and 3.
+   * - ``end_address`` (after ``malformed``)
+     - code 7 and only the records of bytes decoded from bits below ``end_address`` x 8, for each byte of the line, and code 7 at a member header that would start at ``end_address``
+   * - ``reserved_flags`` (after ``malformed``)
+     - code 6 and no record for each reserved FLG bit, then the same member in the same lane with code 0
+   * - ``reorder_room`` (after ``dense``)
+     - ``hit_tready`` low from the start. Every lane must take a segment and be idle again within 20,000 cycles, with ``LANE_CODES`` zero. Then the egress is released and every record must leave in order.
+   * - ``late_error`` (after ``bad_descriptor``)
+     - code 7 with every record of the segment, no assertion of the token queue, and the next segment in the same lane
    * - ``bad_descriptor``
      - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
-The ``signoff`` command takes at most twelve bench runs. ``table_busy`` therefore follows ``apb_reset`` in one run (``+then=table_busy``), starting from its own reset of both domains, and both tests share that run's seed and 10% of request stalls.
+The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. ``flush`` follows ``members``, ``end_address`` and ``reserved_flags`` follow ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` follows ``bad_descriptor``.
+
+The last segment of ``end_address`` (tag 0x57, ``end_address`` at byte 1 of its line) fails on the RTL of commit 020fcc5, in this run and in the lane testbench. It ends with code 0 and all 40 bytes, with the record of the last one, where the interface gives code 7 and 39 bytes. In a sweep of ``end_address`` over bytes 0 to 15 of the line, with the last one to four bytes of the block at and past it, only segments whose field across ``end_address`` starts in the first two bytes of the last line ended this way. The test is kept in until the RTL decides code 7 there too.
 
 Lane testbench
 --------------
 
-``tb/scan_lane_tb.sv`` tests ``scan_lane`` alone through its links, with the case files of ``tests/cases``, the plain-write macro models and the clock gate model of ``tb/cells``. The bench takes the part of the top for one lane. It loads the tables with ``TABLE_ADDR`` and ``TABLE_DATA`` commands, sends ``DESC_A``, ``DESC_C`` and ``DESC_B`` for each segment of the case in descriptor order, then the 2048 window lines of a segment with a window, and the compressed data lines in chunks of two beats against the 12 credits, up to the end of the chunk that holds ``end_address - 1``. Command and hit beats follow the registered ready of the link. Each record is compared with ``hits.hex``, and each end marker with ``ends.hex``: the end code, and the bytes produced, which must equal ``length`` for code 0 and must not exceed it otherwise. Once the lane is idle after an end marker, ``stat_code`` and ``stat_error`` must give the segment's code.
+``tb/scan_lane_tb.sv`` tests ``scan_lane`` alone through its links, with the case files of ``tests/cases``, the plain-write macro models and the clock gate model of ``tb/cells``. The bench takes the part of the top for one lane. It loads the tables with ``TABLE_ADDR`` and ``TABLE_DATA`` commands, sends ``DESC_A``, ``DESC_C`` (with ``end_address[3:0]``) and ``DESC_B`` for each segment of the case in descriptor order, then the 2048 window lines of a segment with a window, and the compressed data lines in chunks of two beats against the 12 credits, up to the end of the chunk that holds ``end_address - 1``. Command and hit beats follow the registered ready of the link. Each record is compared with ``hits.hex``, and each end marker with ``ends.hex``: the end code, and the bytes produced, which must equal ``length`` for code 0 and must not exceed it otherwise. Once the lane is idle after an end marker, ``stat_code`` and ``stat_error`` must give the segment's code.
 
 The bench also drives the link in ways that the top never uses but the interface allows:
 
@@ -153,6 +175,8 @@ The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``
      - a record on nearly every byte while the hit link stalls
    * - ``members``, no gaps or stalls
      - every link at full rate
+   * - ``end_address``
+     - code 7 at ``end_address`` within the last line, which only ``DESC_C`` bits 35:32 tell the lane (the last segment fails, as in the slice bench)
 
 The bench runs as an ``[[extra_bench]]`` of ``signoff/lane.toml``, beside the slice bench that holds the lane at ``g_lane[0].u_lane``, so its runs count in the lane's bench and mutant checks. The ``signoff`` command does not count an extra bench at a release, so there the lane's mutant check rests on the slice bench alone. ``make lane-sim`` builds the bench and runs the plusargs of ``signoff/lane.toml``.
 

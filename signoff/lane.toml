@@ -132,7 +132,8 @@ plusargs = [
   "+case=malformed +segments=6 +reset_segment=3 +seed=4",
   "+case=copies +seed=5 +cmd_gap=50",
   "+case=dense +seed=6 +hit_stall=70",
-  "+case=members +seed=7 +fill_gap=0 +cmd_gap=0 +hit_stall=0"
+  "+case=members +seed=7 +fill_gap=0 +cmd_gap=0 +hit_stall=0",
+  "+case=end_address +seed=8"
 ]
 
 [[inserted]]
