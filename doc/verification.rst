@@ -95,18 +95,18 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - a table write while not quiet completes with ``apb_pslverr`` and changes nothing, register read-back
    * - ``flush`` (after ``members``)
      - One descriptor at a time, so the second segment runs in the lane that has just ended the first. It must end with code 0 and every record, as must the same segment after codes 4 and 3.
-   * - ``end_address`` (after ``malformed``)
-     - code 7 and only the records of bytes decoded from bits below ``end_address`` x 8, for each byte of the line, and code 7 at a member header that would start at ``end_address``
    * - ``reserved_flags`` (after ``malformed``)
      - code 6 and no record for each reserved FLG bit, then the same member in the same lane with code 0
    * - ``reorder_room`` (after ``dense``)
      - ``hit_tready`` low from the start. Every lane must take a segment and be idle again within 20,000 cycles, with ``LANE_CODES`` zero. Then the egress is released and every record must leave in order.
    * - ``late_error`` (after ``bad_descriptor``)
      - code 7 with every record of the segment, no assertion of the token queue, and the next segment in the same lane
+   * - ``end_address`` (after ``bad_descriptor``)
+     - code 7 and only the records of bytes decoded from bits below ``end_address`` x 8, for each byte of the line, and code 7 at a member header that would start at ``end_address``
    * - ``bad_descriptor``
      - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
-The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. ``flush`` follows ``members``, ``end_address`` and ``reserved_flags`` follow ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` follows ``bad_descriptor``.
+The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` and ``end_address`` follow ``bad_descriptor``.
 
 The last segment of ``end_address`` (tag 0x57, ``end_address`` at byte 1 of its line) fails on the RTL of commit 020fcc5, in this run and in the lane testbench. It ends with code 0 and all 40 bytes, with the record of the last one, where the interface gives code 7 and 39 bytes. In a sweep of ``end_address`` over bytes 0 to 15 of the line, with the last one to four bytes of the block at and past it, only segments whose field across ``end_address`` starts in the first two bytes of the last line ended this way. The test is kept in until the RTL decides code 7 there too.
 
@@ -175,6 +175,12 @@ The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``
      - a record on nearly every byte while the hit link stalls
    * - ``members``, no gaps or stalls
      - every link at full rate
+   * - ``flush``
+     - a segment that starts with a fixed block, in the lane that has just ended a segment whose fixed block ended as the next block's header was read
+   * - ``late_error``
+     - code 7 inside the member header after a trailer while the token queue is full, with no second error token
+   * - ``reserved_flags``
+     - code 6 for each reserved FLG bit
    * - ``end_address``
      - code 7 at ``end_address`` within the last line, which only ``DESC_C`` bits 35:32 tell the lane (the last segment fails, as in the slice bench)
 

@@ -133,6 +133,9 @@ plusargs = [
   "+case=copies +seed=5 +cmd_gap=50",
   "+case=dense +seed=6 +hit_stall=70",
   "+case=members +seed=7 +fill_gap=0 +cmd_gap=0 +hit_stall=0",
+  "+case=flush +seed=9",
+  "+case=late_error +seed=10",
+  "+case=reserved_flags +seed=11",
   "+case=end_address +seed=8"
 ]
 
