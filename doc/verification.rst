@@ -108,8 +108,6 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
 
 The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` and ``end_address`` follow ``bad_descriptor``.
 
-The last segment of ``end_address`` (tag 0x57, ``end_address`` at byte 1 of its line) fails on the RTL of commit 020fcc5, in this run and in the lane testbench. It ends with code 0 and all 40 bytes, with the record of the last one, where the interface gives code 7 and 39 bytes. In a sweep of ``end_address`` over bytes 0 to 15 of the line, with the last one to four bytes of the block at and past it, only segments whose field across ``end_address`` starts in the first two bytes of the last line ended this way. The test is kept in until the RTL decides code 7 there too.
-
 Lane testbench
 --------------
 
@@ -182,7 +180,7 @@ The bench further checks that the lane leaves idle within 4 cycles of ``DESC_B``
    * - ``reserved_flags``
      - code 6 for each reserved FLG bit
    * - ``end_address``
-     - code 7 at ``end_address`` within the last line, which only ``DESC_C`` bits 35:32 tell the lane (the last segment fails, as in the slice bench)
+     - code 7 at ``end_address`` within the last line, which only ``DESC_C`` bits 35:32 tell the lane
 
 The bench runs as an ``[[extra_bench]]`` of ``signoff/lane.toml``, beside the slice bench that holds the lane at ``g_lane[0].u_lane``, so its runs count in the lane's bench and mutant checks. The ``signoff`` command does not count an extra bench at a release, so there the lane's mutant check rests on the slice bench alone. ``make lane-sim`` builds the bench and runs the plusargs of ``signoff/lane.toml``.
 
