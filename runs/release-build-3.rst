@@ -1,7 +1,7 @@
-Third release build, in progress
-================================
+Third release build
+===================
 
-The third release build runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` stage by stage in a fresh clone with an empty build folder. Its first start was at commit eb9ec97, the first commit with the reset fix and the staging enables. Each stage reruns when the content of its inputs changes (``flow/flow.mk``), so the clone was moved to later commits between stages that those commits did not touch. At the time of writing the lane has run to its whole sign-off twice, a further ECO round was tried on a copy of it, and the slice has run to global route. The build is not finished, and no figure below is a release figure.
+The third release build runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` stage by stage in a fresh clone with an empty build folder. Its first start was at commit eb9ec97, the first commit with the reset fix and the staging enables. Each stage reruns when the content of its inputs changes (``flow/flow.mk``), so the clone was moved to later commits between stages that those commits did not touch. At the time of writing the lane has run to its whole sign-off twice, a further ECO round was tried on a copy of it, and the slice has run to global route. The build ended before the slice was routed, and no figure below is a release figure. The fourth release build (``release-build-4.rst``) started again from an empty build folder.
 
 Lane, first start (commit eb9ec97)
 ----------------------------------

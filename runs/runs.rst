@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst``, ``second-route.rst``, ``slice-signoff.rst``, ``lane-closure.rst``, ``slice-closure.rst``, ``handoff.rst`` and ``release-build.rst``.
+One row a run that decided something. Timing is at SS with 5% derate and 35 ps of setup uncertainty, hold at FF. Placement rows use placement-estimated parasitics and ideal clocks, clock-tree rows propagated clocks, global-route rows the router's parasitics. The records are ``first-placement.rst`` (placement runs ending in 1), ``placed-timing.rst``, ``first-route.rst``, ``lane-route.rst``, ``lane-signoff.rst``, ``second-route.rst``, ``slice-signoff.rst``, ``lane-closure.rst``, ``slice-closure.rst``, ``handoff.rst``, ``release-build.rst``, ``release-build-3.rst`` and ``release-build-4.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -835,3 +835,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 router markers; DRC and LVS not run
      - slack, clocks and electrical pass; clock pin slew 50.5 ps at TT; worst signal slew 318.5 ps
+   * - lane-finish-11
+     - lane of the fourth release build (commit 3745bce), finish stage; its second ECO round stopped in the route on DRT-1231
+     - ``signoff run --only slack,clocks,electrical`` on the finish stage's views (``release-build-4.rst``)
+     - +9.1
+     - 0.0
+     - +3.6 at FF, +21.8 at SS
+     - 0
+     - 0 router markers; DRC and LVS not run
+     - slack and clocks pass; 1 pin over the signal slew limit (333.7 ps at SS)

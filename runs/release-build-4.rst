@@ -1,0 +1,100 @@
+Fourth release build, in progress
+=================================
+
+The fourth release build runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder. It started at 20:52 at commit 3745bce, the first commit with the lane decode mends and the bit reader's data limit checked in every cycle. Commits up to 96a91df, which change only the testbench, the cases, the model and the documents, were pulled into the clone while the lane was in its route stage. No flow stage reads those files (``flow/flow.mk`` names the inputs of each stage), so the stamps held. A build of the same RTL at commit 020fcc5 was stopped in the lane's finish stage when the bench found that its bit reader missed code 7 with ``end_address`` at byte 1 of a line.
+
+Lane
+----
+
+Synthesis gave 55,287 cells. The stage figures, from each stage's own report at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - placement with repair
+     - 21:02
+     - -17.6
+     - -222.3
+     - -10.1
+     - ideal clocks
+   * - clock stage
+     - 21:07
+     - -0.6
+     - -1.1
+     - -32.4
+     - before the route stage's hold repair
+   * - route
+     - 21:50
+     - -2.4
+     - -7.9
+     - +3.2
+     - global route overflow 0 on every layer, 614,622 um
+   * - finish
+     - 23:10
+     - +9.1
+     - 0.0
+     - +4.7
+     - first detailed route 0 markers in 50 minutes; ECO: 1 leaf split, 41 long wire buffers, 16 drivers one size up, 149 hold buffers, 430 nets routed again to 0 markers in 26 minutes
+
+The finish stage's first detailed route took 50 minutes to 0 markers (504,913 um, 648,839 vias). Its ECO split one clock leaf, buffered 41 long wires, took 16 drivers one size up and inserted 149 hold buffers, and its route of the 430 changed nets went from 2,856 markers to 0 in 26 minutes.
+
+The second ECO round (``make eco-lane``) then failed in its route. On the finish stage's extraction it found one long wire (``net196``, from the input buffer of ``fill_data[99]``), no driver over the slew limit and no setup violation, and inserted 7 hold buffers for 6 endpoints (worst -34.0 ps at ``fill_data_q[99]_reg/D`` in the round's own timing). The incremental route started from 299 markers and stopped in its third pass:
+
+::
+
+   [ERROR DRT-1231] Pin u_inflate.u_bit_reader.lines_left_q\[31\]_reg/SE does not have access point
+   Error: eco.tcl, 28 the route of the ECO repair failed, and the views before the repair are restored: DRT-1231
+
+The round moved 8 cells by at most 1.1 um, and the register named in the error was not one of them. The same error is known from the router when a pin's access point found before routing is lost in a later pass. The cause was not examined further in this build. The stage failed, so ``make signoff`` stopped with exit status 2 at 23:41, before the lane's GDS, its abstract and the slice's floorplan.
+
+Sign-off on the finish stage's lane
+-----------------------------------
+
+``signoff run signoff/lane.toml --only slack,clocks,electrical`` ran on the restored views of the finish stage (run lane-finish-11):
+
+::
+
+   OPEN  electrical   11 of 13 items passed, 114 s
+         fail slew/func/SS: 1 pins over; worst fill_data_q[99]_reg/D 0.3337 ns (at most 0.32)
+   FAIL  slack        48 of 49 items passed, 114 s
+         fail pending/*: nothing fails under the pending row lane:slack: remove the row
+   PASS  clocks       10 of 10 items passed, 257 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-signoff-10 (third release build)
+     - lane-finish-11 (this build, finish stage)
+   * - setup at SS
+     - +1.9 ps
+     - +9.1 ps
+   * - hold at FF
+     - -11.9 ps (30 endpoints)
+     - +3.6 ps
+   * - hold at SS
+     - not recorded
+     - +21.8 ps
+   * - port register skew
+     - 16.7 ps
+     - 20.8 ps
+   * - pins over the signal slew limit at SS
+     - 2 (330.8 ps)
+     - 1 (333.7 ps at ``fill_data_q[99]_reg/D``)
+
+Slack passes, and the lane's pending row for it is removed. The one pin over the slew limit is the port register behind the wire that the second round would have buffered. GDS, DRC, LVS, IR drop and the bench checks on the netlist were not run on this lane.
+
+.. image:: img/lane_units_build_4.png
+
+The routed lane of this build at the finish stage, cells coloured by unit.
+
+Slice
+-----
+
+The slice's synthesis gave 27,965 cells. Its floorplan needs the lane's abstract and did not start. No flat run, budget comparison, four-state run on a netlist or scan shift ran on this build.

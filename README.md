@@ -22,7 +22,7 @@ Release 1.0 is tagged `v1.0`. Its views come from the second release build, in w
 | lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | found after the release: the top's link registers stood up to 282 um from their lane pins (400 ps of wire behind `stat_error` of lane 3) |
 | lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 428 port contexts | found after the release: the tool that writes the model leaves the derates out, and the model's checks are scalar, blind to a slow input slew |
 
-Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane's netlist changed with its checks (55,179 cells), and the third release build, in progress (`runs/release-build-3.rst`), built it again: its whole sign-off run lane-signoff-10 passes the clock checks and misses hold by 11.9 ps at FF at 30 endpoints and the signal slew limit at 2 pins. A second ECO round on the routed lane, now a stage of the flow (`make eco-lane`), passed slack, clocks and electrical on a copy of that lane. On the slice, trial slice-route-17 (`runs/slice-closure.rst`) gave the lane outputs' capture registers a clock leaf from the lane's clock pin net, which took the hold of the status and `cmd_ready` links to within 24.3 ps of their budgets in flat run flat-17 (6 budget contexts over the rule, against 21), and buffered long wires, after which no pin was over the signal slew limit. The same trial's step that moved late port registers ahead of their clock buffer made 141 port registers early and is out again, and its second ECO round faulted in the resizer's buffer removal, which the flow now leaves out. The floorplan now puts each lane's scan ports under its scan pins. No build of the current commit has finished. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
+Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane and the reorder buffer have five mends, each with a bench test that fails on the RTL before it: a flush in the cycle of a block start no longer leaves the cached fixed tables marked as built, no unit starts and no second error token is queued once an error token is in order, code 7 is decided at `end_address` to the byte (`DESC_C` carries its low four bits), the reorder buffer keeps ready while it has room for four records, and a member header with a reserved FLG bit ends with code 6. The flat timing check and the budget comparison now judge hold at SS as well as at FF. The fourth release build (`runs/release-build-4.rst`) built the lane of the current RTL (commit 3745bce) through its finish stage, and sign-off run lane-finish-11 on it passes slack (setup +9.1 ps, hold +3.6 ps at FF) and the clock checks, with one pin over the signal slew limit (333.7 ps). The lane's second ECO round, which buffers that wire, stopped in its route on a router error (DRT-1231), so the build stopped before the lane's GDS and the slice's floorplan. On the slice, trial slice-route-17 (`runs/slice-closure.rst`) gave the lane outputs' capture registers a clock leaf from the lane's clock pin net, which took the hold of the status and `cmd_ready` links to within 24.3 ps of their budgets in flat run flat-17 (6 budget contexts over the rule, against 21), and buffered long wires, after which no pin was over the signal slew limit. The same trial's step that moved late port registers ahead of their clock buffer made 141 port registers early and is out again, and its second ECO round faulted in the resizer's buffer removal, which the flow now leaves out. The floorplan now puts each lane's scan ports under its scan pins. No build of the current commit has finished. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
 
 ## Targets
 
@@ -30,8 +30,8 @@ Figures come from release 1.0 (commit 4c984a1) unless a row names another run. T
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +0.6 ps; slice -13.5 ps; flat -17.6 ps | runs lane-signoff-8, slice-signoff-5, flat-5 |
-| hold at FF (and SS) | >= 0 | lane +0.6 ps; slice +11.8 ps; flat +8.1 ps at FF, +28.5 ps at SS | runs lane-signoff-8, slice-signoff-5, flat-5 |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +0.6 ps (+9.1 ps on the current RTL); slice -13.5 ps; flat -17.6 ps | runs lane-signoff-8, lane-finish-11, slice-signoff-5, flat-5 |
+| hold at FF (and SS) | >= 0 | lane +0.6 ps (+3.6 ps at FF and +21.8 ps at SS on the current RTL); slice +11.8 ps; flat +8.1 ps at FF, +28.5 ps at SS | runs lane-signoff-8, lane-finish-11, slice-signoff-5, flat-5 |
 | port register skew | 58.8 ps from the mean | lane passes; slice 72.2 ps at SS (54 registers) | runs lane-signoff-8, slice-signoff-5 |
 | clock pin slew at TT | 60 ps | lane passes; slice 121.4 ps at 10 pins | runs lane-signoff-8, slice-signoff-5 |
 | signal slew | 320 ps | lane passes; slice 15 pins over at SS, worst 360.9 ps | runs lane-signoff-8, slice-signoff-5 |
@@ -49,8 +49,8 @@ Figures come from release 1.0 (commit 4c984a1) unless a row names another run. T
 | static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.85% on VDD and 1.83% on VSS, fed from bumps; 2.12% in all | runs lane-signoff-8, slice-signoff-5, `make targets` |
 | lane port budgets | 30 ps against flat contexts | 28 port contexts over (worst 116.0 ps optimistic, `stat_error` in func setup) | `make budget` on flat-5 |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` on the release build |
-| coverage | 90% of lines and of branches | 99.1% and 97.4% | run slice-signoff-5 |
-| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20 | lane release run, run slice-signoff-5 |
+| coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.0% and 97.3% on the current RTL | runs slice-signoff-5, slice-mutants-3 |
+| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 26 of 30 and 16 of 20 on the current RTL | lane release run, runs slice-signoff-5, slice-mutants-3 |
 | four-state reset | no unknown control output | passes | `make four-state` on the release build |
 | scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the release build |
 
