@@ -51,7 +51,7 @@ The second ECO round (``make eco-lane``) then failed in its route. On the finish
    [ERROR DRT-1231] Pin u_inflate.u_bit_reader.lines_left_q\[31\]_reg/SE does not have access point
    Error: eco.tcl, 28 the route of the ECO repair failed, and the views before the repair are restored: DRT-1231
 
-The round moved 8 cells by at most 1.1 um. The stage was run again on a copy of the finish stage's views, up to the detailed route, to read the database that the router was given. The register named in the error stands between the same cells as in the finish stage (a DECAPx1 and a FILLERxp5 on its left, a DECAPx6 on its right), and its scan enable net (``net4860``, 34 pins) kept its wires: it is not among the 15 nets that the round routed again (the 7 hold buffer nets, ``net196``, ``fill_data[99]``, ``fill_data[123]``, ``scan_in[6]`` and four others). The router thus lost the access of a pin that neither the round nor the fill had changed, when a later pass ripped up wires near it. Why it did so was not found, and no change to the stage has been made. The stage failed, so ``make signoff`` stopped with exit status 2 at 23:41, before the lane's GDS, its abstract and the slice's floorplan.
+The round moved 8 cells by at most 1.1 um. The stage was run again on a copy of the finish stage's views, up to the detailed route, to read the database that the router was given. The register named in the error stands between the same cells as in the finish stage (a DECAPx1 and a FILLERxp5 on its left, a DECAPx6 on its right), and its scan enable net (``net4860``, 34 pins) kept its wires: it is not among the 15 nets that the round routed again (the eight new nets of its buffers, ``net196``, ``fill_data[99]``, ``fill_data[123]``, ``scan_in[6]`` and three others). The router thus lost the access of a pin that neither the round nor the fill had changed, when a later pass ripped up wires near it. Why it did so was not found, and no change to the stage has been made. The stage failed, so ``make signoff`` stopped with exit status 2 at 23:41, before the lane's GDS, its abstract and the slice's floorplan.
 
 Sign-off on the finish stage's lane
 -----------------------------------
