@@ -155,8 +155,9 @@ model:
 	model/murphi/run.sh
 
 # every level from its sources to GDS, then the sign-off command and the project's own checks of the results. The
-# slice's synthesis runs beside the lane's stages, the lane's sign-off beside the slice's stages, and the slice's
-# sign-off beside the simulations. Every check runs, its log and exit status go to build/signoff/status, and the
+# slice's synthesis runs beside the lane's stages, the lane's last ECO round, GDS and sign-off beside the slice's
+# stages, and the slice's sign-off beside the simulations. A failure of the lane's side leaves the slice's stages
+# running (-k). Every check runs, its log and exit status go to build/signoff/status, and the
 # target fails at the end if any of them failed. SIGNOFF_FLAGS is passed to both sign-off runs (--record).
 SIGNOFF_FLAGS ?=
 STATUS := build/signoff/status
@@ -169,8 +170,8 @@ keep_status = mkdir -p $(STATUS); ($(1)) > $(STATUS)/$(2).log 2>&1; echo $$? > $
 # signoff exits with 0 on an open verdict as well, so a sign-off run passes here only on its SIGNOFF PASS line
 signoff:
 	rm -rf $(STATUS)
-	$(MAKE) -j2 synth-slice handoff-lane
-	$(MAKE) -j2 gds-slice signoff-lane
+	$(MAKE) -j2 synth-slice views-lane
+	$(MAKE) -k -j2 gds-slice signoff-lane
 	$(MAKE) -j2 signoff-slice signoff-simulations
 	$(call keep_status,$(MAKE) flat-timing,flat-timing)
 	$(call keep_status,$(MAKE) budget,budget)
@@ -193,7 +194,7 @@ release:
 	signoff run signoff/lane.toml --out build/signoff/lane_release --release
 	signoff run signoff/slice.toml --out build/signoff/slice_release --release
 
-signoff-lane:
+signoff-lane: handoff-lane
 	$(call keep_status,signoff run signoff/lane.toml --out build/signoff/lane $(SIGNOFF_FLAGS),signoff-lane)
 
 signoff-slice:

@@ -22,7 +22,7 @@ SLICE_SYNTH_SETTINGS := TOP=scan_slice OUT=build/slice CLOCK_PERIOD=1176 \
   MACROS="fakeram7_256x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64" RTL_FILES="$(SLICE_RTL)"
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
-SLICE_MACRO_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef build/lane/handoff/scan_lane.lef
+SLICE_MACRO_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(ASAP7)/lef/fakeram_256x64.lef build/lane/views/scan_lane.lef
 LANE_MACRO_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_64x64.lef
 
 LANE_SYNTH := build/lane/stamps/synth.$(call hash,$(LANE_SYNTH_SETTINGS),$(SYNTH_FLOW) $(LANE_RTL))
@@ -37,14 +37,17 @@ LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flo
 LANE_ECO := build/lane/stamps/eco.$(call hash,$(LANE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/eco.tcl)
 LANE_GDS := build/lane/stamps/gds.$(call hash,$(LANE_ECO),flow/lib/gds.sh)
 
-# the top reads the lane's views from the routed lane, or from its placement with LANE_VIEWS=place
-LANE_VIEWS ?= final
-LANE_VIEWS_FROM := $(if $(filter place,$(LANE_VIEWS)),$(LANE_PLACE),$(LANE_ECO))
-LANE_ABSTRACT := build/lane/stamps/abstract.$(call hash,$(LANE_VIEWS_FROM) $(LANE_VIEWS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lane/abstract.tcl)
+# The slice's stages read the lane's views from build/lane/views, written from the routed lane that the finish stage
+# leaves, or from its placement with LANE_VIEWS=place. The lane's last ECO round changes no port, so the slice does
+# not wait for it. Sign-off and the hand-off read the views of the lane after that round, in build/lane/handoff.
+LANE_VIEWS ?= finish
+LANE_VIEWS_FROM := $(if $(filter place,$(LANE_VIEWS)),$(LANE_PLACE),$(LANE_FINISH))
+LANE_BUILD_VIEWS := build/lane/stamps/views.$(call hash,$(LANE_VIEWS_FROM) $(LANE_VIEWS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lane/abstract.tcl)
+LANE_ABSTRACT := build/lane/stamps/abstract.$(call hash,$(LANE_ECO) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lane/abstract.tcl)
 
 # the lane is read for its ports alone; its macros are named so that the wrappers in the library can be read
 SLICE_SYNTH := build/slice/stamps/synth.$(call hash,$(SLICE_SYNTH_SETTINGS),$(SYNTH_FLOW) $(LANE_RTL) $(SLICE_RTL))
-SLICE_FLOORPLAN := build/slice/stamps/floorplan.$(call hash,$(SLICE_SYNTH) $(LANE_ABSTRACT) $(THREADS),$(FLOORPLAN_FLOW) flow/slice/setup.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl constraints/slice/func.sdc)
+SLICE_FLOORPLAN := build/slice/stamps/floorplan.$(call hash,$(SLICE_SYNTH) $(LANE_BUILD_VIEWS) $(THREADS),$(FLOORPLAN_FLOW) flow/slice/setup.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl constraints/slice/func.sdc)
 SLICE_PLACE := build/slice/stamps/place.$(call hash,$(SLICE_FLOORPLAN) $(THREADS),$(PLACE_FLOW) flow/slice/ports.tcl flow/slice/place.tcl)
 SLICE_CTS := build/slice/stamps/cts.$(call hash,$(SLICE_PLACE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/cts.tcl flow/lib/cts_repair.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl flow/slice/ports.tcl flow/slice/cts.tcl)
 SLICE_ROUTE := build/slice/stamps/route.$(call hash,$(SLICE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/slice/route.tcl)
@@ -62,13 +65,14 @@ define stage
 	@echo "== $@"
 endef
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane cts-lane route-lane finish-lane eco-lane gds-lane handoff-lane
+.PHONY: synth-lane floorplan-lane place-lane views-lane abstract-lane cts-lane route-lane finish-lane eco-lane gds-lane handoff-lane
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice eco-slice gds-slice
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-slice check-floorplan-bad ci-lane clean-lane clean-slice
 
 synth-lane: $(LANE_SYNTH)
 floorplan-lane: $(LANE_FLOORPLAN)
 place-lane: $(LANE_PLACE)
+views-lane: $(LANE_BUILD_VIEWS)
 abstract-lane: $(LANE_ABSTRACT)
 cts-lane: $(LANE_CTS)
 route-lane: $(LANE_ROUTE)
@@ -100,16 +104,26 @@ $(LANE_PLACE): | $(LANE_FLOORPLAN)
 	@grep -h "^worst slack\|^tns" build/lane/place_timing.rpt
 	@touch $@
 
-$(LANE_ABSTRACT): | $(LANE_VIEWS_FROM)
+# one session a corner
+abstract = VIEWS=$(1) CORNER=$(3) VIEWS_DIR=$(2) $(OPENROAD) flow/lane/abstract.tcl > build/lane/$(notdir $(2))_$(3).log 2>&1 || \
+  (tail -20 build/lane/$(notdir $(2))_$(3).log; false)
+
+$(LANE_BUILD_VIEWS): | $(LANE_VIEWS_FROM)
+	$(call stage,views)
+	$(call abstract,$(LANE_VIEWS),build/lane/views,ss)
+	$(call abstract,$(LANE_VIEWS),build/lane/views,ff)
+	$(call abstract,$(LANE_VIEWS),build/lane/views,tt)
+	@touch $@
+
+$(LANE_ABSTRACT): | $(LANE_ECO)
 	$(call stage,abstract)
-	VIEWS=$(LANE_VIEWS) CORNER=ss $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_ss.log 2>&1 || (tail -20 build/lane/abstract_ss.log; false)
-	VIEWS=$(LANE_VIEWS) CORNER=ff $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_ff.log 2>&1 || (tail -20 build/lane/abstract_ff.log; false)
-	VIEWS=$(LANE_VIEWS) CORNER=tt $(OPENROAD) flow/lane/abstract.tcl > build/lane/abstract_tt.log 2>&1 || (tail -20 build/lane/abstract_tt.log; false)
+	$(call abstract,final,build/lane/handoff,ss)
+	$(call abstract,final,build/lane/handoff,ff)
+	$(call abstract,final,build/lane/handoff,tt)
 	@touch $@
 
 # hand-off views of the routed lane: LEF, Liberty at each corner, netlist, parasitics, constraints and GDS
-handoff-lane: $(LANE_GDS)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) abstract-lane LANE_VIEWS=final
+handoff-lane: $(LANE_GDS) $(LANE_ABSTRACT)
 	cp build/lane/6_final.v build/lane/handoff/scan_lane.v
 	cp build/lane/6_final.spef build/lane/handoff/scan_lane.spef
 	cp build/lane/6_final.gds build/lane/handoff/scan_lane.gds
@@ -133,7 +147,8 @@ $(LANE_FINISH): | $(LANE_ROUTE)
 	@grep -h "^worst slack\|^tns" build/lane/route_timing_finish.rpt build/lane/route_timing.rpt
 	@touch $@
 
-$(LANE_ECO): | $(LANE_FINISH)
+# the slice's views are read from the finish stage's database, which the ECO round writes again
+$(LANE_ECO): | $(LANE_FINISH) $(if $(filter place,$(LANE_VIEWS)),,$(LANE_BUILD_VIEWS))
 	$(call stage,eco)
 	$(OPENROAD) flow/lane/eco.tcl > build/lane/eco.log 2>&1 || (tail -20 build/lane/eco.log; false)
 	@grep -h "^worst slack\|^tns" build/lane/route_timing.rpt
@@ -149,7 +164,7 @@ $(SLICE_SYNTH):
 	$(SLICE_SYNTH_SETTINGS) $(YOSYS) -q -l build/slice/synth.log -c flow/synth/synth.tcl
 	@touch $@
 
-$(SLICE_FLOORPLAN): | $(SLICE_SYNTH) $(LANE_ABSTRACT)
+$(SLICE_FLOORPLAN): | $(SLICE_SYNTH) $(LANE_BUILD_VIEWS)
 	$(call stage,floorplan)
 	$(OPENROAD) flow/slice/floorplan.tcl > build/slice/floorplan.log 2>&1 || (tail -20 build/slice/floorplan.log; false)
 	@touch $@

@@ -5,13 +5,19 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source flow/lib/open.tcl
 
-# views from the routed lane with its extracted parasitics, or from placement while the top is worked on early
+# views from the routed lane with its extracted parasitics, or from placement while the top is worked on early;
+# the finish stage's views are kept under names of their own once the ECO round has run
 set views $::env(VIEWS)
-if {$views eq "final"} {
-  read_db $build/6_final.odb
-  set ::clock_tree_built 1
-} else {
+set out $::env(VIEWS_DIR)
+if {$views eq "place"} {
   read_db $build/3_place.odb
+} else {
+  set routed 6_final
+  if {$views eq "finish" && [llength [glob -nocomplain $build/stamps/eco.*]]} {
+    set routed 5_4_finish
+  }
+  read_db $build/$routed.odb
+  set ::clock_tree_built 1
 }
 
 # write_timing_model counts a port's driving cell into every arc, so the model is written without them;
@@ -20,29 +26,29 @@ set file [open $sdc]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_(driving_cell|case_analysis) .*$} $constraints "" constraints
-set file [open $build/abstract.sdc w]
+file mkdir $out
+set file [open $out/abstract.sdc w]
 puts $file $constraints
 close $file
-read_constraints $build/abstract.sdc
+read_constraints $out/abstract.sdc
 
 source $platform_dir/setRC.tcl
-if {$views eq "final"} {
-  read_spef $build/6_final.spef
-} else {
+if {$views eq "place"} {
   estimate_parasitics -placement
+} else {
+  read_spef $build/$routed.spef
 }
-file mkdir $build/handoff
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 # the lane's own insertion delay, which the top's tree is balanced against
-if {$views eq "final"} {
-  set file [open $build/handoff/${design}_clock_$corner.txt w]
+if {$views ne "place"} {
+  set file [open $out/${design}_clock_$corner.txt w]
   puts $file [format %.1f [mean_clock_arrival clk]]
   close $file
 }
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/handoff/$design.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
 
 # write_timing_model leaves set_timing_derate out: the lane's view came out the same with and without the derates of
@@ -106,5 +112,5 @@ proc derate_setup_checks {lib_file} {
   puts [format "setup checks raised for the derates: %d pins, %d tables, most %.1f ps" [dict size $raised] $changed \
     [tcl::mathfunc::max 0 {*}[dict values $raised]]]
 }
-derate_setup_checks $build/handoff/${design}_$corner.lib
+derate_setup_checks $out/${design}_$corner.lib
 

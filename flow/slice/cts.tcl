@@ -153,7 +153,7 @@ proc add_delay {input_name name} {
   set input [$buffer findITerm A]
 }
 
-set file [open build/lane/handoff/scan_lane_clock_ss.txt]
+set file [open build/lane/views/scan_lane_clock_ss.txt]
 set lane_insertion [string trim [read $file]]
 close $file
 

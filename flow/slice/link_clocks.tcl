@@ -17,7 +17,7 @@ set link_leaf_delay {ss 25.0 ff 15.0}
 
 set lane_insertion {}
 foreach corner {ss ff} {
-  set file [open build/lane/handoff/scan_lane_clock_$corner.txt]
+  set file [open build/lane/views/scan_lane_clock_$corner.txt]
   dict set lane_insertion $corner [expr {1e-12 * [string trim [read $file]]}]
   close $file
 }

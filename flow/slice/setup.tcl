@@ -12,9 +12,9 @@ foreach macro {fakeram7_256x256 fakeram_256x64} {
 }
 
 # the lane is hardened once and placed four times from its abstract
-lappend macro_lefs build/lane/handoff/scan_lane.lef
-dict lappend macro_libs ss build/lane/handoff/scan_lane_ss.lib
-dict lappend macro_libs ff build/lane/handoff/scan_lane_ff.lib
+lappend macro_lefs build/lane/views/scan_lane.lef
+dict lappend macro_libs ss build/lane/views/scan_lane_ss.lib
+dict lappend macro_libs ff build/lane/views/scan_lane_ff.lib
 
 # floorplan
 set core_margin 1.08
