@@ -244,7 +244,7 @@ These lengths are those of the final netlists of runs slice-route-8 and lane-rou
 Hand-off views
 --------------
 
-The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists, the parasitics and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. The tool that writes the views leaves the derates of the lane's constraints out, and the top derates a view's delay arcs but not its checks, so each input's setup constraints are then raised by what the derates take from its worst setup slack in the same session (34 to 45 ps at SS on the second release build's lane). ``make handoff-lane`` writes them from the routed lane after its ECO stage, together with its netlist, parasitics, constraints and GDS.
+The hand-off views are the lane abstract (LEF) and its timing models (Liberty at each corner), the port budgets, the top and flat GDS, the netlists, the parasitics and the SDC of each mode. ``make abstract-lane`` writes the lane's LEF and its Liberty views at SS, FF and TT into ``build/lane/handoff``, each in a session with one corner loaded and from an SDC without ``set_driving_cell``, so that the fast view carries the fast clock-to-output. The tool that writes the views leaves the derates of the lane's constraints out, and the top derates a view's delay arcs but not its checks, so each input's setup constraints are then raised by what the derates take from its worst setup slack in the same session (34 to 45 ps at SS on the second release build's lane). ``make handoff-lane`` writes them from the routed lane after its ECO stage, together with its netlist, parasitics, constraints and GDS. The slice's own stages read a second set of the same views in ``build/lane/views`` (``make views-lane``), written from the lane that the finish stage leaves, so that the slice can be built while the lane's last ECO round runs. That round changes no port and no pin, and sign-off of the slice reads the hand-off views.
 
 ``make handoff`` gathers the views of both levels into ``build/handoff`` once ``make signoff`` has run in the same build folder. It rebuilds no stage, and it stops before writing anything when an input is missing, naming the file.
 

@@ -83,7 +83,8 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make lane-sim` | builds and runs the bench of the lane alone |
 | `make place-lane`, `make place-slice` | synthesis, scan, floorplan, power grid and placement of each level |
 | `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (the slice's finish stage holds two ECO rounds; `eco-lane` and `eco-slice` are a further round on the routed lane and slice in a session of its own), GDS |
-| `make handoff-lane` | the lane's views for the slice and for integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
+| `make views-lane` | the lane's LEF and Liberty from its finish stage, which the slice's stages read |
+| `make handoff-lane` | the lane's views for sign-off and integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
 | `make handoff` | the hand-off views of both levels from a whole sign-off build, checked and listed in a manifest, into `build/handoff` (outside CI); `HANDOFF_FLAGS=--unstamped` tries it on a build whose stages were run by hand |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the project's own checks of the results, side by side where they can, with each check's status in `build/signoff/status`; `SIGNOFF_FLAGS` goes to both `signoff run` calls (`--record` writes the figures to `runs/signoff.csv`) |
 | `make release` | both levels' `signoff run --release` on the build that `make signoff SIGNOFF_FLAGS=--record` left, into `build/signoff/lane_release` and `build/signoff/slice_release` |
