@@ -33,8 +33,8 @@ LANE_CTS := build/lane/stamps/cts.$(call hash,$(LANE_PLACE) $(THREADS),flow/lib/
 LANE_ROUTE := build/lane/stamps/route.$(call hash,$(LANE_CTS) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/route.tcl flow/lane/route.tcl)
 LANE_FINISH := build/lane/stamps/finish.$(call hash,$(LANE_ROUTE) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/finish.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/finish.tcl)
 # the finish stage's session holds the first ECO round, so that the router routes its changes incrementally; a
-# second round runs in a session of its own on the routed lane
-LANE_ECO := build/lane/stamps/eco.$(call hash,$(LANE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lib/eco.tcl flow/lib/leaf_clocks.tcl flow/lib/long_wires.tcl flow/lane/clock_eco.tcl flow/lane/eco.tcl)
+# second round, which changes no wire, runs in a session of its own on the routed lane
+LANE_ECO := build/lane/stamps/eco.$(call hash,$(LANE_FINISH) $(THREADS),flow/lib/platform.tcl flow/lib/open.tcl flow/lib/views.tcl flow/lane/eco.tcl)
 LANE_GDS := build/lane/stamps/gds.$(call hash,$(LANE_ECO),flow/lib/gds.sh)
 
 # The slice's stages read the lane's views from build/lane/views, written from the routed lane that the finish stage
