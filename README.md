@@ -64,6 +64,8 @@ Figures come from release 1.0 (commit 4c984a1) unless a row names another run. T
 - `doc/verification.rst`: the testbench runs and the project's own checks
 - `runs/`: the table of runs (`runs/runs.rst`) and a record of each run that decided something
 
+The lane's earlier second ECO round, which buffered and routed its changes in a session of its own, is kept in `flow/retired/lane_eco_route.tcl`, outside the build and CI. It ran as `flow/lane/eco.tcl` at commit 22298b4 (`make eco-lane`), where it stopped in its route on DRT-1231 in the fourth release build.
+
 ## Tools
 
 The flow needs the tools installed on the build machine: Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off. `make model` also needs Rumur (`apt-get install rumur`).
@@ -82,7 +84,7 @@ The flow needs the tools installed on the build machine: Yosys (with `read_slang
 | `make flat-timing`, `make budget` | flat timing of the slice with its four lanes on the sign-off runs' netlists and parasitics, and the lane port budgets against it, into `build/flat` (outside CI) |
 | `make lane-sim` | builds and runs the bench of the lane alone |
 | `make place-lane`, `make place-slice` | synthesis, scan, floorplan, power grid and placement of each level |
-| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (the slice's finish stage holds two ECO rounds; `eco-lane` and `eco-slice` are a further round on the routed lane and slice in a session of its own), GDS |
+| `make cts-lane`, `route-lane`, `finish-lane`, `gds-lane` (and the same for the slice) | clock tree with repair, global route with repair, fill and detailed route with its views, then in the same session the ECO repair on the extracted parasitics with an incremental route and the final views (the slice's finish stage holds two ECO rounds; `eco-slice` is a further round on the routed slice in a session of its own, and `eco-lane` a round on the routed lane that swaps the drivers of nets over the slew limit to a lower threshold flavour and moves no wire), GDS |
 | `make views-lane` | the lane's LEF and Liberty from its finish stage, which the slice's stages read |
 | `make handoff-lane` | the lane's views for sign-off and integration: LEF, Liberty at each corner, netlist, parasitics, constraints, GDS |
 | `make handoff` | the hand-off views of both levels from a whole sign-off build, checked and listed in a manifest, into `build/handoff` (outside CI); `HANDOFF_FLAGS=--unstamped` tries it on a build whose stages were run by hand |
