@@ -94,6 +94,21 @@ Slack passes, and the lane's pending row for it is removed. The one pin over the
 
 The routed lane of this build at the finish stage, cells coloured by unit.
 
+A second ECO round without a route
+----------------------------------
+
+A detailed route of the finish stage's database, unchanged, in a session of its own (four threads, no repair and no fill) assigned tracks to every net's guides again (293,804 vertical wires, as the round's route had) and reached 116 markers at 30% of its first pass, the same count as the round's route at that point. It was stopped there. A route in a new session thus routes every net again from its guides, and the 299 markers that the round started from were not its changes. The stop on DRT-1231 came from that whole route, as in lane-route-4.
+
+The round that the lane needs changes one driver, so the ECO stage (``flow/lane/eco.tcl``, commit 833343b) now changes no placement and no wire. The driver of each net over the slew limit takes the next lower threshold flavour of the same cell (RVT to LVT, LVT to SLVT, SLVT buffers barred), whose footprint and pins are the same, and the views are written again from the same wires. The routed round is kept in ``flow/retired/lane_eco_route.tcl``. The stage ran at eight threads on the finish stage's views in this build's clone:
+
+::
+
+   swapped input196 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
+   drivers swapped: 1, pins still over the slew limit: 0
+   worst hold slack before 4.7 ps, after 4.7 ps
+
+The stage's own report gives setup +9.1 ps and hold +4.7 ps, as before the round. The lane's GDS and its hand-off views followed.
+
 Slice
 -----
 
