@@ -375,6 +375,19 @@ def copies():
     return case
 
 
+def literal_without_code(writer):
+    """40 literals of an incomplete literal/length code, then a bit pattern that is no code; 15 more bits follow,
+    so that the pattern is judged rather than the end of the data"""
+    literal_lengths = [0] * 257
+    literal_lengths[ord("a")] = 1
+    literal_lengths[END_OF_BLOCK] = 2
+    write_dynamic_header(writer, literal_lengths, [1], True)
+    for _ in range(40):
+        writer.write_code(0, 1)
+    writer.write_code(3, 2)
+    writer.write(0x7FFF, 15)
+
+
 def malformed():
     rng = Random(0x4D41)
     case = Case("malformed", WORD_PATTERNS, ring_base=0x600)
@@ -451,18 +464,7 @@ def malformed():
     stream = crafted(lambda writer: write_fixed(writer, list(b"never read"), True), method=7)
     bad.append((stream, 0, 5000, False, END_BAD_MEMBER_HEADER))
 
-    # a bit pattern that is no code of an incomplete literal/length code; 15 more bits follow, so that the
-    # pattern is judged rather than the end of the data
-    def literal_without_code(writer):
-        literal_lengths = [0] * 257
-        literal_lengths[ord("a")] = 1
-        literal_lengths[END_OF_BLOCK] = 2
-        write_dynamic_header(writer, literal_lengths, [1], True)
-        for _ in range(40):
-            writer.write_code(0, 1)
-        writer.write_code(3, 2)
-        writer.write(0x7FFF, 15)
-
+    # a bit pattern that is no code of an incomplete literal/length code
     stream = crafted(literal_without_code, b"a" * 40, prefix_type=DYNAMIC)
     bad.append((stream, 0, 5000, False, END_BAD_CODE))
 
@@ -851,8 +853,120 @@ def reorder_room():
     return case
 
 
+# 35 literals that fill a complete code around 30 codes of 13 bits
+LONG_CODE_LITERALS = b" etaoinshrdlucmfwypvbgkjqxz.,;:!?-'"
+
+
+def long_code_lengths():
+    """every length symbol and end of block at 13 bits, and distance symbols 0 to 17 at 13 bits behind twelve
+    shorter ones, so that both alphabets fill the last groups of the rank lookup at that length"""
+    literal_groups = {5: list(LONG_CODE_LITERALS[:31]), 6: [LONG_CODE_LITERALS[31]], 7: [LONG_CODE_LITERALS[32]],
+                      8: [LONG_CODE_LITERALS[33]], 12: [LONG_CODE_LITERALS[34]], 13: list(range(END_OF_BLOCK, 286))}
+    distance_groups = {bits: [symbol] for bits, symbol in zip([1, 2, 3, 4, 5, 6, 7, 10, 11, 12], range(18, 28))}
+    distance_groups[9] = [28, 29]
+    distance_groups[13] = list(range(18))
+    return tree_lengths(literal_groups, 286), tree_lengths(distance_groups, 30)
+
+
+def long_code_tokens(rng):
+    """words of the code's letters, then each length symbol at both ends of its extra bits, with distances that
+    cycle through symbols 0 to 17"""
+    words = [entry.encode() for entry in WORDS if set(entry.encode()) <= set(LONG_CODE_LITERALS)]
+    items = [list(word(rng, words) + b" ") for _ in range(180)]
+    matches = []
+    for index in range(29):
+        low = LENGTH_BASE[index]
+        high = MAX_MATCH if index == 28 else LENGTH_BASE[index + 1] - 1
+        matches += [low, high]
+    for index, length in enumerate(matches):
+        items.append([(length, index % 18)])
+    head = [token for item in items[:120] for token in item]
+    items = items[120:]
+    for index in range(len(items) - 1, 0, -1):
+        other = rng.below(index + 1)
+        items[index], items[other] = items[other], items[index]
+
+    position = len(head)
+    placed = head
+    for token in [token for item in items for token in item]:
+        if isinstance(token, int):
+            placed.append(token)
+            position += 1
+            continue
+        length, symbol = token
+        top = min(DISTANCE_BASE[symbol] + (1 << DISTANCE_EXTRA[symbol]) - 1, position)
+        assert top >= DISTANCE_BASE[symbol]
+        placed.append((length, rng.between(DISTANCE_BASE[symbol], top)))
+        position += length
+    return placed
+
+
+def unit_error_stream(rng, code):
+    """a member that ends with an error of the header or the table build after a block of 1500 bytes"""
+    builder = StreamBuilder()
+    builder.begin_member(name=b"unit.txt")
+    if code == END_BAD_BLOCK_TYPE:
+        builder.block(FIXED, data=english(rng, 1500))
+        builder.raw_block(lambda writer: (writer.write(1, 1), writer.write(3, 2)))
+    elif code == END_BAD_CODE:
+        builder.block(DYNAMIC, data=english(rng, 1500))
+        builder.raw_block(lambda writer: write_dynamic_header(writer, [8] * 257 + [9], [1, 1], True))
+    elif code == END_BAD_STORED_LENGTH:
+        builder.block(FIXED, data=english(rng, 1500))
+        literals = english(rng, 200)
+        builder.raw_block(lambda writer: write_stored(writer, literals, True, length_complement=len(literals)))
+    else:
+        # the next member header has a wrong ID2
+        builder.block(FIXED, data=english(rng, 1500), final=True)
+        builder.end_member()
+        builder.begin_member(magic=(0x1F, 0x8C))
+        builder.raw_block(lambda writer: write_fixed(writer, list(b"never read"), True))
+    builder.well_formed = False
+    return checked(builder)
+
+
+def rounds():
+    rng = Random(0x524E)
+    case = Case("rounds", WORD_PATTERNS, ring_base=0x400)
+
+    # runs four descriptors at a time, and every segment outlasts the dispatch of the round, so each round
+    # takes lanes 0 to 3 in order. each error of a unit comes once in every lane
+    codes = [END_BAD_BLOCK_TYPE, END_BAD_CODE, END_BAD_STORED_LENGTH, END_BAD_MEMBER_HEADER]
+    streams = {code: case.add_stream(unit_error_stream(rng, code), skew=rng.below(32)) for code in codes}
+    tag = 0x10
+    for turn in range(4):
+        for lane in range(4):
+            code = codes[(turn + lane) % 4]
+            stream = streams[code]
+            case.add_segment(stream, 0, len(stream.data) + 100, tag, expected=code,
+                             end_byte=len(stream.compressed))
+            tag += 1
+
+    # a block whose length and distance codes take 13 bits, in every lane
+    for lane in range(4):
+        builder = StreamBuilder()
+        builder.begin_member(name=b"long.txt")
+        builder.block(DYNAMIC, tokens=long_code_tokens(rng), lengths=long_code_lengths(), final=True)
+        builder.end_member()
+        stream = case.add_stream(checked(builder), skew=rng.below(32))
+        case.add_segment(stream, 0, len(stream.data), tag)
+        tag += 1
+
+    # a bit pattern with no code in an incomplete literal/length code, in every lane
+    builder = StreamBuilder()
+    builder.begin_member(name=b"gap.txt")
+    builder.block(DYNAMIC, data=english(rng, 1500))
+    builder.raw_block(literal_without_code, b"a" * 40)
+    stream = case.add_stream(checked(builder), skew=rng.below(32))
+    for lane in range(4):
+        case.add_segment(stream, 0, len(stream.data) + 100, tag, expected=END_BAD_CODE,
+                         end_byte=len(stream.compressed))
+        tag += 1
+    return case
+
+
 CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members, bad_descriptor, flush,
-         late_error, end_address, reserved_flags, reorder_room]
+         late_error, end_address, reserved_flags, reorder_room, rounds]
 
 
 def write_cases(directory):
