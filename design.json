@@ -83,7 +83,7 @@
       "+test=stream +case=members +seed=23 +then=serial:flush",
       "+test=stream +case=malformed +serial=1 +seed=6 +then=serial:reserved_flags",
       "+test=dense +case=dense +seed=7 +then=reorder_room:reorder_room",
-      "+test=core_reset +case=small +latency=0 +seed=11",
+      "+test=core_reset +case=small +latency=0 +seed=11 +then=rounds:rounds",
       "+test=apb_reset +then=table_busy +case=small +req_stall=10 +seed=13",
       "+test=reset_sweep +case=small +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=bad_descriptor +case=bad_descriptor +seed=29 +then=serial:late_error,serial:end_address"

@@ -155,6 +155,7 @@ module scan_slice_tb;
   int seed = 1;
   int serial_setting = 0;
   int serial = 0;
+  logic rounds = 1'b0;
   int pace = 0;
   int latency = 64;
   int request_stall = 0;
@@ -419,7 +420,7 @@ module scan_slice_tb;
     apb_write(DESC_BASE_HI, {16'd0, ring_base[47:32]});
     u_source.set_ring(ring_base);
     apb_write(CONTROL, 32'd1);
-    if (serial == 0)
+    if (serial == 0 && !rounds)
       add_descriptors(segment_count);
   endtask
 
@@ -593,6 +594,58 @@ module scan_slice_tb;
     end
   endtask
 
+  // four descriptors at a time, each round on lanes 0 to 3 in order
+  task automatic wait_rounds();
+    logic [31:0] count;
+    logic [31:0] error_count;
+    logic [31:0] last_end;
+    logic [31:0] codes;
+    logic [15:0] expected;
+    longint added;
+    longint length;
+    int last;
+
+    if (segment_count % 4 != 0)
+      fail($sformatf("case %s has %0d segments, not whole rounds of four", case_name, segment_count));
+    for (int first = 0; first + 4 <= segment_count; first += 4) begin
+      last = first + 3;
+      length = 0;
+      for (int k = first; k <= last; k++)
+        length += longint'(ends[k][63:32]);
+      add_descriptors(4);
+      added = u_source.cycle;
+      do begin
+        apb_read(SEG_DONE, count);
+        if (u_source.cycle - added > SEGMENT_WAIT_CYCLES + 2 * length) begin
+          fail($sformatf("round of segments %0d to %0d not counted %0d cycles after its DESC_ADD, SEG_DONE %0d",
+                         first + 1, last + 1, u_source.cycle - added, count));
+          return;
+        end
+      end while (int'(count) <= last);
+      if (int'(count) != last + 1) begin
+        fail($sformatf("SEG_DONE reads %0d, expected %0d", count, last + 1));
+        return;
+      end
+
+      apb_read(SEG_ERROR, error_count);
+      if (int'(error_count) != errors_through[last + 1])
+        fail($sformatf("SEG_ERROR %0d after segment %0d, expected %0d", error_count, last + 1, errors_through[last + 1]));
+      apb_read(LAST_END, last_end);
+      if (last_end[11:0] != ends[last][11:0])
+        fail($sformatf("LAST_END %h after segment %0d, expected tag %h code %0d", last_end, last + 1, ends[last][7:0],
+                       ends[last][11:8]));
+      if (records_assigned && u_sink.received != record_end[last])
+        fail($sformatf("%0d records out after segment %0d, expected %0d", u_sink.received, last + 1, record_end[last]));
+
+      // each lane holds the code of its segment of the round
+      expected = {ends[first + 3][11:8], ends[first + 2][11:8], ends[first + 1][11:8], ends[first][11:8]};
+      apb_read(LANE_CODES, codes);
+      if (codes[15:0] != expected)
+        fail($sformatf("LANE_CODES %h after segments %0d to %0d, expected %h", codes, first + 1, last + 1, expected));
+      check_lane_status();
+    end
+  endtask
+
   task automatic finish_case();
     repeat (200) @(posedge clk);
     if (u_sink.received != record_count)
@@ -610,7 +663,9 @@ module scan_slice_tb;
 
   task automatic run_case();
     start_case();
-    if (serial != 0)
+    if (rounds)
+      wait_rounds();
+    else if (serial != 0)
       wait_serial();
     else
       wait_parallel();
@@ -1049,10 +1104,15 @@ module scan_slice_tb;
   task automatic run_test();
     test_start_ns = $realtime;
     serial = serial_setting;
+    rounds = 1'b0;
     case (test_name)
       "workload", "stream": test_stream();
       "serial": begin
         serial = 1;
+        test_stream();
+      end
+      "rounds": begin
+        rounds = 1'b1;
         test_stream();
       end
       "dense": test_dense();
