@@ -58,6 +58,8 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
      - a member header with FLG bit 5, 6 or 7 set before a good final fixed block, each followed by the same member without that bit
    * - ``reorder_room``
      - one segment per lane without a window, each a fixed block of 600 literals, of which 251, 252, 249 and 250 are 0xFF, and a DFA that accepts on 0xFF alone
+   * - ``rounds``
+     - six rounds of four segments, each from a member header without a window and long enough that the round is dispatched before its first segment ends, so each round takes lanes 0 to 3 in order. In the first four rounds every lane ends once with each error of the header and table build units, each after a block of 1500 bytes: block type 3 (code 1), an over-subscribed literal/length code (code 2), a stored length whose NLEN does not match (code 5), and a second member header with a wrong ID2 (code 6). In the fifth, a dynamic block in which end of block, every length symbol and distance symbols 0 to 17 have 13-bit codes, and every length symbol is used at both ends of its extra bits. In the sixth, a bit pattern with no code in an incomplete literal/length code.
 
 Testbench runs
 --------------
@@ -99,6 +101,8 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - code 6 and no record for each reserved FLG bit, then the same member in the same lane with code 0
    * - ``reorder_room`` (after ``dense``)
      - ``hit_tready`` low from the start. Every lane must take a segment and be idle again within 20,000 cycles, with ``LANE_CODES`` zero. Then the egress is released and every record must leave in order.
+   * - ``rounds`` (after ``core_reset``)
+     - Four descriptors at a time, the next four once all four are counted in ``SEG_DONE``. After each round ``SEG_ERROR``, ``LAST_END`` and the records, and ``LANE_CODES`` must give the code of each segment of the round in lanes 0 to 3 in order.
    * - ``late_error`` (after ``bad_descriptor``)
      - code 7 with every record of the segment, no assertion of the token queue, and the next segment in the same lane
    * - ``end_address`` (after ``bad_descriptor``)
@@ -106,7 +110,7 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
    * - ``bad_descriptor``
      - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
-The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` and ``end_address`` follow ``bad_descriptor``.
+The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. The top hands a segment to the lowest idle lane, so one descriptor at a time runs every segment in lane 0. ``rounds`` puts unit errors, a decode error and 13-bit codes in lanes 1 to 3 as well, and follows ``core_reset``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` and ``end_address`` follow ``bad_descriptor``.
 
 Lane testbench
 --------------
@@ -228,6 +232,52 @@ At a release the lane's mutants are judged in lane 0 of the slice bench alone. O
      - bit 0 of the error code set after a good stored length
      - no
      - The code is registered but used only with a build error.
+
+Slice mutant survivors
+----------------------
+
+Run slice-mutants-3 (RTL of bda5c5e) left four survivors of the 30 mutants over all modules and four of the 20 in control logic. Each sits in one instance, and the serial runs reach lane 0 alone. Two are now caught by ``rounds``. Each was applied by hand to a scratch copy of the RTL, in its own lane alone, and ``+test=core_reset +case=small +latency=0 +seed=11 +then=rounds:rounds`` fails there and passes on the RTL. The mutants check of run slice-mutants-4 catches both in the same run, 28 of 30 and 16 of 20 in all. The other six change nothing that the slice's ports can show, and they survive ``rounds`` as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 44 18
+
+   * - mutant
+     - change
+     - outcome
+     - shown by
+   * - 6
+     - In lane 3, bit 3 of the extra-bit count at rank 26 of the 13-bit codes is forced high, so a length or distance code of that rank reads a wrong number of extra bits.
+     - Caught by ``rounds``. The segment of 13-bit codes in lane 3 (tag 0x23) ends with code 3: ``BENCH FAIL SEG_ERROR 17 after segment 20, expected 16``.
+     - simulation
+   * - 7
+     - In lane 3, the copy engine's history reach saturates at 32,832 instead of 32,768 after a whole token.
+     - None. A match distance is a distance base of at most 24,577 plus at most 13 extra bits, so it never exceeds 32,768, and both limits give the same compare.
+     - reasoning
+   * - 10
+     - The clock gate of hit buffer entry 3 in lane 1 takes the inverted clock, so the entry is written at the falling edge within the cycle of its push.
+     - None. The record and marker data do not change within the cycle, so the entry takes the same value. It is read on the egress no earlier than the cycle after its push, because the DFA cannot push into a full buffer (a record needs a step taken while at most two entries were held) and the end marker waits until the DFA is drained. The early value reaches ``hit_data`` only in a cycle without ``hit_valid``, and the top uses its station's data only with valid.
+     - reasoning
+   * - 16
+     - In lane 3, bit 0 of the code of a header or table build error is inverted (1 to 0, 2 to 3, 5 to 4, 6 to 7).
+     - Caught by ``rounds``. Each unit error in lane 3 ends with the wrong code, first ``BENCH FAIL LAST_END 00000713 after segment 4, expected tag 13 code 6``.
+     - simulation
+   * - 90
+     - In lane 2, the decoder raises no decode error for a bit pattern with no code, and keeps decoding. The error token is still queued.
+     - None. The error token is the first in order, and everything decoded behind it is cleared by the flush that ends the segment. A late error in the cycle after it converts the same token, as on the RTL. The no-code segment of ``rounds`` in lane 2 ends with code 2 and every record.
+     - reasoning, and ``rounds`` with the mutant in run slice-mutants-4
+   * - 92
+     - In lane 2, the copy engine counts down the bytes left of its item also in cycles without an item (replay chunks).
+     - None. The count is read only while an item is valid, every item loads it, and a load takes priority over the count down. The register therefore holds the same value as on the RTL whenever it is read.
+     - reasoning
+   * - 98
+     - Dispatch leaves its state for ``DESC_C`` without waiting for the registered ``cmd_ready`` of the lane.
+     - None. Once out of reset, a lane in the slice never drops ``cmd_ready``, because the top sends command words only to idle lanes, an idle lane takes each word in the cycle after it arrives and its queue is never written. Dispatch has sent ``DESC_A`` on the same ready, so it is still high for ``DESC_C``.
+     - reasoning
+   * - 102
+     - In lane 0, inflate counts as running in the cycle of a segment start.
+     - None. The top sends ``DESC_B`` only to an idle lane, and a lane is idle only after a reset or after the flush that ended its last segment, which clears the units. Running is high in every idle cycle, so the start cycle sees the same unit outputs as the idle cycles before it, all low, and the registers that the start would clear are low already. A start in mid-segment would show it, which the interface does not allow.
+     - reasoning
 
 Project checks
 --------------
@@ -354,10 +404,10 @@ Each verification rule of the requirements is listed with the bench runs and che
      - lane: 8 chains of 1,132 and 1,133 flops pass in 54 s on the final netlist of release 1.0. Slice: 36 chains pass in 448 s on the final netlist of release 1.0 with its lanes. Both passed before on lane-route-7 and slice-route-8.
    * - mutants
      - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
-     - slice: 26 of 30 and 16 of 20 in control logic, pass, on the RTL of bda5c5e (run slice-mutants-3, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``). Its survivors, 6, 7, 10 and 16 of the 30 and 90, 92, 98 and 102 of the 20, have not been examined, and no test has been added for them. Slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5). Lane at release 1.0, with the slice bench alone: 26 of 30 and 16 of 20, pass (the lane's release run). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
+     - slice: 28 of 30 and 16 of 20 in control logic, pass, with ``rounds`` on the same RTL as slice-mutants-3 (run slice-mutants-4, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/mut -j 4``, on four cores). ``rounds`` catches mutants 6 and 16, and the six survivors are listed under slice mutant survivors. Slice: 26 of 30 and 16 of 20 in control logic, pass, on the RTL of bda5c5e (run slice-mutants-3, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``). Slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5). Lane at release 1.0, with the slice bench alone: 26 of 30 and 16 of 20, pass (the lane's release run). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
    * - coverage
      - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
-     - 99.0% of lines and 97.3% of branches on the RTL of bda5c5e (run slice-mutants-3); 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2, and again in slice-signoff-5); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
+     - 99.0% of lines and 97.3% of branches on the RTL of bda5c5e (runs slice-mutants-3 and slice-mutants-4); 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2, and again in slice-signoff-5); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
 
 Hand-off views
 --------------

@@ -49,8 +49,8 @@ Figures come from release 1.0 (commit 4c984a1) unless a row names another run. T
 | static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.85% on VDD and 1.83% on VSS, fed from bumps; 2.12% in all | runs lane-signoff-8, slice-signoff-5, `make targets` |
 | lane port budgets | 30 ps against flat contexts | 28 port contexts over (worst 116.0 ps optimistic, `stat_error` in func setup) | `make budget` on flat-5 |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` on the release build |
-| coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.0% and 97.3% on the current RTL | runs slice-signoff-5, slice-mutants-3 |
-| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 26 of 30 and 16 of 20 on the current RTL | lane release run, runs slice-signoff-5, slice-mutants-3 |
+| coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.0% and 97.3% on the current RTL | runs slice-signoff-5, slice-mutants-4 |
+| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 28 of 30 and 16 of 20 on the current RTL | lane release run, runs slice-signoff-5, slice-mutants-4 |
 | four-state reset | no unknown control output | passes | `make four-state` on the release build |
 | scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the release build |
 
