@@ -109,7 +109,119 @@ The round that the lane needs changes one driver, so the ECO stage (``flow/lane/
 
 The stage's own report gives setup +9.1 ps and hold +4.7 ps, as before the round. The lane's GDS and its hand-off views followed.
 
+Lane sign-off
+-------------
+
+``signoff run signoff/lane.toml --record`` on the lane after its ECO stage, in the clone with the bench of commit d7970e3 (run lane-signoff-12), gives SIGNOFF PASS: 27 checks passed and 7 not applicable (lock, frozen, antenna, rebuilt, levels, faults, record). A first run at commit 833343b failed only on the pending row for the signal slew limit, which then had nothing left to hold, and the row was removed.
+
+::
+
+   pass setup/func/SS 0.00912 ns (at least 0), u_inflate.lookup_peek[3]_reg/QN to u_inflate.u_bit_reader.compare_peek_n_q[6]_reg/D
+   pass hold/func/FF 0.003622 ns (at least 0), scan_in[4] to u_inflate.u_huff_build.u_code_length_decoder.next_code_q[0][5]_reg/SI
+   pass slew/func/SS 0 pins over; worst _057104_/C2 0.318 ns (at most 0.32)
+   pass port_skew/func/SS/clk 0.020791 ns (at most 0.0588)
+   pass drop/VDD 0.26929 % (at most 0.5)
+   SIGNOFF PASS lane: 27 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-finish-11 (finish stage)
+     - lane-signoff-12 (after the ECO stage)
+   * - setup at SS
+     - +9.1 ps
+     - +9.1 ps
+   * - hold at FF, at SS
+     - +3.6 ps, +21.8 ps
+     - +3.6 ps, +21.8 ps
+   * - pins over the signal slew limit at SS
+     - 1 (333.7 ps)
+     - 0 (318.0 ps at worst)
+   * - clock pin slew at TT, port register skew at SS
+     - 35.4 ps, 20.8 ps
+     - 35.4 ps, 20.8 ps
+   * - DRC, LVS, IR drop
+     - not run
+     - pass, pass, 0.27%
+   * - gate-level bench on the final netlist
+     - not run
+     - every run passes from four start states
+   * - mutants (with the lane bench), coverage
+     - not run
+     - 28 of 30 and 18 of 20; 99.7% of lines, 97.8% of branches
+
+The lane's layout is that of the finish stage with one cell swapped, so the picture of that stage (``img/lane_units_build_4.png``) stands for it.
+
 Slice
 -----
 
-The slice's synthesis gave 27,965 cells. Its floorplan needs the lane's abstract and did not start. No flat run, budget comparison, four-state run on a netlist or scan shift ran on this build.
+The slice's synthesis gave 27,965 cells. Its stages now read the lane's views from the finish stage (``make views-lane``, commit 89d89e6), written into ``build/lane/views`` before the lane's ECO stage, so they ran beside the lane's ECO stage, GDS and sign-off. They ran with ``make eco-slice THREADS=8`` in the same clone, and ``make gds-slice`` followed. The stage figures, from each stage's own report at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - placement with repair
+     - 00:39
+     - -1.1
+     - -1.5
+     - -9.0
+     - ideal clocks
+   * - clock stage
+     - 00:42
+     - -9.8
+     - -9.8
+     - +6.4
+     -
+   * - route
+     - 01:32
+     - -195.5
+     - -3,894.4
+     - -38.6
+     - global route overflow 0 on every layer, 1,207,449 um; setup repair from -363.1 ps at 799 endpoints to -73.8 ps
+   * - finish, first detailed route
+     - 02:08
+     - -114.0
+     - -2,867.7
+     - -32.5
+     - 0 markers after 7 passes in 36 minutes
+   * - finish, first ECO round
+     - 02:49
+     - -66.5
+     - -2,856.2
+     - -80.0
+     - 47 port leaf delay buffers, 44 lane link delay buffers, 14 leaf nets split, 95 long wire buffers, 24 drivers one size up, 48 hold buffers; 2,284 nets routed again to 0 markers in 38 minutes
+   * - finish, second ECO round
+     - 03:22
+     - -22.5
+     - -415.5
+     - +11.5
+     - setup repair from -66.5 ps at 114 endpoints, 163 hold buffers; 379 nets routed again to 0 markers in 31 minutes
+   * - ECO stage (third round)
+     - 03:50
+     - -20.4
+     - -357.6
+     - +11.6
+     - 2 leaf nets split, setup repair from -28.8 ps at 32 endpoints, 3 hold buffers; a route in a session of its own, 217 markers to 0 in four passes
+
+After the first detailed route the worst path started at ``u_merge.egress_q[64]_reg``, whose clock leaf (``clknet_leaf_262_clk``, a BUFx8 with 76.4 fF) gave it 428 ps of clock slew and 927 ps of arrival, and the first round's leaf step split that leaf. After the last round the worst paths run from ``u_dispatch.cmd_ready_q[0]_reg``, the capture register of lane 0's ``cmd_ready`` on its lane link leaf (clock arrival 828.8 ps), through six wire buffers and the dispatch logic to the ``cmd_data`` registers (633.4 ps):
+
+::
+
+   828.8  u_dispatch.cmd_ready_q[0]_reg/CLK
+   1248.5 _33954_/Y (OR4x2_ASAP7_75t_SL), after rebuffer8249 and wire6494 to wire6490
+   1775.7 cmd_data[57]_reg/D
+   -20.4  slack (VIOLATED), capture clock 633.4 ps
+
+The lane link leaf aims the capture registers at 20 ps ahead of the lane's registers, so these registers launch about 195 ps after the ``cmd_data`` registers that the same logic feeds. The third round's own repair did not see these paths (its worst was -28.8 ps at ``u_ingress.window_beat_q[12]_reg``), because its route in a session of its own routed every net again and moved the timing that it had repaired.
+
+.. image:: img/slice_units_build_4.png
+
+The routed slice of this build, cells coloured by unit.
+

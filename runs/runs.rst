@@ -844,3 +844,12 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - 0 router markers; DRC and LVS not run
      - slack and clocks pass; 1 pin over the signal slew limit (333.7 ps at SS)
+   * - lane-signoff-12
+     - lane of the fourth release build (commit 3745bce) after its ECO stage, which swapped one input buffer to LVT (commit 833343b)
+     - whole sign-off run, recorded (``release-build-4.rst``)
+     - +9.1
+     - 0.0
+     - +3.6 at FF, +21.8 at SS
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF PASS; worst signal slew 318.0 ps at SS; clock pin slew 35.4 ps at TT; IR drop 0.27%
