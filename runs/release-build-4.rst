@@ -1,5 +1,5 @@
-Fourth release build, in progress
-=================================
+Fourth release build
+====================
 
 The fourth release build runs ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder. It started at 20:52 at commit 3745bce, the first commit with the lane decode mends and the bit reader's data limit checked in every cycle. Commits up to 96a91df, which change only the testbench, the cases, the model and the documents, were pulled into the clone while the lane was in its route stage. No flow stage reads those files (``flow/flow.mk`` names the inputs of each stage), so the stamps held. A build of the same RTL at commit 020fcc5 was stopped in the lane's finish stage when the bench found that its bit reader missed code 7 with ``end_address`` at byte 1 of a line.
 
@@ -224,4 +224,70 @@ The lane link leaf aims the capture registers at 20 ps ahead of the lane's regis
 .. image:: img/slice_units_build_4.png
 
 The routed slice of this build, cells coloured by unit.
+
+Slice sign-off
+--------------
+
+The lane's sign-off, the slice's and the project's checks ran by their make targets in the same clone (``make signoff-lane``, ``make signoff-slice`` and ``make signoff-simulations`` side by side, then ``make flat-timing``, ``make budget`` and ``make targets``), not by one ``make signoff``, so that the flat run could start early. The first slice run stopped when the kernel's out-of-memory handler ended it, with the lane's sign-off, four flat sessions, a scan shift simulation and the slice's own tools on the machine, and the flat run was stopped and started again after it. The second (run slice-signoff-6) started while the lane's run was still writing its report, so its levels check found no run that had judged the lane's GDS:
+
+::
+
+   FAIL  levels       0 of 1 items passed
+         fail scan_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL slice (not signed off): 24 passed; failed: clocks, electrical, levels; open: slack
+
+Clocks and electrical failed only on their pending rows, which had nothing left to hold, and both rows were removed. The third (run slice-signoff-7) ran after the lane's run had passed, with the same build and those rows gone.
+
+::
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.020397 ns (at least 0), u_dispatch.cmd_ready_q[0]_reg/QN to cmd_data[57]_reg/D; 31 of 13484 endpoints miss, by 0.395 ns in all
+   SIGNOFF OPEN slice (not signed off): 27 passed; open: slack
+
+Every other check passes, the levels check with the lane's run among them. ``make targets`` on this build passes every target (lane utilization 55.7%, SLVT share 3.9% in the lane and 1.5% in the slice, restore latency 6 cycles in every lane, IR drop 2.12% over both levels), and ``make four-state`` and ``make scan-shift`` pass on both levels' final netlists (8 and 36 chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-5 (release 1.0)
+     - this build
+   * - setup at SS
+     - -13.5 ps, 21 endpoints
+     - -20.4 ps, 31 endpoints (TNS -395 ps)
+   * - hold at FF
+     - +11.8 ps
+     - +11.6 ps (+26.9 ps at SS)
+   * - port register skew at SS
+     - 72.2 ps, 54 of 552 over
+     - 42.4 ps, none of 554 over
+   * - clock pin slew at TT
+     - 121.4 ps, 10 pins over
+     - 56.1 ps, none over
+   * - pins over the signal slew limit at SS
+     - 15 (360.9 ps)
+     - none (319.7 ps at worst)
+   * - IR drop
+     - 1.85% on VDD
+     - 0.90% on VDD, 0.82% on VSS
+   * - DRC, LVS, gate-level bench, mutants, coverage
+     - pass
+     - pass; mutants 28 of 30 and 16 of 20; 99.0% of lines, 97.3% of branches
+
+Flat timing and budgets
+-----------------------
+
+``make flat-timing THREADS=4`` on the sign-off runs' netlists and parasitics (run flat-18, lane-signoff-12 with the slice of slice-signoff-6, whose layout and parasitics slice-signoff-7 writes again from the same database):
+
+::
+
+   func  ss: hold_tns_ps 0.0 hold_wns_ps 28.0 setup_tns_ps -418.3 setup_wns_ps -25.5
+   func  ff: hold_tns_ps 0.0 hold_wns_ps 0.0 setup_tns_ps 0.0 setup_wns_ps 183.6
+   shift ss: hold_tns_ps 0.0 hold_wns_ps 32.7 setup_tns_ps 0.0 setup_wns_ps 277.7
+   shift ff: hold_tns_ps 0.0 hold_wns_ps 0.0 setup_tns_ps 0.0 setup_wns_ps 628.1
+   flat timing: 1 of 6 checks miss
+
+Flat setup misses by 25.5 ps at SS, 5.1 ps more than the slice's own run with the lane's Liberty view. Hold passes at both corners in both modes. The worst hold slack at FF reads exactly 0.0 ps in both modes, and its path was not read.
+
+``make budget`` finds 122 port contexts over the 30 ps rule (28 in flat-5, 6 in trial flat-17). This is the first comparison that judges hold at SS, and 114 of the 122 are hold at SS, led by ``fill_credit`` of lane 2 (budget 222.8 ps against 117.9 ps flat, 104.9 ps optimistic) and ``stat_error`` and ``stat_code`` of lane 2 (about 91 ps). The others are the hold at FF of ``cmd_ready`` and ``fill_credit`` of lane 2 and ``hit_ready`` of lane 0 (32.6 to 45.0 ps), and the setup of ``scan_in[4]`` of lane 1 (71.5 ps in func mode, 68.7 ps in shift). ``make budget-bad`` then ran on these flat reports, and each of its spoiled budgets and its spoiled flat hold at SS failed as it must.
 

@@ -853,3 +853,30 @@ One row a run that decided something. Timing is at SS with 5% derate and 35 ps o
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS; worst signal slew 318.0 ps at SS; clock pin slew 35.4 ps at TT; IR drop 0.27%
+   * - slice-signoff-6
+     - slice of the fourth release build (RTL of commit 3745bce, its stages on the lane's finish stage views)
+     - whole sign-off run, recorded, started while lane-signoff-12 was writing its report (``release-build-4.rst``)
+     - -20.4
+     - -0.40
+     - +11.6 at FF, +26.9 at SS
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF FAIL: levels (no lane run had judged the GDS when it started), and clocks and electrical on pending rows with nothing left under them; slack open
+   * - slice-signoff-7
+     - the same slice after lane-signoff-12 had passed, with the two stale pending rows removed
+     - whole sign-off run, recorded (``release-build-4.rst``)
+     - -20.4
+     - -0.40
+     - +11.6 at FF, +26.9 at SS
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF OPEN: 27 checks pass, levels among them; slack open (setup -20.4 ps at SS, 31 endpoints); clocks pass (port register skew 42.4 ps, clock pin slew 56.1 ps at TT); no pin over the signal slew limit (319.7 ps)
+   * - flat-18
+     - flat, lane-signoff-12 with the slice of slice-signoff-6
+     - ``make flat-timing THREADS=4``, ``make budget`` and ``make budget-bad`` (``release-build-4.rst``)
+     - -25.5 (func)
+     - -0.42
+     - +28.0 at SS; exactly 0.0 at FF (path not read)
+     - n/a
+     - n/a
+     - 122 port contexts over the 30 ps rule, 114 of them hold at SS; make budget-bad fails on every spoil, as it must

@@ -19,40 +19,42 @@ Release 1.0 is tagged `v1.0`. Its views come from the second release build, in w
 | slice clock pin slew at TT | 121.4 ps against 60 ps, 10 pins | one clock leaf whose registers stand 43 um from their buffer, and one far-register buffer placed between two groups |
 | slice signal slew at SS | 15 pins over 320 ps, worst 360.9 ps | the ECO sizes its own buffers with no wire estimate, and some drivers have no larger size |
 | flat timing | setup -17.6 ps at SS in func mode; hold passes | the slice's own setup paths |
-| lane port budgets | 28 port contexts over the 30 ps rule, worst 116.0 ps (`stat_error` of lane 3) | found after the release: the top's link registers stood up to 282 um from their lane pins (400 ps of wire behind `stat_error` of lane 3) |
+| lane port budgets | 30 ps against flat contexts | current RTL: 122 port contexts over, 114 of them hold at SS (worst 104.9 ps, `fill_credit` of lane 2). Release 1.0: 28 over | `make budget` on flat-18 and flat-5 |
 | lane timing model against flat timing | optimistic at setup by up to 115.7 ps at 428 port contexts | found after the release: the tool that writes the model leaves the derates out, and the model's checks are scalar, blind to a slow input slew |
 
-Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane and the reorder buffer have five mends, each with a bench test that fails on the RTL before it: a flush in the cycle of a block start no longer leaves the cached fixed tables marked as built, no unit starts and no second error token is queued once an error token is in order, code 7 is decided at `end_address` to the byte (`DESC_C` carries its low four bits), the reorder buffer keeps ready while it has room for four records, and a member header with a reserved FLG bit ends with code 6. The flat timing check and the budget comparison now judge hold at SS as well as at FF. The fourth release build (`runs/release-build-4.rst`) built the lane of the current RTL (commit 3745bce) through its finish stage, and sign-off run lane-finish-11 on it passes slack (setup +9.1 ps, hold +3.6 ps at FF) and the clock checks, with one pin over the signal slew limit (333.7 ps). The lane's second ECO round, which buffers that wire, stopped in its route on a router error (DRT-1231), so the build stopped before the lane's GDS and the slice's floorplan. On the slice, trial slice-route-17 (`runs/slice-closure.rst`) gave the lane outputs' capture registers a clock leaf from the lane's clock pin net, which took the hold of the status and `cmd_ready` links to within 24.3 ps of their budgets in flat run flat-17 (6 budget contexts over the rule, against 21), and buffered long wires, after which no pin was over the signal slew limit. The same trial's step that moved late port registers ahead of their clock buffer made 141 port registers early and is out again, and its second ECO round faulted in the resizer's buffer removal, which the flow now leaves out. The floorplan now puts each lane's scan ports under its scan pins. No build of the current commit has finished. Each miss stands in `signoff/pending` with its figure. The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
+Every check of the slice other than slack, clocks and electrical passes in the release run, DRC, LVS, IR drop, mutants and the level check among them. Since the release, the RTL has a fixed reset chain (the lane and stream port synchronizers are cleared by `rst_n` itself, and the bench's random-start reset test passes seeds 1 to 60, where it failed 26) and the staging select as one-hot enables again. The lane and the reorder buffer have five mends, each with a bench test that fails on the RTL before it: a flush in the cycle of a block start no longer leaves the cached fixed tables marked as built, no unit starts and no second error token is queued once an error token is in order, code 7 is decided at `end_address` to the byte (`DESC_C` carries its low four bits), the reorder buffer keeps ready while it has room for four records, and a member header with a reserved FLG bit ends with code 6. The flat timing check and the budget comparison now judge hold at SS as well as at FF.
+
+The fourth release build (`runs/release-build-4.rst`) built both levels of the current RTL (commit 3745bce). Its lane signs off: run lane-signoff-12 gives SIGNOFF PASS, with setup at +9.1 ps, hold at +3.6 ps at FF and the worst signal slew at 318.0 ps. Its slice passes every check except slack in run slice-signoff-7. Setup misses by 20.4 ps at SS at 31 endpoints, from lane 0's `cmd_ready` capture register, which its lane link clock leaf holds at the lane's clock, through the dispatch logic into the `cmd_data` registers. The slice's clock checks and signal slew, which failed at release 1.0, pass (port register skew 42.4 ps, clock pin slew 56.1 ps, worst signal slew 319.7 ps). Flat run flat-18 misses setup by 25.5 ps at SS and passes hold. `make budget` on it finds 122 lane port contexts over the 30 ps rule, 114 of them hold at SS, which the comparison judges for the first time. Each miss stands in `signoff/pending` with its figure. In this build the slice's stages read the lane's views from its finish stage, and the lane's ECO stage swaps threshold flavours and moves no wire, since a route in a session of its own routed every net again and stopped on a router error (DRT-1231). The hand-off views (`build/handoff`, listed in `doc/integration.rst`) were written from the second release build and are not committed.
 
 ## Targets
 
-Figures come from release 1.0 (commit 4c984a1) unless a row names another run. Timing through the SRAMs rests on their typical-only views and is an estimate.
+Figures come from release 1.0 (commit 4c984a1) unless a row names another run. Runs lane-signoff-12, slice-signoff-7 and flat-18 are those of the fourth release build, on the current RTL. Timing through the SRAMs rests on their typical-only views and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | lane +0.6 ps (+9.1 ps on the current RTL); slice -13.5 ps; flat -17.6 ps | runs lane-signoff-8, lane-finish-11, slice-signoff-5, flat-5 |
-| hold at FF (and SS) | >= 0 | lane +0.6 ps (+3.6 ps at FF and +21.8 ps at SS on the current RTL); slice +11.8 ps; flat +8.1 ps at FF, +28.5 ps at SS | runs lane-signoff-8, lane-finish-11, slice-signoff-5, flat-5 |
-| port register skew | 58.8 ps from the mean | lane passes; slice 72.2 ps at SS (54 registers) | runs lane-signoff-8, slice-signoff-5 |
-| clock pin slew at TT | 60 ps | lane passes; slice 121.4 ps at 10 pins | runs lane-signoff-8, slice-signoff-5 |
-| signal slew | 320 ps | lane passes; slice 15 pins over at SS, worst 360.9 ps | runs lane-signoff-8, slice-signoff-5 |
-| routing | no DRC marker | DRC and LVS pass at both levels | runs lane-signoff-8, slice-signoff-5 |
+| core clock, setup at SS with 5% OCV | 850 MHz, WNS >= 0 | current RTL: lane +9.1 ps; slice -20.4 ps; flat -25.5 ps. Release 1.0: lane +0.6 ps; slice -13.5 ps; flat -17.6 ps | runs lane-signoff-12, slice-signoff-7, flat-18; lane-signoff-8, slice-signoff-5, flat-5 |
+| hold at FF (and SS) | >= 0 | current RTL: lane +3.6 ps at FF and +21.8 ps at SS; slice +11.6 ps at FF and +26.9 ps at SS; flat passes at FF and +28.0 ps at SS. Release 1.0: lane +0.6 ps; slice +11.8 ps; flat +8.1 ps at FF | runs lane-signoff-12, slice-signoff-7, flat-18; lane-signoff-8, slice-signoff-5, flat-5 |
+| port register skew | 58.8 ps from the mean | current RTL: lane 20.8 ps, slice 42.4 ps at SS. Release 1.0: slice 72.2 ps at SS (54 registers) | runs lane-signoff-12, slice-signoff-7, slice-signoff-5 |
+| clock pin slew at TT | 60 ps | current RTL: lane 35.4 ps, slice 56.1 ps. Release 1.0: slice 121.4 ps at 10 pins | runs lane-signoff-12, slice-signoff-7, slice-signoff-5 |
+| signal slew | 320 ps | current RTL: lane 318.0 ps, slice 319.7 ps at worst. Release 1.0: slice 15 pins over at SS, worst 360.9 ps | runs lane-signoff-12, slice-signoff-7, slice-signoff-5 |
+| routing | no DRC marker | DRC and LVS pass at both levels | runs lane-signoff-12, slice-signoff-7 (and at release 1.0) |
 | throughput, 16 KB segments, restores included | >= 3.0 bytes per cycle | 3.458 | bench run workload (slice-signoff-5) |
 | one byte per cycle per lane | 1.0 | met on short matches and on stored blocks at 64 cycles of latency | bench runs short_match, stored |
-| lane utilization | 56% +- 2% | 55.6% | `make targets` on the release build |
+| lane utilization | 56% +- 2% | 55.7% (55.6% at release 1.0) | `make targets` on the fourth and the second release build |
 | lane outline | at most 42,400 um2 | 41,887 um2 | run lane-signoff-8 (goals) |
 | slice outline | at most 261,100 um2 | 257,959 um2 | run slice-signoff-5 (goals) |
 | lane size | about 26,000 cells | 55,338 at synthesis | run lane-signoff-8 |
 | top size | about 15,000 cells | 29,482 at synthesis | run slice-signoff-5 |
-| channels between lanes | at most 10 um | 9.936 um | `make targets` on the release build |
-| SLVT share | at most 25% | lane 4.6%, slice 2.5% | `make targets` on the release build |
+| channels between lanes | at most 10 um | 9.936 um | `make targets` on the second and the fourth release build |
+| SLVT share | at most 25% | current RTL: lane 3.9%, slice 1.5%. Release 1.0: lane 4.6%, slice 2.5% | `make targets` on the fourth and the second release build |
 | layers | lanes M1-M6, top M1-M7 | held by the floorplan check at both levels, and by the routing check | `make check-floorplan`, run slice-signoff-5 |
-| static IR drop | 0.5% lane, 2.5% slice, 3% in all | lane 0.27%; slice 1.85% on VDD and 1.83% on VSS, fed from bumps; 2.12% in all | runs lane-signoff-8, slice-signoff-5, `make targets` |
-| lane port budgets | 30 ps against flat contexts | 28 port contexts over (worst 116.0 ps optimistic, `stat_error` in func setup) | `make budget` on flat-5 |
-| restore latency | at most 6 cycles | 6 in every lane | `make targets` on the release build |
+| static IR drop | 0.5% lane, 2.5% slice, 3% in all | current RTL: lane 0.27%; slice 0.90% on VDD and 0.82% on VSS in the ir check, 1.85% as the run's IR drop figure; 2.12% in all. Release 1.0: slice 1.85% on VDD, 2.12% in all | runs lane-signoff-12, slice-signoff-7, `make targets` on the fourth release build; slice-signoff-5 |
+| lane port budgets | 30 ps against flat contexts | current RTL: 122 port contexts over, 114 of them hold at SS (worst 104.9 ps, `fill_credit` of lane 2). Release 1.0: 28 over | `make budget` on flat-18 and flat-5 |
+| restore latency | at most 6 cycles | 6 in every lane | `make targets` on the second and the fourth release build |
 | coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.0% and 97.3% on the current RTL | runs slice-signoff-5, slice-mutants-4 |
 | mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 28 of 30 and 16 of 20 on the current RTL | lane release run, runs slice-signoff-5, slice-mutants-4 |
-| four-state reset | no unknown control output | passes | `make four-state` on the release build |
-| scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the release build |
+| four-state reset | no unknown control output | passes | `make four-state` on the second and the fourth release build |
+| scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the second and the fourth release build |
 
 ## Documents
 
