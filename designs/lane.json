@@ -66,7 +66,7 @@
       "+test=workload +case=workload",
       "+test=stream +case=short_match +serial=1 +pace=2",
       "+test=stream +case=stored +serial=1 +pace=1 +latency=64",
-      "+test=stream +case=straddle +latency=0 +req_stall=20 +seed=3",
+      "+test=stream +case=straddle +latency=0 +req_stall=20 +seed=3 +then=stream:high_address",
       "+test=stream +case=copies +hit_stall=30 +latency=0 +seed=5",
       "+test=stream +case=members +seed=23 +then=serial:flush",
       "+test=stream +case=malformed +serial=1 +seed=6 +then=serial:reserved_flags",

@@ -21,7 +21,7 @@ The model also refuses a descriptor whose ``end_address`` is at or below ``start
 Case files
 ----------
 
-Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bit beats: descriptor ring, windows and compressed streams), ``params.hex`` (ring base, counts, throughput window), ``tables.hex`` (table words with their ``TABLE_ADDR``), ``hits.hex`` (expected records in egress order) and ``ends.hex`` (tag, end code and length of each segment).
+Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bit beats from the case's memory base on: descriptor ring, windows and compressed streams), ``params.hex`` (ring base, counts, throughput window, memory base), ``tables.hex`` (table words with their ``TABLE_ADDR``), ``hits.hex`` (expected records in egress order) and ``ends.hex`` (tag, end code and length of each segment).
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,8 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
      - three segments with a window whose final block ends in 16 matches of 258 bytes. After the trailer comes a member header whose first block header has BTYPE 3, and ``end_address`` lies on a line boundary 7, 8 or 9 bytes into that member header. The length needs one byte more than the member holds, so each ends with code 7. Each is followed by a good segment.
    * - ``end_address``
      - final fixed blocks of 40 literals, read from the block header without a window, whose last literal completes a match. ``end_address`` is one byte before the block's last byte, at byte 3, 5, 7, 9 or 11 of its line, and at byte 1 in the last segment, so the last literal is not produced. Another segment has a member trailer that ends at ``end_address`` in mid-line, before bytes that are no member header, and a length that needs another member. The first block runs once more with all of its bytes.
+   * - ``high_address``
+     - five segments, one for each block of a stream, and one more over its second and third blocks, in a memory image at byte addresses just below and above 2^38. The ring, the windows and the first segment lie below 2^38, so that bits 37 to 18 of their addresses are set (bit 31 of the first segment's ``end_address`` among them). The second segment's ``end_address`` is 2^38, so its last data chunk needs a borrow from bit 16 up to bit 38. The third segment and the one over two blocks start in the beat below 2^38 and end above it, so their data fetch carries from bit 21 into bit 38.
    * - ``reserved_flags``
      - a member header with FLG bit 5, 6 or 7 set before a good final fixed block, each followed by the same member without that bit
    * - ``reorder_room``
@@ -64,7 +66,7 @@ Each case in ``tests/cases/NAME`` has ``mem.hex`` (the source's memory in 256-bi
 Testbench runs
 --------------
 
-The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a test that gives no verdict within 500 us (``+timeout_us``). When descriptors are added one at a time, a segment that is not counted in ``SEG_DONE`` within 50,000 cycles of its ``DESC_ADD``, plus two cycles per byte of its length, fails the test, so a lane that hangs fails there. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
+The bench has a fetch source model (in-order returns, 64 cycles of latency or random from 1 to 64, optional request stalls), a hit sink that compares every record and checks ``hit_tlast`` and AXI stability, and an APB master. A watchdog ends a test that gives no verdict within 500 us (``+timeout_us``). When descriptors are added one at a time, a segment that is not counted in ``SEG_DONE`` within 50,000 cycles of its ``DESC_ADD``, plus two cycles per byte of its length, fails the test, so a lane that hangs fails there. The source also checks every drop of ``in_tready``: it must follow a data beat, and if that beat was the last of its request, the next request must be a data chunk with the same tag. In every run, the source fails a request outside its memory image, a window request that is no 512-byte chunk of the window of a fetched descriptor with its tag, and a data request whose first beat lies outside the beats from the one that holds ``start_bit`` to the one that holds ``end_address - 1`` of a fetched descriptor with its tag. It also fails a window or data request that carries the tag of a refused descriptor, or that reaches into its window or into the beats from the one that holds ``end_address - 1`` to the one that holds ``start_bit``.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,8 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
      - matches across checkpoints reported once, no record from window padding
    * - ``copies``
      - overlapping and 32 KB copies, member headers and trailers
+   * - ``high_address`` (after ``straddle``)
+     - every record and end code, and every window and data request within its segment, at addresses with bits 37 to 18 set and across 2^38
    * - ``members``
      - member headers in every lane, records and end codes
    * - ``malformed`` (D2)
@@ -110,7 +114,7 @@ The bench has a fetch source model (in-order returns, 64 cycles of latency or ra
    * - ``bad_descriptor``
      - The case runs with all descriptors at once, then one at a time after a core reset. Each refused descriptor is counted in ``SEG_DONE`` and ``SEG_ERROR`` in descriptor order, with ``LAST_END`` giving its tag and code 8, and it has no record and no window or data request. One at a time, no lane leaves idle and ``LANE_CODES`` does not change while it is pending. The later segments run as usual.
 
-The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. The top hands a segment to the lowest idle lane, so one descriptor at a time runs every segment in lane 0. ``rounds`` puts unit errors, a decode error and 13-bit codes in lanes 1 to 3 as well, and follows ``core_reset``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), and ``late_error`` and ``end_address`` follow ``bad_descriptor``.
+The ``signoff`` command takes at most twelve bench runs. Further tests therefore follow the first test of a run, listed in ``+then`` and separated by commas, each as ``TEST`` on the run's case or ``TEST:CASE`` on a case of its own. Each starts from its own reset of both domains and shares the run's seed, latency and stall settings. ``table_busy`` follows ``apb_reset`` (``+then=table_busy``), with 10% of request stalls. The test ``serial`` runs its case with one descriptor at a time, as ``stream`` does with ``+serial=1``. The top hands a segment to the lowest idle lane, so one descriptor at a time runs every segment in lane 0. ``rounds`` puts unit errors, a decode error and 13-bit codes in lanes 1 to 3 as well, and follows ``core_reset``. ``flush`` follows ``members``, ``reserved_flags`` follows ``malformed``, ``reorder_room`` follows ``dense`` (with 50% of hit stalls once the egress is released), ``late_error`` and ``end_address`` follow ``bad_descriptor``, and ``high_address`` follows ``straddle`` (``+then=stream:high_address``), with no source latency and 20% of request stalls.
 
 Lane testbench
 --------------
@@ -278,6 +282,24 @@ Run slice-mutants-3 (RTL of bda5c5e) left four survivors of the 30 mutants over 
      - In lane 0, inflate counts as running in the cycle of a segment start.
      - None. The top sends ``DESC_B`` only to an idle lane, and a lane is idle only after a reset or after the flush that ended its last segment, which clears the units. Running is high in every idle cycle, so the start cycle sees the same unit outputs as the idle cycles before it, all low, and the registers that the start would clear are low already. A start in mid-segment would show it, which the interface does not allow.
      - reasoning
+
+Faults beyond the draw
+----------------------
+
+A one-line fault in the RTL that every bench run passed, outside the mutants check's draw, gets a bench test that shows it at the ports of ``scan_slice``, or the reason why no output can show it. The fault was applied to a scratch copy of the RTL, and the listed run fails there and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - fault
+     - effect
+     - outcome
+   * - ``ingress``: ``end_upper_q <= beat_q[78:64]`` in place of ``beat_q[79:64]``
+     - The address of the first beat of the last data chunk, which the fetch compares with the lane's next beat, takes bit 31 as 0. For a segment whose ``end_address`` has bit 31 set, the data fetch runs past its last chunk until the lane stops running. The lane's line count does not depend on this bit, so the lane reads no byte past ``end_address`` and the records and end codes do not change. Every case before ``high_address`` lay below 2 MB, with bit 31 clear in every address.
+     - Caught by ``high_address`` after ``straddle`` (``+test=stream +case=straddle +latency=0 +req_stall=20 +seed=3 +then=stream:high_address``): the fetch of the first segment (tag 0x70, whose last chunk starts at byte address 0x3ffffffc60) goes on, and the source reports ``BENCH FAIL source: data request 8270003ffffffca0 outside the compressed data of a fetched descriptor`` and four more, with 0 errors of the bench and the sink. The run ends with ``BENCH FAIL 5 errors``. The ``straddle`` test alone passes on the same copy.
+
+No case has an address with a bit from 39 to 47 set, so a fault confined to those bits of a descriptor's addresses would still pass the bench.
 
 Project checks
 --------------

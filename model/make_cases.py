@@ -811,6 +811,25 @@ def end_address():
     return case
 
 
+def high_address():
+    case = Case("high_address", WORD_PATTERNS, ring_base=0x400)
+    stream = case.add_stream(checked(text_stream(0x4841, [1400, 1600, 1500, 1300, 1700],
+                                                 [DYNAMIC, FIXED, DYNAMIC, STORED, FIXED])))
+    starts = [block.start for block in stream.blocks] + [len(stream.data)]
+    for index in range(len(stream.blocks)):
+        case.add_segment(stream, starts[index], starts[index + 1] - starts[index], 0x70 + index)
+
+    # the image lies below and above 2^38: the ring, the windows and the first segment have address bits 37 to 18
+    # set, and the second segment's end_address is 2^38, whose final beat needs a borrow from bit 16 up to bit 38.
+    # The third segment, and one more over the second and third blocks, start below 2^38 and end above it, so
+    # that their data fetch carries from bit 21 into bit 38
+    second = case.segments[1]
+    assert 8 * second.end_byte != stream.blocks[1].end_bit
+    case.place_byte_at(stream, second.end_byte, 1 << 38)
+    case.add_segment(stream, starts[1], starts[3] - starts[1], 0x75)
+    return case
+
+
 def reserved_flags():
     rng = Random(0x5246)
     case = Case("reserved_flags", WORD_PATTERNS, ring_base=0x400)
@@ -966,7 +985,7 @@ def rounds():
 
 
 CASES = [workload, short_match, stored, straddle, copies, malformed, dense, small, members, bad_descriptor, flush,
-         late_error, end_address, reserved_flags, reorder_room, rounds]
+         late_error, end_address, high_address, reserved_flags, reorder_room, rounds]
 
 
 def write_cases(directory):

@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 from model.deflate import WINDOW_SIZE
 from model.dfa import Dfa
@@ -89,6 +89,13 @@ def run_segment(memory, descriptor, dfa):
     return code, output, hits
 
 
+def local_descriptor(descriptor, memory_base):
+    """the descriptor with its addresses counted from the start of a memory image that begins at memory_base"""
+    return replace(descriptor, start_bit=descriptor.start_bit - 8 * memory_base,
+                   end_address=descriptor.end_address - memory_base,
+                   window_address=descriptor.window_address - memory_base)
+
+
 def window_of(data, offset):
     window = data[max(0, offset - WINDOW_SIZE):offset]
     return bytes(WINDOW_SIZE - len(window)) + window
@@ -103,6 +110,9 @@ class Case:
         self.name = name
         self.dfa = Dfa(patterns, classes)
         self.ring_base = ring_base
+        # the memory image covers the bytes from memory_base on; ring_base and the layout are counted from there
+        self.memory_base = 0
+        self.anchor = None
         self.throughput_index = throughput_index
         self.streams = []
         self.segments = []
@@ -128,6 +138,11 @@ class Case:
                           checkpoint.checkpoint_bit, end_byte, expected)
         self.segments.append(segment)
         return segment
+
+    def place_byte_at(self, stream, byte, address):
+        """choose memory_base so that the stream's compressed byte lies at the given byte address"""
+        stream.skew = -byte % BEAT_BYTES
+        self.anchor = (stream, byte, address)
 
     def layout(self):
         memory = bytearray(MEMORY_BYTES)
@@ -159,18 +174,27 @@ class Case:
             address = align(end, BEAT_BYTES) + 2 * BEAT_BYTES
         assert address <= MEMORY_BYTES, f"{self.name}: memory image of {address} bytes"
 
+        if self.anchor is not None:
+            stream, byte, anchor = self.anchor
+            self.memory_base = anchor - (stream.address + byte)
+            assert self.memory_base >= 0 and self.memory_base % BEAT_BYTES == 0, \
+                f"{self.name}: memory base {self.memory_base:#x}"
+
+        image = self.memory_base
         for index, segment in enumerate(self.segments):
-            base = segment.stream.address
+            base = image + segment.stream.address
             segment.descriptor = Descriptor(base * 8 + segment.start_bit, base + segment.end_byte,
-                                            segment.window_address, segment.offset, segment.length, segment.tag,
-                                            segment.has_window, segment.member_start)
+                                            image + segment.window_address, segment.offset, segment.length,
+                                            segment.tag, segment.has_window, segment.member_start)
+            assert segment.descriptor.end_address < 1 << 48
             start = self.ring_base + BEAT_BYTES * index
             memory[start:start + BEAT_BYTES] = segment.descriptor.encode()
         return memory, used
 
     def evaluate(self, memory):
         for segment in self.segments:
-            segment.code, segment.output, segment.hits = run_segment(memory, segment.descriptor, self.dfa)
+            local = local_descriptor(segment.descriptor, self.memory_base)
+            segment.code, segment.output, segment.hits = run_segment(memory, local, self.dfa)
             assert segment.code == segment.expected, \
                 f"{self.name} tag {segment.tag:#x}: end code {segment.code}, expected {segment.expected}"
             if segment.code == END_OK:
@@ -229,10 +253,10 @@ class Case:
         hits_text = HEADER + "".join(f"{record:016x}\n" for record in hits)
         ends = HEADER + "".join(f"{segment.length << 32 | segment.code << 8 | segment.tag:016x}\n"
                                 for segment in self.segments)
-        params = [self.ring_base, len(self.segments), len(words), len(hits),
+        params = [self.memory_base + self.ring_base, len(self.segments), len(words), len(hits),
                   sum(1 for segment in self.segments if segment.code != END_OK),
                   sum(segment.length for segment in self.segments), self.throughput_index,
-                  self.dfa.needed_classes()]
+                  self.dfa.needed_classes(), self.memory_base]
         params_text = HEADER + "".join(f"{value:016x}\n" for value in params)
         return {"mem.hex": mem, "params.hex": params_text, "tables.hex": tables, "hits.hex": hits_text,
                 "ends.hex": ends}

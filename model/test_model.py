@@ -7,8 +7,8 @@ from model.deflate import (BitWriter, STORED, FIXED, DYNAMIC, limited_lengths, k
 from model.dfa import Dfa, PatternError
 from model.gzipgen import StreamBuilder, member_header
 from model.inflate import Inflater, checkpoints
-from model.slice import (END_BAD_DESCRIPTOR, MEMORY_BYTES, BEAT_BYTES, Descriptor, REPLAY_BYTES, run_segment,
-                         window_of)
+from model.slice import (END_BAD_DESCRIPTOR, MEMORY_BYTES, BEAT_BYTES, Descriptor, REPLAY_BYTES, local_descriptor,
+                         run_segment, window_of)
 from model.text import Random, english, binary
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -232,7 +232,8 @@ class CaseFiles(unittest.TestCase):
                 self.replay(folder)
 
     def replay(self, folder):
-        ring, count, table_count, hit_count, error_count, total, _, needed = read_words(folder / "params.hex")
+        ring, count, table_count, hit_count, error_count, total, _, needed, base = read_words(folder / "params.hex")
+        ring -= base
         words = read_words(folder / "tables.hex")
         self.assertEqual(len(words), table_count)
         transitions, classes, accepting = table_machine(words)
@@ -248,7 +249,7 @@ class CaseFiles(unittest.TestCase):
                       value >> 144 & (1 << 48) - 1, value >> 192 & 0xFFFFFFFF, value >> 224 & 0xFF,
                       bool(value >> 232 & 1), bool(value >> 233 & 1)]
             self.assertEqual(value >> 234, 0)
-            descriptor = Descriptor(*fields)
+            descriptor = local_descriptor(Descriptor(*fields), base)
             self.assertEqual(descriptor.window_address % BEAT_BYTES, 0)
             self.assertLess(descriptor.start_beat() + descriptor.data_lines() // 2 + 2, 65536)
 

@@ -22,6 +22,7 @@ module fetch_source (
   int stall_percent = 0;
   logic hold = 1'b0;
   logic [47:0] ring_base = '0;
+  logic [47:0] memory_base = '0;
   int descriptor_allowance = 0;
 
   // observations for the bench
@@ -88,10 +89,12 @@ module fetch_source (
     end
   end
 
-  task automatic load(input string path);
+  // the memory holds the beats from byte address base on
+  task automatic load(input string path, input logic [47:0] base);
     for (int i = 0; i < MEMORY_BEATS; i++)
       mem[i] = '0;
     $readmemh(path, mem);
+    memory_base = base;
   endtask
 
   task automatic set_ring(input logic [47:0] base);
@@ -178,7 +181,8 @@ module fetch_source (
       fail($sformatf("request %h address not 32-byte aligned", request));
     if ((kind == 2'd0 && beats != 1) || (kind == 2'd1 && beats != 16) || (kind == 2'd2 && beats != 2) || kind == 2'd3)
       fail($sformatf("request %h has kind %0d with %0d beats", request, kind, beats));
-    if (address / 32 + longint'(beats) > longint'(MEMORY_BEATS) || beats == 0)
+    if (address < longint'(memory_base) || beats == 0
+        || (address - longint'(memory_base)) / 32 + longint'(beats) > longint'(MEMORY_BEATS))
       fail($sformatf("request %h outside memory", request));
 
     // against the descriptors
@@ -223,7 +227,8 @@ module fetch_source (
     queue_kind[slot] = kind;
     queue_tag[slot] = tag;
     queue_beats[slot] = (beats == 0) ? 1 : beats;
-    queue_beat_address[slot] = int'((address / 32) % longint'(MEMORY_BEATS));
+    queue_beat_address[slot] = (address < longint'(memory_base)) ? 0
+                               : int'(((address - longint'(memory_base)) / 32) % longint'(MEMORY_BEATS));
     queue_due[slot] = cycle + ((latency > 0) ? longint'(latency) : longint'($urandom_range(64, 1)));
     pending++;
   endtask

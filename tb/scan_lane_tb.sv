@@ -75,7 +75,8 @@ module scan_lane_tb;
 
   // the case
   logic [255:0] mem [0:MEMORY_BEATS-1];
-  logic [63:0] params [0:7];
+  logic [63:0] params [0:8];
+  logic [47:0] memory_base = '0;
   logic [63:0] ends [0:MAX_SEGMENTS-1];
   logic [79:0] tables [0:MAX_TABLE_WORDS-1];
   logic [63:0] expected [0:MAX_RECORDS-1];
@@ -254,7 +255,7 @@ module scan_lane_tb;
     logic [47:0] ring_base;
     int pointer;
 
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       params[i] = '0;
     for (int i = 0; i < MEMORY_BEATS; i++)
       mem[i] = '0;
@@ -264,6 +265,7 @@ module scan_lane_tb;
     $readmemh({folder, "tables.hex"}, tables);
     $readmemh({folder, "mem.hex"}, mem);
     ring_base = params[0][47:0];
+    memory_base = params[8][47:0];
     segment_count = int'(params[1]);
     table_count = int'(params[2]);
     record_count = int'(params[3]);
@@ -278,7 +280,7 @@ module scan_lane_tb;
     // records of each segment follow in descriptor order
     pointer = 0;
     for (int k = 0; k < segment_count; k++) begin
-      descriptor = mem[int'(ring_base / 32) + k];
+      descriptor = mem[int'((ring_base - memory_base) / 32) + k];
       start_bit[k] = descriptor[47:0];
       end_address[k] = descriptor[95:48];
       window_address[k] = descriptor[143:96];
@@ -347,9 +349,9 @@ module scan_lane_tb;
     int window_beat;
     int first_beat;
     int final_beat;
-    window_beat = int'(window_address[k] >> 5);
-    first_beat = int'(start_bit[k] >> 8);
-    final_beat = int'((end_address[k] - 48'd1) >> 5);
+    window_beat = int'((window_address[k] - memory_base) >> 5);
+    first_beat = int'((start_bit[k] >> 8) - (memory_base >> 5));
+    final_beat = int'((end_address[k] - 48'd1 - memory_base) >> 5);
     repeat (RESTORE_DELAY + 2 + $urandom_range(8, 0)) @(posedge clk);
     if (has_window[k]) begin
       for (int line = 0; line < WINDOW_LINES; line++)

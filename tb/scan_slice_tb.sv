@@ -162,7 +162,7 @@ module scan_slice_tb;
   int hit_stall = 0;
 
   // the case
-  logic [63:0] params [0:7];
+  logic [63:0] params [0:8];
   logic [63:0] ends [0:MAX_SEGMENTS-1];
   logic [79:0] tables [0:MAX_TABLE_WORDS-1];
   logic [47:0] ring_base = '0;
@@ -320,7 +320,7 @@ module scan_slice_tb;
     longint length;
     logic [63:0] record;
 
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       params[i] = '0;
     for (int i = 0; i < MAX_SEGMENTS; i++) begin
       ends[i] = '0;
@@ -335,7 +335,7 @@ module scan_slice_tb;
     $readmemh({folder, "params.hex"}, params);
     $readmemh({folder, "ends.hex"}, ends);
     $readmemh({folder, "tables.hex"}, tables);
-    u_source.load({folder, "mem.hex"});
+    u_source.load({folder, "mem.hex"}, params[8][47:0]);
     ring_base = params[0][47:0];
     segment_count = int'(params[1]);
     table_count = int'(params[2]);
@@ -351,7 +351,7 @@ module scan_slice_tb;
     // records of each segment, found by tag and offset range
     pointer = 0;
     for (int k = 0; k < segment_count; k++) begin
-      descriptor = u_source.mem[int'(ring_base / 32) + k];
+      descriptor = u_source.mem[int'((ring_base - params[8][47:0]) / 32) + k];
       tag = descriptor[231:224];
       offset = longint'(descriptor[191:144]);
       length = longint'(descriptor[223:192]);
