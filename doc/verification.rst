@@ -426,10 +426,10 @@ Each verification rule of the requirements is listed with the bench runs and che
      - lane: 8 chains of 1,132 and 1,133 flops pass in 54 s on the final netlist of release 1.0. Slice: 36 chains pass in 448 s on the final netlist of release 1.0 with its lanes. Both passed before on lane-route-7 and slice-route-8.
    * - mutants
      - ``mutants`` check of the ``signoff`` command at both levels, the lane's with the lane bench as an extra bench
-     - slice: 28 of 30 and 16 of 20 in control logic, pass, with ``rounds`` on the same RTL as slice-mutants-3 (run slice-mutants-4, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/mut -j 4``, on four cores). ``rounds`` catches mutants 6 and 16, and the six survivors are listed under slice mutant survivors. Slice: 26 of 30 and 16 of 20 in control logic, pass, on the RTL of bda5c5e (run slice-mutants-3, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``). Slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5). Lane at release 1.0, with the slice bench alone: 26 of 30 and 16 of 20, pass (the lane's release run). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
+     - slice: 28 of 30 and 16 of 20 in control logic, pass, with ``high_address`` on the RTL of bda5c5e, with the same six survivors as slice-mutants-4 (run slice-mutants-5, the ``signoff`` step of a CI dry run: ``.ci/run`` in a fresh clone of commit 313df1e with an empty home folder). Its bench check passed 16 of 16 items and noted that the runs took 77 s in all, over the 40 s that mutant runs are meant for, at a load of about 6. Slice: 28 of 30 and 16 of 20 in control logic, pass, with ``rounds`` on the same RTL as slice-mutants-3 (run slice-mutants-4, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/mut -j 4``, on four cores). ``rounds`` catches mutants 6 and 16, and the six survivors are listed under slice mutant survivors. Slice: 26 of 30 and 16 of 20 in control logic, pass, on the RTL of bda5c5e (run slice-mutants-3, ``signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants``). Slice: 27 of 30 and 15 of 20 in control logic, pass, on the RTL of d601763 (run slice-mutants-2, ``signoff run signoff/slice.toml --only bench,coverage,mutants``, and again in runs slice-signoff-3, slice-signoff-4 and slice-signoff-5). Lane at release 1.0, with the slice bench alone: 26 of 30 and 16 of 20, pass (the lane's release run). Lane: 28 of 30 and 17 of 20 with the lane bench, pass (run lane-signoff-5). The slice bench alone, which is what a release counts, catches 26 of 30 and 16 of 20 of the lane's draw on the RTL of f005092 with the distance field segment of commit e39f6bb (``runs/mutant-check.rst``), which meets both bars. On the RTL of d601763 the mutants check of run lane-signoff-5 gives the slice bench alone 86.7% (26 of 30) and 80.0% in control logic (16 of 20).
    * - coverage
      - ``coverage`` check of the ``signoff`` command on the slice, in CI on every change
-     - 99.0% of lines and 97.3% of branches on the RTL of bda5c5e (runs slice-mutants-3 and slice-mutants-4); 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2, and again in slice-signoff-5); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
+     - 99.2% of lines and 97.5% of branches on the RTL of bda5c5e with ``high_address`` (run slice-mutants-5); 99.0% of lines and 97.3% of branches on the same RTL (runs slice-mutants-3 and slice-mutants-4); 99.1% of lines and 97.4% of branches on the RTL of d601763 (run slice-mutants-2, and again in slice-signoff-5); the lane's own check gives 99.8% and 97.9% (run lane-signoff-5)
 
 Hand-off views
 --------------

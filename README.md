@@ -51,8 +51,8 @@ Figures come from release 1.0 (commit 4c984a1) unless a row names another run. R
 | static IR drop | 0.5% lane, 2.5% slice, 3% in all | current RTL: lane 0.27%; slice 1.85% on VDD and 1.82% on VSS; 2.12% in all. Release 1.0: slice 1.85% on VDD, 2.12% in all | runs lane-signoff-14, slice-signoff-9, `make targets` on the fourth release build; slice-signoff-5 |
 | lane port budgets | 30 ps against flat contexts | current RTL: 110 port contexts over, all at SS, 108 of them hold (worst 70.4 ps, `hit_data[58]` of lane 2). Release 1.0: 28 over | `make budget` on flat-20 and flat-5 |
 | restore latency | at most 6 cycles | 6 in every lane | `make targets` on the second and the fourth release build |
-| coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.0% and 97.3% on the current RTL | runs slice-signoff-5, slice-mutants-4 |
-| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 28 of 30 and 16 of 20 on the current RTL | lane release run, runs slice-signoff-5, slice-mutants-4 |
+| coverage | 90% of lines and of branches | 99.1% and 97.4%; 99.2% and 97.5% on the current RTL and bench | runs slice-signoff-5, slice-mutants-5 |
+| mutants | 85% of all, 70% in control logic | lane 26 of 30 and 16 of 20 with the slice bench alone (its release run); slice 27 of 30 and 15 of 20, and 28 of 30 and 16 of 20 on the current RTL and bench | lane release run, runs slice-signoff-5, slice-mutants-5 |
 | four-state reset | no unknown control output | passes | `make four-state` on the second and the fourth release build |
 | scan shift | every chain | lane 8 chains; slice 36 chains | `make scan-shift` on the second and the fourth release build |
 
